@@ -1,0 +1,259 @@
+Gastropod-RFI specification
+===========================
+
+Gastropod-RFI removes a known interferer from the beams and visibilities of the correlator-beamformer chip. A reference dish points at the interferer. For every channel the block measures, over an integration, the cross-power of each antenna and each beam against the conjugate reference, and the reference power. It cleans each beam sample by subtracting gain times reference, and it corrects each visibility that the X-engine dumps by subtracting the product of the two antennas' reference cross-powers over the reference power.
+
+The block is built in IHP SG13G2 for a 118 MHz core clock. It has four identical hardened partitions (``rfi_partition``) along the south edge and a top level (``gastropod_rfi``) in a strip along the north edge. Ports and registers are tabled in the Gastropod-RFI interface document. This document gives the behaviour and arithmetic that the reference model (``model/``) implements bit-exactly, then the implementation plan: pipelines, SRAM maps, floorplan and clocking.
+
+Stream and integrations
+-----------------------
+
+A block is 256 consecutive samples of one channel, marked by ``smp_first`` on its first sample. A frame is one block of each of a partition's 64 channels in increasing channel order, so a frame lasts 16,384 core cycles at full rate. An integration is ``FRAMES`` frames (2 to 65,535). Partition p carries global channels 64p to 64p+63.
+
+The source numbers its integrations with the 2-bit ``smp_intg``, which steps by one (modulo 4) at the first sample of an integration. A step is a transferred sample whose ``smp_intg`` differs from that of the sample before it. The first sample after a core reset is never a step. The X-engine dumps integration n with ``vin_intg`` = n.
+
+Integration n accumulates into accumulator bank n mod 2 (bit 0 of the number). The first frame of an integration writes its bank and later frames add to it.
+
+Framing
+~~~~~~~
+
+The input stage counts samples within a block and follows the channel order. A framing error is any of these:
+
+* ``smp_first`` on a sample that is not the 257th after the previous ``smp_first`` (a short or long block);
+* a block whose ``smp_chan`` is not the previous block's channel plus one, modulo 64;
+* ``smp_chan`` changing within a block.
+
+The first ``smp_first`` after a core reset is accepted for any channel. A framing error pulses ``stat_frame_error``, discards the block in which it occurred, and counting restarts at the next ``smp_first``.
+
+Start
+~~~~~
+
+All four partitions start on the same integration number. When ``run`` is 1 and no start is armed, the sequencer waits until every partition has seen a sample (``stat_link_seen``), takes s = ``stat_link_intg`` of partition 0 plus 2 (modulo 4), and pulses ``cfg_arm`` with ``cfg_start_intg`` = s to all four. A partition that already carries s on its link at ``cfg_arm`` pulses ``stat_missed`` and stays idle. Any other partition is armed and starts at its next step to s, which must fall on the first sample of channel 0. A step to s anywhere else pulses ``stat_step_error`` and ``stat_missed``, and the partition stays idle.
+
+If any partition reports ``stat_missed``, the sequencer sets ``STATUS.start_missed``, aborts (below) and arms again with a new s. Because s is two numbers ahead of partition 0, one attempt succeeds unless the links are skewed by more than one integration.
+
+Running
+~~~~~~~
+
+A started partition counts frames. Integration n ends in the partition when its last frame's channel 63 block has been written into the bank. The next transferred sample must be the step to n+1 on channel 0. It starts integration n+1 at once, so the links run without a gap. Any step before that point, a missing step at that point, or a framing error while started is an error: the partition pulses ``stat_step_error`` or ``stat_frame_error``, pulses ``stat_abort`` and becomes idle.
+
+Abort
+~~~~~
+
+An abort ends every integration that has not ended in all four partitions with its updates done. The sequencer aborts when a partition pulses ``stat_abort`` or ``stat_missed``, or when ``run`` is cleared. It stops its updates, waits for its memory requests to return, pulses ``cfg_abort`` to all four partitions, and releases both accumulator banks in every partition except the bank of an integration that is done and awaits its dump. It sets ``STATUS.aborted``. If ``run`` is still 1 it then arms a new start.
+
+On ``cfg_abort`` a partition becomes idle, frees the bank it was accumulating, and drops the integration's remaining reports. It keeps its current gain bank. Gains of an aborted integration are never used, because the gain bank changes only at a normal end. A dump of an aborted integration passes uncorrected.
+
+Gain banks
+~~~~~~~~~~
+
+SRAM 3 holds two gain banks. The canceller reads the clean bank. Gains are written into the other bank, the target bank. Every (bank, channel) pair has a written flag in flops. A core reset clears all flags, and a flag is set by the write of the channel's last gain word in that bank.
+
+* At the start of every integration the target bank's flags are cleared.
+* At the start that follows a normal end, the banks swap first: the old target bank, which holds the gains of the integration that has just ended, becomes the clean bank.
+* Every report of integration n carries the target bank of n (``intg_report_bank``), and the sequencer writes n's gains there, even if they arrive after the swap.
+* The canceller uses the gain of a channel only if its flag in the clean bank is set, and uses zero otherwise. So after a core reset, and for channels whose gains were not written before an abort, beams pass through uncleaned.
+
+Ready rules
+~~~~~~~~~~~
+
+``smp_ready`` for the next transfer is computed from the counters one transfer ahead, so a transferred sample never waits and the beam latency is fixed. It is low in these cases only:
+
+* during a core reset;
+* before the first sample of an integration whose accumulator bank has not been released (for a started partition at the last sample of its last frame, and for an armed partition at every frame start, with bank s mod 2);
+* before the first sample of a block of channel c, while started after a normal end, while channel c's flag in the clean bank is clear.
+
+Both holds need a late visibility dump, because the sequencer writes the gains of integration n only once the dump of n-1 has ended.
+
+Reports and release
+~~~~~~~~~~~~~~~~~~~
+
+In the last frame of integration n the partition reports each channel (``intg_report_chan``, ``intg_report_num`` = n, ``intg_report_bank``) once its block has been written, in increasing channel order. Reports wait in the partition if the sequencer is busy. The partition's bank n mod 2 stays busy after the integration ends until ``intg_release_valid`` arrives for it.
+
+Sequencer
+~~~~~~~~~
+
+For each report of channel c of partition p, the sequencer reads the reference power P and the beam cross-powers Y_b (b < ``LANES``) of bank n mod 2 from SRAM 2, computes the reciprocal, writes it into the reciprocal SRAM at global channel 64p + c, computes the gains and writes them into SRAM 3 of partition p in the reported bank. A reciprocal is written only when no integration is done and awaiting its dump, so the dump of n-1 always reads the reciprocals of n-1. Reports of the four partitions are served round-robin.
+
+Integration n is done when all four partitions have reported channel 63 of n and every update has been written. ``INTEGRATIONS`` then counts up, and n awaits its dump.
+
+Dump pairing
+~~~~~~~~~~~~
+
+The corrector pairs each dump by ``vin_intg`` = m with these rules, checked at the dump's first visibility:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - m is done and awaits its dump
+     - Corrected. After ``vin_last``, bank m mod 2 is released in all four partitions and ``DUMPS_CORRECTED`` counts up.
+   * - m is running or ended with updates pending
+     - ``vin_ready`` stays low until m is done, then as above.
+   * - any other m
+     - Passed uncorrected. ``STATUS.dump_uncorrected`` is set and ``DUMPS_PASSED`` counts up.
+
+If another integration is done and awaits its dump when the dump of m begins, and m is not that integration, the waiting one is dropped: its bank is released uncorrected and ``STATUS.dump_skipped`` is set. So a dump of a later integration is never blocked by one that the X-engine skipped, and the partitions are never held for good.
+
+Arithmetic
+----------
+
+Every quantity is a two's complement integer unless it is called unsigned. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``sat_w(x)`` clamps x to the range of a w-bit signed number.
+
+Correlator
+~~~~~~~~~~
+
+For each sample, antenna a (a_re, a_im, 4 bits each), lane l (b_re, b_im, 12 bits each) and the reference (r_re, r_im):
+
+.. code-block:: text
+
+   xa_re = a_re*r_re + a_im*r_im        xa_im = a_im*r_re - a_re*r_im
+   yl_re = b_re*r_re + b_im*r_im        yl_im = b_im*r_re - b_re*r_im
+   p     = r_re*r_re + r_im*r_im
+
+These are summed exactly over the block's 256 samples: 17 bits signed for each antenna part, 25 bits signed for each lane part and 16 bits unsigned for the reference power. A lane's block sum is then rounded, Y_block = (sum + 128) >>> 8, which keeps a gain unbiased. The antenna sums and the power are integrated unchanged. Each integrated value is 32 bits and never overflows, because 256 samples of the largest products (128 and 32,768) over 65,535 frames stay below 2^31.
+
+Reciprocal
+~~~~~~~~~~
+
+For an integrated reference power P > 0, e = floor(log2 P) (0 to 30) and
+
+.. code-block:: text
+
+   R = min(floor(2^(16+e) / P), 65535)
+
+so R lies in 32,768 to 65,535 and 1/P is R x 2^-(16+e). The reciprocal word is ``{nonzero, e[4:0], 10'b0, R[15:0]}`` with ``nonzero`` in bit 31. For P = 0 the word is zero, the channel's gains and corrections are zero, and ``STATUS.ref_zero`` is set.
+
+Normalization
+~~~~~~~~~~~~~
+
+A complex 32-bit value (re, im) is normalized to a 16-bit mantissa pair with a shared shift s, the smallest s from 0 to 16 for which re >>> s and im >>> s both lie in -32,768 to 32,767. The mantissas are m_re = re >>> s and m_im = im >>> s.
+
+Rounding shift
+~~~~~~~~~~~~~~
+
+``shift(x, t)`` is x << t for t >= 0 and (x + 2^(-t-1)) >>> -t for t < 0, which rounds halves up.
+
+Gains
+~~~~~
+
+A gain is 16+16-bit fixed point with 6 fraction bits. For lane b with integrated cross-power Y_b normalized to (m_re, m_im, s):
+
+.. code-block:: text
+
+   G_re = sat_16(shift(m_re * R, s - 2 - e))
+   G_im = sat_16(shift(m_im * R, s - 2 - e))
+
+This is round(2^14 x Y_b / P) to within the mantissa's precision. The factor 2^14 is 2^6 for the fraction bits times 2^8 for the block sum's shift. A gain word holds lane 2w in bits 31:0 and lane 2w+1 in bits 63:32, each with the real part in the low 16 bits.
+
+Canceller
+~~~~~~~~~
+
+For lane l with gain (G_re, G_im) and reference (r_re, r_im):
+
+.. code-block:: text
+
+   c_re = b_re - ((G_re*r_re - G_im*r_im + 32) >>> 6)
+   c_im = b_im - ((G_re*r_im + G_im*r_re + 32) >>> 6)
+
+Each part is clamped to sat_12. A clamp pulses ``stat_saturation`` and sets ``STATUS.beam_saturation``.
+
+Visibility correction
+~~~~~~~~~~~~~~~~~~~~~
+
+For pair (a, b) of channel c with visibility V = (v_re, v_im), integrated antenna cross-powers X_a and X_b normalized to (ma, sa) and (mb, sb), and the channel's reciprocal (e, R):
+
+.. code-block:: text
+
+   q_re = ma_re*mb_re + ma_im*mb_im      q_im = ma_im*mb_re - ma_re*mb_im
+   t    = sa + sb - 16 - e
+   C_re = shift(q_re * R, t)             C_im = shift(q_im * R, t)
+   out  = (sat_32(v_re - C_re), sat_32(v_im - C_im))
+
+This is V - X_a conj(X_b) / P. For a channel whose reciprocal is zero, out = V. A clamp sets ``STATUS.vis_saturation``. C may be clamped to 34 bits before the subtraction without changing the result.
+
+Partition
+---------
+
+Data flows from the sample link on the south edge through the input stage to the correlator and canceller, and from the correlator to the SRAM column.
+
+Beam pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - T
+     - Sample transferred into the input register.
+   * - T+1
+     - SRAM 3 reads the gain word, for a block's first sample only.
+   * - T+2
+     - Gain register (read data at the macro's pins, masked by the written flag).
+   * - T+3
+     - Gain times reference.
+   * - T+4
+     - Subtract, round and clamp into the output register.
+   * - T+5
+     - The receiver takes ``bout_valid``.
+
+So the latency is 5 cycles. With ``LANES`` = 3 the second gain word is read at T+2 and every stage after it moves one edge later, for 6 cycles. Nothing after the transfer stalls, so the latency never varies.
+
+Correlator and updater
+~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator computes the products of the previous sample and adds them into per-block flop accumulators. At a block's last sample the sums move into a shadow copy, and the accumulators restart. The correlator then hands the updater one shadow word per cycle: eight antenna words, then the lane words and the power. The updater reads the bank word, adds and writes it back, or writes without reading in the first frame. It needs at most 2 x (9 + ``LANES``) SRAM cycles of the block's 256, so the memory port's requests are served in the gaps.
+
+Memory port
+~~~~~~~~~~~
+
+The memory port queues up to four requests from the top, serves each when its SRAM is free of the updater and the canceller, and returns the responses in request order through a registered output.
+
+SRAM maps
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Content
+     - Address
+     - Words used (``LANES`` 2 / 3)
+   * - 0
+     - antenna cross-powers of bank 0
+     - {channel[5:0], antenna[2:0]}
+     - 512 / 512
+   * - 1
+     - antenna cross-powers of bank 1
+     - {channel[5:0], antenna[2:0]}
+     - 512 / 512
+   * - 2
+     - beam cross-powers (slot 0 to ``LANES``-1) and reference power (slot ``LANES``), both banks
+     - {bank, channel[5:0], slot[1:0]}
+     - 384 / 512
+   * - 3
+     - gains, both gain banks, two gains a word
+     - {0, bank, channel[5:0], word}
+     - 128 / 256
+
+The reference power word holds P in bits 31:0 and zero in bits 63:32. The top's reciprocal SRAM (256 x 32) holds one reciprocal word per global channel.
+
+Top
+---
+
+Visibility corrector
+~~~~~~~~~~~~~~~~~~~~
+
+The corrector keeps an operand cache of two channels: the current one and the next. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. A visibility of a channel that is neither cached nor the next one stalls the input until its operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word.
+
+Fetch router
+~~~~~~~~~~~~
+
+The fetch router connects the corrector, the sequencer and the registers' table reads to the four memory ports, keeps each partition's responses in order, and returns each to its requester.
+
+Control bridge
+~~~~~~~~~~~~~~
+
+The AXI4-Lite engine runs on ``clk_ctrl`` and hands each access to the bridge, which carries it to the registers on ``clk_core`` with a request toggle and a held payload, and back with a response toggle. Because both clocks come from one source with aligned edges, every crossing is a timed path. A ``clk_core`` signal read on ``clk_ctrl`` is held for at least two core cycles. The reset sequence of the bridge is given in the interface document.
