@@ -1,0 +1,9 @@
+# Gastropod-RFI top level
+include = "signoff/gastropod_rfi.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
