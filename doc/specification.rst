@@ -257,3 +257,65 @@ Control bridge
 ~~~~~~~~~~~~~~
 
 The AXI4-Lite engine runs on ``clk_ctrl`` and hands each access to the bridge, which carries it to the registers on ``clk_core`` with a request toggle and a held payload, and back with a response toggle. Because both clocks come from one source with aligned edges, every crossing is a timed path. A ``clk_core`` signal read on ``clk_ctrl`` is held for at least two core cycles. The reset sequence of the bridge is given in the interface document.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The four partitions sit side by side along the south edge with plain channels of at most 30 um between them, and the top fills a strip along the north edge across the whole width. Sample links enter on the south edge under their own partition, cleaned beams leave on the north edge above it, visibilities enter and leave on the east edge, and clocks, resets, test and AXI4-Lite ports are on the west edge.
+
+Partition
+~~~~~~~~~
+
+A partition's area is its standard-cell area at the first placement plus its four SRAMs (4 x 150,102 um2), divided by the starting utilization of 0.52. The SRAMs are 784.48 um wide and 191.34 um tall. They form one column against the north edge, and the remaining width is the side channel that carries the north-south nets, because the macros block Metal1 to Metal4 and Metal5 runs east-west in this kit. From south to north the partition contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - logic region
+     - input stage, correlator, canceller
+   * - SRAM 3 (R0)
+     - pins facing the logic region
+   * - pin channel
+     - SRAM 2 (MX) and SRAM 0 (R0) face each other; updater and memory port
+   * - SRAM 1 (MX)
+     - pins facing the channel under the north edge
+
+Side-channel track budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Metal2 and Metal4 run north-south at a 0.48 um pitch, and one Metal4 track in five is reserved for the chip's test and reset routing. A 195 um side channel therefore has 406 Metal2 tracks and 325 usable Metal4 tracks, about 420 after the router's derating. The nets that cross the SRAM rows are the memory port, report, release, configuration and status ports to the north edge (about 180 with ``LANES`` = 2), the updater's shadow word (about 80), and the cleaned-beam outputs (57). Where the budget does not close, signals may cross the column on TopMetal1 between the supply straps.
+
+Clock insertion estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the west end of the strip. A trunk on Metal4 and Metal5 at double width runs to the middle of the die and splits into a balanced H to the four partitions' clock pins and the top's register groups. The estimate is about 2.2 ns to a partition's clock pin and about 2.4 ns inside the partition, about 4.6 ns in all against the limit of 5.1 ns. The near partitions are padded to the far one within the 0.7 ns skew limit, and the ``clk_ctrl`` tree is padded to the insertion of ``clk_core`` so that the bridge and the AXI4-Lite ports see aligned edges.
+
+Power
+~~~~~
+
+Each partition has a grid of Metal5 and TopMetal1, with Metal5 stripes across the SRAMs' Metal4 supply pins, and its supply pins on TopMetal1. The top's TopMetal1 straps continue the partitions' at the same pitch and offset, so that the chip's TopMetal2 can reach every strap. The block draws nothing on TopMetal2. The static drop limit of 2% per rail is split as 1% in the partition and 1% in the top, because the drops of the two levels add.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup scripts of every level apply three rules from the installed kit. Clock nets above the leaf level get a double-width rule on Metal4 and Metal5. Scan flops, clock gates and every cell with five or more signal pins get one site of padding on each side. One Metal4 and one Metal5 track in five is blocked across the whole die, so each partition's origin lies on a multiple of five track pitches and its blocked tracks continue the top's. No power strap lies on a reserved track.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.474 ns
+     - partitions, registers, sequencer, reciprocal, corrector, fetch router, core half of the bridge
+   * - ``clk_ctrl``
+     - 16.948 ns, edges aligned with ``clk_core``
+     - AXI4-Lite engine and the control half of the bridge
+
+Both clocks come from one source, so every crossing between them is a timed synchronous path. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1), in which both clocks run at 50 ns. Every flop is a scan flop. Chains never mix clock domains, never end on a synchronizer's first stage and hold at most about 600 flops. Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
