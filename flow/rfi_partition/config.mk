@@ -1,0 +1,79 @@
+# rfi_partition flow configuration
+
+RFI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RFI_FLOW_DIR := $(RFI_ROOT)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rfi_partition
+export DESIGN_NICKNAME = rfi_partition
+export RFI_LEVEL = rfi_partition
+export RFI_FLOW = 1
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(addprefix $(RFI_ROOT)/rtl/, \
+  common/rfi_pkg.sv common/rfi_clock_gate.sv common/rfi_reset_sync.sv common/rfi_sram_512x64.sv \
+  partition/rfi_input.sv partition/rfi_correlator.sv partition/rfi_updater.sv \
+  partition/rfi_canceller.sv partition/rfi_memory_port.sv partition/rfi_partition.sv)
+export SDC_FILE = $(RFI_ROOT)/constraints/rfi_partition.func.sdc
+
+# SRAM views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# Repair at the slow and the fast corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline, from the floorplan derivation in the flow guide
+export DIE_AREA ?= 0 0 984.0 1776.6
+export CORE_AREA ?= 4.8 7.56 979.2 1772.4
+
+# SRAM column against the north edge, from north: pin channel, SRAM 1 (MX), SRAM 0 (R0),
+# shared pin channel, SRAM 2 (MX), SRAM 3 (R0), then the logic region
+export RFI_NORTH_CHANNEL ?= 60.9
+export RFI_SHARED_CHANNEL ?= 90.3
+export RFI_SRAM_GAP ?= 4.2
+export RFI_SRAM_HALO ?= 4.8
+export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
+
+# Clock pin height on the east edge, where the insertion estimate is lowest
+export RFI_CLOCK_Y ?= 850.0
+
+# Tracks, pins and grid
+export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
+export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/rfi_partition/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/rfi_partition/macros.tcl
+export PDN_TCL = $(RFI_FLOW_DIR)/rfi_partition/pdn.tcl
+export POST_PDN_TCL = $(RFI_FLOW_DIR)/common/reserve_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan flops before the grid, chains after global placement
+export POST_FLOORPLAN_TCL = $(RFI_FLOW_DIR)/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/scan_stitch.tcl
+export RFI_SCAN_PORTS = 0:clk_core 1:clk_core 2:clk_core 3:clk_core
+
+# Placement rules before every legalization
+export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PRE_RESIZE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Repair margins
+export SETUP_SLACK_MARGIN ?= 0.0
+export HOLD_SLACK_MARGIN ?= 0.03
+export TNS_END_PERCENT ?= 100
