@@ -248,6 +248,42 @@ def test_twin_agrees():
     assert not mismatches, "%d of %d lines differ between the languages" % (len(mismatches), len(want))
 
 
+# Pairing and start rules that no case reaches
+def stream(head, numbers):
+    blocks = list(head)
+    for number in numbers:
+        for _ in range(2):
+            blocks += [rfi_model.Block(channel, number % 4) for channel in range(64)]
+    return blocks
+
+
+def test_skipped_dump_and_missed_start():
+    say("rules: a dump of 4 while 3 awaits its dump drops 3; a link that carries the start number misses")
+    head = [rfi_model.Block(62, 0), rfi_model.Block(63, 1)]
+    blocks = stream(head, (2, 3, 4)) + [rfi_model.Block(0, 1)]
+    end = [sum(b.length for b in blocks[:2 + 128 * k]) for k in (1, 3)]
+    dumps = [rfi_model.Dump(2, 0, end[0]), rfi_model.Dump(0, 0, end[1])]
+    scenario = rfi_model.Scenario(1, 2, 0, 0, 0, [0] * 4, [list(blocks) for _ in range(4)], dumps)
+    for label, timing in rfi_model.TIMINGS.items():
+        model = rfi_model.Model(scenario, timing).simulate()
+        got = (model.status, model.integration_count, model.dumps_corrected, model.dumps_passed, model.dump_outcomes)
+        say("  skipped dump, %s timing: STATUS 0x%03X, INTEGRATIONS %d, corrected %d, passed %d, %s" % ((label,) + got))
+        assert got == (rfi_model.DUMP_SKIPPED, 3, 2, 0, ["corrected", "corrected"]), "skipped dump not handled"
+
+    ahead = [rfi_model.Block(60, 2), rfi_model.Block(61, 2), rfi_model.Block(62, 1), rfi_model.Block(63, 1)]
+    behind = [rfi_model.Block(60, 0), rfi_model.Block(61, 0), rfi_model.Block(62, 1), rfi_model.Block(63, 1)]
+    tail = [rfi_model.Block(channel, 2) for channel in range(64)]
+    links = [stream(behind + tail, (3,)) + [rfi_model.Block(0, 0)] for _ in range(3)]
+    links.append(stream(ahead + tail, (3,)) + [rfi_model.Block(0, 0)])
+    end = sum(b.length for b in links[0][:4 + 64 + 128])
+    scenario = rfi_model.Scenario(2, 2, 0, 0, 0, [0] * 4, links, [rfi_model.Dump(3, 0, end)])
+    for label, timing in rfi_model.TIMINGS.items():
+        model = rfi_model.Model(scenario, timing).simulate()
+        got = (model.status, model.integration_count, model.dumps_corrected, model.dumps_passed)
+        say("  missed start, %s timing: STATUS 0x%03X, INTEGRATIONS %d, corrected %d, passed %d" % ((label,) + got))
+        assert got == (rfi_model.START_MISSED | rfi_model.ABORTED, 1, 1, 0), "missed start not handled"
+
+
 # Committed cases against the model
 def test_cases_match_model():
     folder = os.path.join(ROOT, "tests", "cases")
@@ -267,6 +303,7 @@ TESTS = [
     test_gain_exact,
     test_correction_exact,
     test_twin_agrees,
+    test_skipped_dump_and_missed_start,
     test_cases_match_model,
 ]
 
