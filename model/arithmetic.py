@@ -8,9 +8,6 @@ arrays that ``stimulus.block`` returns.
 
 import numpy as np
 
-HALF_MASK = 0xFFFFFFFF
-BLOCK_SAMPLES = 256
-
 
 def sat(x, bits):
     high = (1 << (bits - 1)) - 1
@@ -21,11 +18,6 @@ def shift(x, t):
     if t >= 0:
         return x << t
     return (x + (1 << (-t - 1))) >> -t
-
-
-def to_signed(x, bits):
-    x &= (1 << bits) - 1
-    return x - (1 << bits) if x >> (bits - 1) else x
 
 
 # Correlator block sums

@@ -16,8 +16,6 @@ HEADER = "// written by model/gen_cases.py from the reference model; do not edit
 FRAMES = 2
 BLOCKS_PER_LINK = 1024
 
-ALL_STATUS = 0x1FF
-
 
 # Stream building
 def frame(number, channels=range(rm.LOCAL_CHANNELS), **fields):
@@ -43,17 +41,6 @@ def wrap(blocks):
     for block in blocks:
         block.number %= 4
     return blocks
-
-
-def position(blocks, number, frame_index, channel):
-    """Index of a block within the list by its source number, frame within that number and channel."""
-    seen = -1
-    for index, block in enumerate(blocks):
-        if block.number == number and block.channel == 0:
-            seen += 1
-        if block.number == number and seen == frame_index and block.channel == channel:
-            return index
-    raise ValueError("no block %d/%d/%d" % (number, frame_index, channel))
 
 
 def loudest_beam_channel(seed, partition):

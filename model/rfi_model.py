@@ -1,24 +1,18 @@
 #!/usr/bin/env python3
 # Gastropod-RFI reference model
 
-"""Transaction-level reference model of Gastropod-RFI.
+"""Block-level reference model of Gastropod-RFI.
 
-The model follows the specification at block level: every partition's link
-is a list of blocks, and the sequencer, the corrector and the dumps are
-events in core cycles. Values are bit-exact (see ``arithmetic``). Times are
-estimates from a set of latencies (``Timing``), because the specification
-leaves them open. A case is sound only if its expectations are the same
-under every timing of ``TIMINGS``, which ``model/gen_cases.py`` checks.
-
-Run ``python3 model/rfi_model.py tests/cases/NAME`` to recompute a case
-from its scenario file and compare it with the expected files.
+Values are bit-exact. Event times are estimates from latencies that the
+specification leaves open (``Timing``), so a case holds only if it comes
+out the same under every entry of ``TIMINGS``.
 """
 
 import heapq
 import os
 import sys
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -135,7 +129,6 @@ class Integration:
         self.generation = generation
         self.number = number
         self.started = set()
-        self.ended = set()
         self.updates = 0
         self.done = False
         self.aborted = False
@@ -177,7 +170,6 @@ class Partition:
         self.power = [np.zeros(LOCAL_CHANNELS, dtype=np.int64) for _ in range(2)]
         self.written = [np.zeros(LOCAL_CHANNELS, dtype=bool) for _ in range(2)]
         self.block_gains = []
-        self.block_times = []
 
     @property
     def target_bank(self):
@@ -343,7 +335,6 @@ class Model:
         else:
             gains = [(0, 0)] * LANES
         partition.block_gains.append(tuple(gains))
-        partition.block_times.append(time)
 
         # Advance the link
         before = partition.samples
@@ -413,7 +404,6 @@ class Model:
             self.at(time + self.timing.write, self.report, partition, channel, intg)
             if channel == LOCAL_CHANNELS - 1:
                 partition.ended = True
-                intg.ended.add(partition.index)
 
     def partition_error(self, time, partition, reason):
         self.log(time, "link %d: %s, abort" % (partition.index, reason))

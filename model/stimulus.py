@@ -298,10 +298,6 @@ def pair_antennas(pair):
     return a, a + pair
 
 
-def pair_index(a, b):
-    return a * ANTENNAS - a * (a - 1) // 2 + (b - a)
-
-
 # Cleaned-beam block hash
 def fnv_beam(h, word, lanes=LANES):
     for i in range(3 * lanes):
