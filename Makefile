@@ -2,17 +2,103 @@
 
 ROOT := $(abspath .)
 BUILD ?= $(ROOT)/build/flow
+VARIANT ?= base
 NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(BUILD)/$(1) \
-  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=$(or $(VARIANT),base)
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=$(VARIANT)
+RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT)
+LOGS = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(VARIANT)
+VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
+VIEW_STAGE ?= 3_place
 
-.PHONY: partition-synth partition-floorplan partition-place
+.PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
+  partition-check partition-ci-check partition-early partition-clean \
+  top-synth top-floorplan top-global top-place top-check top-ci-check top-early top-clean \
+  check-selftest ci-flow
 
+# Partition stages, each saving its database under build/flow/rfi_partition
 partition-synth:
 	$(call ORFS,rfi_partition) synth
 
 partition-floorplan:
 	$(call ORFS,rfi_partition) floorplan
 
+partition-global:
+	$(call ORFS,rfi_partition) $(call RESULTS,rfi_partition)/3_3_place_gp.odb
+
 partition-place:
 	$(call ORFS,rfi_partition) place
+
+# Restart from a stage: make partition-clean STAGE=floorplan (synth, floorplan, place)
+partition-clean:
+	$(call ORFS,rfi_partition) clean_$(STAGE)
+
+# Timing views and abstract, one corner a session
+partition-views:
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs='$$(SLOW_LIB_FILES)';; fast) libs='$$(FAST_LIB_FILES)';; *) libs='$$(LIB_FILES)';; esac; \
+	  $(call ORFS,rfi_partition) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RFI_VIEW_CORNER=$$corner "RFI_VIEW_LIBS=$$libs" RFI_VIEW_DIR=$(VIEWS) \
+	    RFI_VIEW_ODB=$(call RESULTS,rfi_partition)/$(VIEW_STAGE).odb \
+	    RFI_VIEW_SPEF=$(call RESULTS,rfi_partition)/$(VIEW_STAGE).spef || exit 1; \
+	  test -s $(VIEWS)/rfi_partition_$$corner.lib || exit 1; \
+	done
+	test -s $(VIEWS)/rfi_partition.lef
+
+partition-check:
+	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_place.odb
+
+# Top stages, on the partition's views
+top-synth:
+	$(call ORFS,gastropod_rfi) synth
+
+top-floorplan:
+	$(call ORFS,gastropod_rfi) floorplan
+
+top-global:
+	$(call ORFS,gastropod_rfi) $(call RESULTS,gastropod_rfi)/3_3_place_gp.odb
+
+top-place:
+	$(call ORFS,gastropod_rfi) place
+
+top-clean:
+	$(call ORFS,gastropod_rfi) clean_$(STAGE)
+
+top-check:
+	python3 scripts/check_floorplan.py gastropod_rfi $(call RESULTS,gastropod_rfi)/3_place.odb
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies
+%-ci-check: LEVEL = $(if $(filter top,$*),gastropod_rfi,rfi_partition)
+%-ci-check: STAGE_ODB ?= 3_3_place_gp
+%-ci-check:
+	$(call ORFS,$(LEVEL)) run RUN_SCRIPT=$(ROOT)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+	  RFI_CHECK_ODB=$(call RESULTS,$(LEVEL))/$(STAGE_ODB).odb
+	@if grep -E "STA-[0-9]+\].* not found|Error:|\[ERROR" $(call LOGS,$(LEVEL))/ci_check.log; then \
+	  echo "FAIL: constraints name objects that do not exist, or the check stopped"; exit 1; fi
+	@grep -q "CI checks: 0 failing" $(call LOGS,$(LEVEL))/ci_check.log || { echo "FAIL: see $(call LOGS,$(LEVEL))/ci_check.log"; exit 1; }
+	@echo "PASS: $(LEVEL) constraints, macros and supplies"
+
+# Sign-off's early checks, each level in its own folder
+partition-early:
+	signoff run signoff/rfi_partition.toml --early $(call RESULTS,rfi_partition)/$(or $(STAGE_ODB),3_3_place_gp).odb \
+	  --out build/flow/early/rfi_partition
+
+top-early:
+	signoff run signoff/gastropod_rfi.toml --early $(call RESULTS,gastropod_rfi)/1_2_yosys.v \
+	  --out build/flow/early/gastropod_rfi
+
+# The check script must catch every defect it is shown
+check-selftest:
+	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_place.odb --self-test
+
+# CI: partition through global placement with its checks, top synthesis, early sign-off of both
+ci-flow: VARIANT = ci
+ci-flow:
+	$(MAKE) partition-synth partition-global VARIANT=ci
+	$(MAKE) partition-ci-check VARIANT=ci
+	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_3_place_gp.odb --stage global
+	$(MAKE) top-synth VARIANT=ci
+	$(MAKE) partition-early VARIANT=ci
+	$(MAKE) top-early VARIANT=ci

@@ -17,8 +17,11 @@ if {![info exists ::env(RFI_FLOW)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Port electrical environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Port electrical environment. The block's timing views are written without the
+# driving cell (RFI_VIEWS), which would otherwise count into every arc of the view.
+if {![info exists ::env(RFI_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets against the mean register clock arrival

@@ -35,9 +35,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline, from the floorplan derivation in the flow guide
-export DIE_AREA ?= 0 0 984.0 1776.6
-export CORE_AREA ?= 4.8 7.56 979.2 1772.4
+# Outline from the first placement: (365,255 um2 of cells + 4 x 150,102 um2 of SRAM) / 0.52
+# = 1,857,000 um2. The width of 1032 um (side channel 233 um) follows from the top: with
+# 24 um channels the partition step of 1056 um is 20 TopMetal1 pitches, and the 2:1 die
+# then leaves the north strip the area that the top needs. Both sides are multiples of
+# five track pitches (2.4 um across, 2.1 um up).
+export DIE_AREA ?= 0 0 1032.0 1799.7
+export CORE_AREA ?= 4.8 7.56 1027.2 1795.5
 
 # SRAM column against the north edge, from north: pin channel, SRAM 1 (MX), SRAM 0 (R0),
 # shared pin channel, SRAM 2 (MX), SRAM 3 (R0), then the logic region
@@ -47,8 +51,9 @@ export RFI_SRAM_GAP ?= 4.2
 export RFI_SRAM_HALO ?= 4.8
 export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
 
-# Clock pin height on the east edge, where the insertion estimate is lowest
-export RFI_CLOCK_Y ?= 850.0
+# Clock pin edge and position, where the insertion estimate is lowest
+export RFI_CLOCK_EDGE ?= west
+export RFI_CLOCK_AT ?= 1070.0
 
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
@@ -62,13 +67,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Scan flops before the grid, chains after global placement
 export POST_FLOORPLAN_TCL = $(RFI_FLOW_DIR)/common/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/global_place_post.tcl
 export RFI_SCAN_PORTS = 0:clk_core 1:clk_core 2:clk_core 3:clk_core
 
 # Placement rules before every legalization
 export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_RESIZE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export POST_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/connect.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1

@@ -13,14 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (Metal4 every 2.4 um from 0.96, Metal5 every 2.1 um from 0.84)
 source $::env(RFI_FLOW_DIR)/rfi_partition/geometry.tcl
 
-# Standard cell grid: rails, Metal4 and Metal5 straps, TopMetal1 pins
+# Standard cell grid: rails, Metal4 and Metal5 straps, TopMetal1 pins. The TopMetal1
+# pitch divides the partition step at the top, whose straps continue these.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.6 -pitch 48.0 -spacing 22.4 \
   -offset [expr {26.16 - $core_x0}]
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 42.0 -spacing 19.6 \
   -offset [expr {24.99 - $core_y0}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 96.0 -spacing 44.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 52.8 -spacing 22.4 \
   -offset [expr {40.0 - $core_x0}]
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}

@@ -11,5 +11,7 @@ place_edge_pins south [port_names {smp_ant* smp_ref* smp_beam* smp_chan* smp_fir
 place_edge_pins north [port_names {bout_* stat_* intg_* cfg_* mem_* rst_core_n test_mode scan_en scan_in* scan_out*}] \
   $channel_x0 $core_x1 {Metal2 Metal4}
 
-# Clock on the east edge at the height of the lowest insertion estimate
-place_edge_pins east [port_names clk_core] [expr {$::env(RFI_CLOCK_Y) - 0.21}] [expr {$::env(RFI_CLOCK_Y) + 0.21}] {Metal3}
+# Clock where the insertion estimate is lowest
+set clock_layer [expr {$::env(RFI_CLOCK_EDGE) in {north south} ? "Metal2" : "Metal3"}]
+place_edge_pins $::env(RFI_CLOCK_EDGE) [port_names clk_core] \
+  [expr {$::env(RFI_CLOCK_AT) - 0.24}] [expr {$::env(RFI_CLOCK_AT) + 0.24}] $clock_layer

@@ -1,0 +1,25 @@
+# Timing view and abstract of a placed or routed block, one corner a session
+
+# Load the stage's database with the one corner's libraries
+foreach lib $::env(RFI_VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RFI_VIEW_ODB)
+set ::env(RFI_VIEWS) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate wires from placement until the block is routed
+if {[file exists $::env(RFI_VIEW_SPEF)]} {
+  read_spef $::env(RFI_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Write the view and, once, the abstract
+file mkdir $::env(RFI_VIEW_DIR)
+write_timing_model -library_name rfi_partition_$::env(RFI_VIEW_CORNER) \
+  $::env(RFI_VIEW_DIR)/rfi_partition_$::env(RFI_VIEW_CORNER).lib
+if {$::env(RFI_VIEW_CORNER) eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RFI_VIEW_DIR)/rfi_partition.lef
+}

@@ -1,0 +1,83 @@
+# gastropod_rfi flow configuration
+
+RFI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RFI_FLOW_DIR := $(RFI_ROOT)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+PARTITION_VIEWS ?= $(RFI_ROOT)/build/flow/rfi_partition/views/base
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = gastropod_rfi
+export DESIGN_NICKNAME = gastropod_rfi
+export RFI_LEVEL = gastropod_rfi
+export RFI_FLOW = 1
+
+# Sources; the partition elaborates as a black box and is read by its views
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(addprefix $(RFI_ROOT)/rtl/, \
+  common/rfi_pkg.sv common/rfi_clock_gate.sv common/rfi_reset_sync.sv common/rfi_sram_256x32.sv \
+  common/rfi_sram_512x64.sv partition/rfi_input.sv partition/rfi_correlator.sv partition/rfi_updater.sv \
+  partition/rfi_canceller.sv partition/rfi_memory_port.sv partition/rfi_partition.sv \
+  top/rfi_axi_slave.sv top/rfi_control_bridge.sv top/rfi_registers.sv top/rfi_reciprocal.sv \
+  top/rfi_sequencer.sv top/rfi_fetch_router.sv top/rfi_vis_corrector.sv top/gastropod_rfi.sv)
+export SYNTH_BLACKBOXES = rfi_partition
+export SDC_FILE = $(RFI_ROOT)/constraints/gastropod_rfi.func.sdc
+
+# SRAM and partition views
+# (synthesis needs no partition views, so they join only once written)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(wildcard $(PARTITION_VIEWS)/rfi_partition.lef)
+# The partition's SRAM Liberty only lets its RTL elaborate as a black box
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(PARTITION_VIEWS)/rfi_partition_typ.lib) \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export LOAD_ADDITIONAL_FILES = 0
+
+# Repair at the slow and the fast corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(PARTITION_VIEWS)/rfi_partition_slow.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(wildcard $(PARTITION_VIEWS)/rfi_partition_fast.lib)
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline: four partitions of 1032 um with 24 um channels and 12 um margins, 2:1
+export DIE_AREA ?= 0 0 4224.0 2112.0
+export CORE_AREA ?= 12.0 7.56 4212.0 2104.2
+export RFI_PARTITION_X ?= 12.0
+export RFI_PARTITION_Y ?= 8.4
+export RFI_PARTITION_CHANNEL ?= 24.0
+export RFI_SRAM_HALO ?= 4.8
+export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
+
+# Tracks, pins and grid
+export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
+export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/macros.tcl
+export PDN_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pdn.tcl
+export POST_PDN_TCL = $(RFI_FLOW_DIR)/common/reserve_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan flops before the grid, the top's own chains after global placement
+export POST_FLOORPLAN_TCL = $(RFI_FLOW_DIR)/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/global_place_post.tcl
+export RFI_SCAN_PORTS = 16:clk_core 17:clk_core 18:clk_core 19:clk_core 20:clk_core 21:clk_core 22:clk_ctrl
+
+# Placement rules before every legalization
+export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PRE_RESIZE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export POST_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/connect.tcl
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Repair margins
+export SETUP_SLACK_MARGIN ?= 0.0
+export HOLD_SLACK_MARGIN ?= 0.03
+export TNS_END_PERCENT ?= 100

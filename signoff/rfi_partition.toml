@@ -1,0 +1,67 @@
+# Gastropod-RFI partition
+include = "signoff/rfi_partition.limits.toml"
+design = "designs/rfi_partition.json"
+
+[files]
+synth = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/1_2_yosys.v"
+odb = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.odb"
+gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfi_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfi_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Port budgets, derived from the top's. A sample link bit crosses the top's
+# input buffer and about 50 um of wire from the die's south edge (0.4 ns on top of
+# the top's 3.4 ns), a cleaned beam crosses the north strip (0.6 ns on top of 4.2 ns).
+# Ports facing the top's logic leave it a little over half the period for the
+# buffered run along the strip. Test controls cross the strip from the west edge.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["mem_req_valid", "mem_req_write", "mem_req_sram*", "mem_req_addr*", "mem_req_wdata*", "intg_report_ready", "intg_release_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["smp_ready"]
+modes = ["func"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["bout_*"]
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+# Shift budgets: the top's 40% and 50% plus 1 ns of its own buffers and wires
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 42.0]
+output_pct = [0.0, 52.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched by location after global placement"
