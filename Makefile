@@ -70,15 +70,21 @@ top-check:
 	python3 scripts/check_floorplan.py gastropod_rfi $(call RESULTS,gastropod_rfi)/3_place.odb
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies
-%-ci-check: LEVEL = $(if $(filter top,$*),gastropod_rfi,rfi_partition)
-%-ci-check: STAGE_ODB ?= 3_3_place_gp
-%-ci-check:
-	$(call ORFS,$(LEVEL)) run RUN_SCRIPT=$(ROOT)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
-	  RFI_CHECK_ODB=$(call RESULTS,$(LEVEL))/$(STAGE_ODB).odb
-	@if grep -E "STA-[0-9]+\].* not found|Error:|\[ERROR" $(call LOGS,$(LEVEL))/ci_check.log; then \
+STAGE_ODB ?= 3_3_place_gp
+define CI_CHECK
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+	  RFI_CHECK_ODB=$(call RESULTS,$(1))/$(STAGE_ODB).odb
+	@if grep -E "STA-[0-9]+\].* not found|Error:|\[ERROR" $(call LOGS,$(1))/ci_check.log; then \
 	  echo "FAIL: constraints name objects that do not exist, or the check stopped"; exit 1; fi
-	@grep -q "CI checks: 0 failing" $(call LOGS,$(LEVEL))/ci_check.log || { echo "FAIL: see $(call LOGS,$(LEVEL))/ci_check.log"; exit 1; }
-	@echo "PASS: $(LEVEL) constraints, macros and supplies"
+	@grep -q "CI checks: 0 failing" $(call LOGS,$(1))/ci_check.log || { echo "FAIL: see $(call LOGS,$(1))/ci_check.log"; exit 1; }
+	@echo "PASS: $(1) constraints, macros and supplies"
+endef
+
+partition-ci-check:
+	$(call CI_CHECK,rfi_partition)
+
+top-ci-check:
+	$(call CI_CHECK,gastropod_rfi)
 
 # Sign-off's early checks, each level in its own folder
 partition-early:

@@ -570,7 +570,7 @@ def move_sample_pin(design):
     odb.dbBPin.destroy(bpin)
     bpin = odb.dbBPin.create(bterm)
     odb.dbBox.create(bpin, layer, box.xMin(), design.die.yMax() - height, box.xMax(), design.die.yMax())
-    bpin.setPlacementStatus("FIXED")
+    bpin.setPlacementStatus("FIRM")
 
 
 def strap_on_track(design):

@@ -14,17 +14,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set failures 0
 
-# Report every unconstrained endpoint
-puts "Unconstrained endpoints:"
-set unconstrained [sta::find_unconstrained_endpoints]
-foreach pin [lrange $unconstrained 0 19] {
-  puts "  [get_full_name $pin]"
+# Unconstrained endpoints, unclocked registers, loops and clock faults
+sta::redirect_string_begin
+set clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks]
+set findings [split [string trim [sta::redirect_string_end]] "\n"]
+foreach line [lrange $findings 0 29] {
+  puts "  $line"
 }
-puts "  [llength $unconstrained] in all"
-if {[llength $unconstrained]} {
+puts "check_setup: [expr {$clean ? {clean} : "[llength $findings] lines of findings"}]"
+if {!$clean} {
   incr failures
 }
-check_setup -verbose
+
+# Inputs without a delay, except the asynchronous resets that set_max_delay bounds
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set missing {}
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> name] && $name ni $::env(RFI_ASYNC_INPUTS)} {
+    lappend missing $name
+  }
+}
+puts "Inputs without a delay: [llength $missing] [lrange $missing 0 9]"
+if {[llength $missing]} {
+  incr failures
+}
 
 # Macros fixed inside the core, on the manufacturing grid and apart
 set block [ord::get_db_block]
@@ -73,7 +87,9 @@ if {$loose} {
   incr failures
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  # Cells are legalized only after global placement: judge the grid and macros there
+  set stage [expr {[string match *3_3_place_gp* $::env(RFI_CHECK_ODB)] ? "-floorplanning" : ""}]
+  if {[catch {check_power_grid -net $net {*}$stage} message]} {
     puts "Supply $net: $message"
     incr failures
   } else {

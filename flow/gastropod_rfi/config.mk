@@ -11,6 +11,7 @@ export DESIGN_NAME = gastropod_rfi
 export DESIGN_NICKNAME = gastropod_rfi
 export RFI_LEVEL = gastropod_rfi
 export RFI_FLOW = 1
+export RFI_ASYNC_INPUTS = rst_core_n rst_ctrl_n
 
 # Sources; the partition elaborates as a black box and is read by its views
 export SYNTH_HDL_FRONTEND = slang

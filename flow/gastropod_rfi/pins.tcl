@@ -4,15 +4,16 @@ source $::env(RFI_FLOW_DIR)/gastropod_rfi/geometry.tcl
 source $::env(RFI_FLOW_DIR)/common/pins.tcl
 
 # Put a port straight across the die edge from the partition pin that it feeds
-proc place_over_partition_pin {port index mterm_name edge} {
-  global block dbu partition_master partition_x
-  set mterm [$partition_master findMTerm $mterm_name]
+proc place_over_partition_pin {port offset mterm_name edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mterm [[[ord::get_db] findMaster rfi_partition] findMTerm $mterm_name]
   if {$mterm eq "NULL"} {
     error "rfi_partition has no pin $mterm_name for $port"
   }
   set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
   set layer [[$box getTechLayer] getName]
-  set x [expr {$partition_x($index) + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set x [expr {$offset + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set die [$block getDieArea]
   set length 0.8
   if {$edge eq "south"} {
@@ -26,10 +27,10 @@ proc place_over_partition_pin {port index mterm_name edge} {
 # Sample links under their partition, cleaned beams above it
 for {set index 0} {$index < 4} {incr index} {
   foreach port [port_names "smp${index}_*"] {
-    place_over_partition_pin $port $index [regsub "^smp${index}_" $port smp_] south
+    place_over_partition_pin $port $partition_x($index) [regsub "^smp${index}_" $port smp_] south
   }
   foreach port [port_names "bout${index}_*"] {
-    place_over_partition_pin $port $index [regsub "^bout${index}_" $port bout_] north
+    place_over_partition_pin $port $partition_x($index) [regsub "^bout${index}_" $port bout_] north
   }
 }
 

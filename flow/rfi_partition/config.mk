@@ -10,6 +10,7 @@ export DESIGN_NAME = rfi_partition
 export DESIGN_NICKNAME = rfi_partition
 export RFI_LEVEL = rfi_partition
 export RFI_FLOW = 1
+export RFI_ASYNC_INPUTS = rst_core_n
 
 # Sources
 export SYNTH_HDL_FRONTEND = slang
@@ -52,8 +53,8 @@ export RFI_SRAM_HALO ?= 4.8
 export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
 
 # Clock pin edge and position, where the insertion estimate is lowest
-export RFI_CLOCK_EDGE ?= west
-export RFI_CLOCK_AT ?= 1070.0
+export RFI_CLOCK_EDGE ?= east
+export RFI_CLOCK_AT ?= 900.0
 
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
