@@ -375,7 +375,7 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - ``STATE``
      - RO
      - 0
-     - Bits 3:0 partition p started; bit 4 armed; bits 6:5 integration number of the last start; bits 11:8 integration number n ended and awaiting its dump.
+     - Bit p (0 to 3) is set while partition p has started. Bit 4 is set while a start is armed. Bits 6:5 hold the number of the last start that was armed. Bit 8+n is set while integration n is done and awaits its dump.
    * - 0x00010
      - ``INTEGRATIONS``
      - RO

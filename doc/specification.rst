@@ -23,7 +23,7 @@ The input stage counts samples within a block and follows the channel order. A f
 * a block whose ``smp_chan`` is not the previous block's channel plus one, modulo 64;
 * ``smp_chan`` changing within a block.
 
-The first ``smp_first`` after a core reset is accepted for any channel. A framing error pulses ``stat_frame_error``, discards the block in which it occurred, and counting restarts at the next ``smp_first``.
+The first ``smp_first`` after a core reset is accepted for any channel. A framing error pulses ``stat_frame_error`` once and discards the block in which it occurs. A block whose first sample is itself the error (a wrong channel, or an ``smp_first`` that cuts the previous block short) is discarded too, and counting resumes at the next ``smp_first`` that follows its channel. While idle or armed a framing error changes nothing else. While started it aborts the integration.
 
 Start
 ~~~~~
@@ -47,7 +47,7 @@ On ``cfg_abort`` a partition becomes idle, frees the bank it was accumulating, a
 Gain banks
 ~~~~~~~~~~
 
-SRAM 3 holds two gain banks. The canceller reads the clean bank. Gains are written into the other bank, the target bank. Every (bank, channel) pair has a written flag in flops. A core reset clears all flags, and a flag is set by the write of the channel's last gain word in that bank.
+SRAM 3 holds two gain banks. The canceller reads the clean bank. Gains are written into the other bank, the target bank. After a core reset the clean bank is bank 0. Every (bank, channel) pair has a written flag in flops. A core reset clears all flags, and a flag is set by the write of the channel's last gain word in that bank. A channel whose reference power is zero gets zero gains, which are written like any others and set the flag.
 
 * At the start of every integration the target bank's flags are cleared.
 * At the start that follows a normal end, the banks swap first: the old target bank, which holds the gains of the integration that has just ended, becomes the clean bank.
@@ -63,7 +63,7 @@ Ready rules
 * before the first sample of an integration whose accumulator bank has not been released (for a started partition at the last sample of its last frame, and for an armed partition at every frame start, with bank s mod 2);
 * before the first sample of a block of channel c, while started after a normal end, while channel c's flag in the clean bank is clear.
 
-Both holds need a late visibility dump, because the sequencer writes the gains of integration n only once the dump of n-1 has ended.
+At the first sample of an integration that follows a normal end, both holds apply: the bank must be released, and channel 0's flag must be set in the bank that becomes the clean bank at that step. If no step follows a normal end, the banks do not swap until it comes. Both holds need a late visibility dump, because the sequencer writes the gains of integration n only once the dump of n-1 has ended.
 
 Reports and release
 ~~~~~~~~~~~~~~~~~~~
@@ -75,7 +75,7 @@ Sequencer
 
 For each report of channel c of partition p, the sequencer reads the reference power P and the beam cross-powers Y_b (b < ``LANES``) of bank n mod 2 from SRAM 2, computes the reciprocal, writes it into the reciprocal SRAM at global channel 64p + c, computes the gains and writes them into SRAM 3 of partition p in the reported bank. A reciprocal is written only when no integration is done and awaiting its dump, so the dump of n-1 always reads the reciprocals of n-1. Reports of the four partitions are served round-robin.
 
-Integration n is done when all four partitions have reported channel 63 of n and every update has been written. ``INTEGRATIONS`` then counts up, and n awaits its dump.
+Integration n is done when all four partitions have reported channel 63 of n and every update has been written. ``INTEGRATIONS`` then counts up, and n awaits its dump until the dump's ``vin_last`` has been transferred (or the dump is skipped). Reciprocal writes for the next integration resume only then.
 
 Dump pairing
 ~~~~~~~~~~~~
@@ -89,9 +89,9 @@ The corrector pairs each dump by ``vin_intg`` = m with these rules, checked at t
      - Outcome
    * - m is done and awaits its dump
      - Corrected. After ``vin_last``, bank m mod 2 is released in all four partitions and ``DUMPS_CORRECTED`` counts up.
-   * - m is running or ended with updates pending
+   * - m has started in at least one partition and is not done
      - ``vin_ready`` stays low until m is done, then as above.
-   * - any other m
+   * - any other m, including a number that is armed but has not started anywhere
      - Passed uncorrected. ``STATUS.dump_uncorrected`` is set and ``DUMPS_PASSED`` counts up.
 
 If another integration is done and awaits its dump when the dump of m begins, and m is not that integration, the waiting one is dropped: its bank is released uncorrected and ``STATUS.dump_skipped`` is set. So a dump of a later integration is never blocked by one that the X-engine skipped, and the partitions are never held for good.
