@@ -14,7 +14,7 @@ VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
 VIEW_STAGE ?= 3_place
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
-  partition-check partition-ci-check partition-early partition-clean \
+  partition-check partition-ci-check partition-early partition-clean partition-timing top-timing \
   top-synth top-floorplan top-global top-place top-check top-ci-check top-early top-clean \
   check-selftest ci-flow
 
@@ -86,6 +86,25 @@ partition-ci-check:
 top-ci-check:
 	$(call CI_CHECK,gastropod_rfi)
 
+# Placement timing of each sign-off mode and corner, one session each, summary in timing_summary.txt
+define TIMING
+	rm -f $(call LOGS,$(1))/timing_summary.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) libs='$$(SLOW_LIB_FILES)';; *) libs='$$(FAST_LIB_FILES)';; esac; \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	    RFI_CHECK_ODB=$(call RESULTS,$(1))/$(or $(STAGE_ODB_TIMING),3_place).odb RFI_MODE=$$mode RFI_CORNER=$$corner \
+	    RFI_MODE_SDC=$(ROOT)/constraints/$(1).$$mode.sdc "RFI_CORNER_LIBS=$$libs" > /dev/null || exit 1; \
+	  grep -h "^SUMMARY" $(call LOGS,$(1))/timing_$${mode}_$$corner.log >> $(call LOGS,$(1))/timing_summary.txt || exit 1; \
+	done; done
+	cat $(call LOGS,$(1))/timing_summary.txt
+endef
+
+partition-timing:
+	$(call TIMING,rfi_partition)
+
+top-timing:
+	$(call TIMING,gastropod_rfi)
+
 # Sign-off's early checks, each level in its own folder
 partition-early:
 	signoff run signoff/rfi_partition.toml --early $(call RESULTS,rfi_partition)/$(or $(STAGE_ODB),3_3_place_gp).odb \
@@ -99,12 +118,14 @@ top-early:
 check-selftest:
 	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_place.odb --self-test
 
-# CI: partition through global placement with its checks, top synthesis, early sign-off of both
+# CI: partition through global placement with its checks, views from there for the top's
+# synthesis, early sign-off of both levels
 ci-flow: VARIANT = ci
 ci-flow:
 	$(MAKE) partition-synth partition-global VARIANT=ci
 	$(MAKE) partition-ci-check VARIANT=ci
 	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_3_place_gp.odb --stage global
+	$(MAKE) partition-views VARIANT=ci VIEW_STAGE=3_3_place_gp
 	$(MAKE) top-synth VARIANT=ci
 	$(MAKE) partition-early VARIANT=ci
 	$(MAKE) top-early VARIANT=ci

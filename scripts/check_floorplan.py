@@ -612,6 +612,9 @@ def main():
                         help="also plant each known defect in a fresh copy and require its check to fail")
     args = parser.parse_args()
     config = read_config(args.level)
+    if not os.path.isfile(args.odb):
+        print(f"FAIL: {args.odb} does not exist")
+        sys.exit(1)
 
     print(f"Checking {args.odb} as {args.level} after {args.stage}")
     failed = report(run_checks(Design(args.odb), args.level, config, args.stage))

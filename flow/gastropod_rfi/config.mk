@@ -4,7 +4,7 @@ RFI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export RFI_FLOW_DIR := $(RFI_ROOT)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
-PARTITION_VIEWS ?= $(RFI_ROOT)/build/flow/rfi_partition/views/base
+PARTITION_VIEWS ?= $(RFI_ROOT)/build/flow/rfi_partition/views/$(FLOW_VARIANT)
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = gastropod_rfi
@@ -13,23 +13,17 @@ export RFI_LEVEL = gastropod_rfi
 export RFI_FLOW = 1
 export RFI_ASYNC_INPUTS = rst_core_n rst_ctrl_n
 
-# Sources; the partition elaborates as a black box and is read by its views
+# Sources; the partition is known only by its views
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(addprefix $(RFI_ROOT)/rtl/, \
   common/rfi_pkg.sv common/rfi_clock_gate.sv common/rfi_reset_sync.sv common/rfi_sram_256x32.sv \
-  common/rfi_sram_512x64.sv partition/rfi_input.sv partition/rfi_correlator.sv partition/rfi_updater.sv \
-  partition/rfi_canceller.sv partition/rfi_memory_port.sv partition/rfi_partition.sv \
   top/rfi_axi_slave.sv top/rfi_control_bridge.sv top/rfi_registers.sv top/rfi_reciprocal.sv \
   top/rfi_sequencer.sv top/rfi_fetch_router.sv top/rfi_vis_corrector.sv top/gastropod_rfi.sv)
-export SYNTH_BLACKBOXES = rfi_partition
 export SDC_FILE = $(RFI_ROOT)/constraints/gastropod_rfi.func.sdc
 
 # SRAM and partition views
-# (synthesis needs no partition views, so they join only once written)
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(wildcard $(PARTITION_VIEWS)/rfi_partition.lef)
-# The partition's SRAM Liberty only lets its RTL elaborate as a black box
-export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(PARTITION_VIEWS)/rfi_partition_typ.lib) \
-  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/rfi_partition.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/rfi_partition_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export LOAD_ADDITIONAL_FILES = 0
@@ -37,22 +31,23 @@ export LOAD_ADDITIONAL_FILES = 0
 # Repair at the slow and the fast corner
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(PARTITION_VIEWS)/rfi_partition_slow.lib)
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/rfi_partition_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(wildcard $(PARTITION_VIEWS)/rfi_partition_fast.lib)
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/rfi_partition_fast.lib
 
 # Synthesis
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline: four partitions of 1032 um with 24 um channels and 12 um margins, 2:1
+# Outline: four partitions of 1032 um with 24 um channels and 12 um margins, 2:1.
+# Two rows under the partitions take the sample link port buffers.
 export DIE_AREA ?= 0 0 4224.0 2112.0
 export CORE_AREA ?= 12.0 7.56 4212.0 2104.2
 export RFI_PARTITION_X ?= 12.0
-export RFI_PARTITION_Y ?= 8.4
+export RFI_PARTITION_Y ?= 21.0
 export RFI_PARTITION_CHANNEL ?= 24.0
 export RFI_SRAM_HALO ?= 4.8
-export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
+export TAPCELL_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/tapcell.tcl
 
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl

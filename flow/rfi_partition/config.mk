@@ -36,13 +36,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline from the first placement: (365,255 um2 of cells + 4 x 150,102 um2 of SRAM) / 0.52
-# = 1,857,000 um2. The width of 1032 um (side channel 233 um) follows from the top: with
-# 24 um channels the partition step of 1056 um is 20 TopMetal1 pitches, and the 2:1 die
-# then leaves the north strip the area that the top needs. Both sides are multiples of
-# five track pitches (2.4 um across, 2.1 um up).
-export DIE_AREA ?= 0 0 1032.0 1799.7
-export CORE_AREA ?= 4.8 7.56 1027.2 1795.5
+# Outline from the first placement at LANES = 1: (about 300,000 um2 of cells, 1.23 times the
+# 243,528 um2 of synthesis as at LANES = 2, + 4 x 150,102 um2 of SRAM) / 0.52 = 1,731,500 um2.
+# The width of 1032 um (side channel 233 um) follows from the top: with 24 um channels the
+# partition step of 1056 um is 20 TopMetal1 pitches, and the 2:1 die leaves the north strip
+# the area that the top needs. Both sides are multiples of five track pitches (2.4 um, 2.1 um).
+export DIE_AREA ?= 0 0 1032.0 1677.9
+export CORE_AREA ?= 4.8 7.56 1027.2 1673.7
 
 # SRAM column against the north edge, from north: pin channel, SRAM 1 (MX), SRAM 0 (R0),
 # shared pin channel, SRAM 2 (MX), SRAM 3 (R0), then the logic region
@@ -54,7 +54,7 @@ export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
 
 # Clock pin edge and position, where the insertion estimate is lowest
 export RFI_CLOCK_EDGE ?= east
-export RFI_CLOCK_AT ?= 900.0
+export RFI_CLOCK_AT ?= 830.0
 
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
