@@ -2,6 +2,9 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Clock nets above the leaf level stay on Metal4 and Metal5
+set_routing_layers -clock Metal4-Metal5
+
 # Derate crowded lower layers, which shortens detailed routing
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

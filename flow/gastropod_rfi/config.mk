@@ -77,3 +77,10 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export SETUP_SLACK_MARGIN ?= 0.0
 export HOLD_SLACK_MARGIN ?= 0.03
 export TNS_END_PERCENT ?= 100
+
+# Clock tree: IHP's fanout limit of 8 binds the leaves; repair follows in the hook
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_BUF_DISTANCE ?= 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_post.tcl
+export RFI_SDC = $(SDC_FILE)
