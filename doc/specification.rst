@@ -42,7 +42,9 @@ Abort
 
 An abort ends every integration that has not ended in all four partitions with its updates done. The sequencer aborts when a partition pulses ``stat_abort`` or ``stat_missed``, or when ``run`` is cleared. It stops its updates, waits for its memory requests to return, pulses ``cfg_abort`` to all four partitions, and releases both accumulator banks in every partition except the bank of an integration that is done and awaits its dump. It sets ``STATUS.aborted``. If ``run`` is still 1 it then arms a new start.
 
-On ``cfg_abort`` a partition becomes idle, frees the bank it was accumulating, and drops the integration's remaining reports. It keeps its current gain bank. Gains of an aborted integration are never used, because the gain bank changes only at a normal end. A dump of an aborted integration passes uncorrected.
+On ``cfg_abort`` a partition becomes idle, frees the bank it was accumulating, and drops the integration's remaining reports. A partition that aborts on its own error does the same. It keeps its current gain bank. A partition whose part of the aborted integration had already ended normally has already swapped banks, so it cleans with the gains of that integration that were written before the abort, and passes the other channels uncleaned because their flags are clear. A dump of an aborted integration passes uncorrected.
+
+Within one cycle a partition handles the transferred sample first, then ``cfg_abort``, then ``cfg_arm``, so an arm sees a sample transferred in the same cycle as already on the link. ``cfg_arm`` while started is ignored.
 
 Gain banks
 ~~~~~~~~~~
