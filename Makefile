@@ -129,3 +129,6 @@ ci-flow:
 	$(MAKE) top-synth VARIANT=ci
 	$(MAKE) partition-early VARIANT=ci
 	$(MAKE) top-early VARIANT=ci
+
+# Continuous integration
+include mk/ci.mk
