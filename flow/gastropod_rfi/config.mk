@@ -15,7 +15,8 @@ export RFI_ASYNC_INPUTS = rst_core_n rst_ctrl_n
 
 # Sources; the partition is known only by its views
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(addprefix $(RFI_ROOT)/rtl/, \
+RTL_DIR ?= $(RFI_ROOT)/rtl
+export VERILOG_FILES ?= $(addprefix $(RTL_DIR)/, \
   common/rfi_pkg.sv common/rfi_clock_gate.sv common/rfi_reset_sync.sv common/rfi_sram_256x32.sv \
   top/rfi_axi_slave.sv top/rfi_control_bridge.sv top/rfi_registers.sv top/rfi_reciprocal.sv \
   top/rfi_sequencer.sv top/rfi_fetch_router.sv top/rfi_vis_corrector.sv top/gastropod_rfi.sv)

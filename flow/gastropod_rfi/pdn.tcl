@@ -19,8 +19,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.6 -pitch 48.0 -spacing 22.4 \
   -offset [expr {26.16 - $core_x0}]
-add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 42.0 -spacing 19.6 \
-  -offset [expr {24.99 - $core_y0}]
+# The Metal5 pair straddles one reserved track, so that both straps land in the two
+# rows under the partitions, where pdngen would otherwise add straps off the track grid
+add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 42.0 -spacing 0.7 \
+  -offset [expr {10.29 - $core_y0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 52.8 -spacing 22.4 \
   -offset [expr {$::env(RFI_PARTITION_X) + 40.0 - $core_x0}]
 add_pdn_connect -grid core -layers {Metal1 Metal4}

@@ -14,7 +14,8 @@ export RFI_ASYNC_INPUTS = rst_core_n
 
 # Sources
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(addprefix $(RFI_ROOT)/rtl/, \
+RTL_DIR ?= $(RFI_ROOT)/rtl
+export VERILOG_FILES ?= $(addprefix $(RTL_DIR)/, \
   common/rfi_pkg.sv common/rfi_clock_gate.sv common/rfi_reset_sync.sv common/rfi_sram_512x64.sv \
   partition/rfi_input.sv partition/rfi_correlator.sv partition/rfi_updater.sv \
   partition/rfi_canceller.sv partition/rfi_memory_port.sv partition/rfi_partition.sv)
