@@ -15,7 +15,7 @@ VIEW_STAGE ?= 3_place
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
   partition-check partition-ci-check partition-early partition-clean partition-timing top-timing \
-  top-synth top-floorplan top-global top-place top-check top-ci-check top-early top-clean \
+  top-synth top-floorplan top-global top-place top-check top-ci-check top-early top-clean partition-repair top-repair \
   check-selftest ci-flow
 
 # Partition stages, each saving its database under build/flow/rfi_partition
@@ -62,6 +62,13 @@ top-global:
 
 top-place:
 	$(call ORFS,gastropod_rfi) place
+
+# Setup repair after placement, kept as 3_6_place_repair_timing beside 3_place
+partition-repair:
+	$(call ORFS,rfi_partition) place_repair_timing
+
+top-repair:
+	$(call ORFS,gastropod_rfi) place_repair_timing
 
 top-clean:
 	$(call ORFS,gastropod_rfi) clean_$(STAGE)
