@@ -20,3 +20,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The hardened partition, read by its abstract and per-corner timing views
+[[macro]]
+name = "rfi_partition"
+lef = "build/flow/rfi_partition/views/base/rfi_partition.lef"
+gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.gds"
+lib = { slow = "build/flow/rfi_partition/views/base/rfi_partition_slow.lib", typical = "build/flow/rfi_partition/views/base/rfi_partition_typ.lib", fast = "build/flow/rfi_partition/views/base/rfi_partition_fast.lib" }
