@@ -23,6 +23,10 @@ add_pdn_stripe -grid core -layer Metal4 -width 1.6 -pitch 48.0 -spacing 22.4 \
 # rows under the partitions, where pdngen would otherwise add straps off the track grid
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 42.0 -spacing 0.7 \
   -offset [expr {10.29 - $core_y0}]
+# Add a VDD strap beside the VSS strap in each channel between partitions. Without it
+# pdngen repairs the channel with a VDD strap at its centre, which lies on a reserved track.
+add_pdn_stripe -grid core -layer Metal4 -width 1.6 -pitch [expr {$partition_width + $channel}] -nets VDD \
+  -offset [expr {$partition_x(0) + $partition_width + 9.36 - $core_x0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 52.8 -spacing 22.4 \
   -offset [expr {$::env(RFI_PARTITION_X) + 40.0 - $core_x0}]
 add_pdn_connect -grid core -layers {Metal1 Metal4}
