@@ -346,7 +346,7 @@ Configuration and status
 Registers
 ---------
 
-Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed read as zero and ignore writes. An access to an address not listed, a write to a read-only register or window, or a write with ``axi_wstrb`` other than all ones answers SLVERR and changes nothing.
+Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed read as zero and ignore writes. An access to an address not listed or not word-aligned, a write to a read-only register or window, or a write with ``axi_wstrb`` other than all ones answers SLVERR and changes nothing. Reads ignore ``axi_wstrb``. While the core domain is in reset the AXI4-Lite engine answers every access with SLVERR itself, without using the bridge.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - ``STATE``
      - RO
      - 0
-     - Bit p (0 to 3) is set while partition p has started. Bit 4 is set while a start is armed. Bits 6:5 hold the number of the last start that was armed. Bit 8+n is set while integration n is done and awaits its dump.
+     - Bit p (0 to 3) is set while partition p has started. Bit 4 is set from ``cfg_arm`` until all four partitions have started or the start is aborted. Bits 6:5 hold the number of the last start that was armed. Bit 8+n is set while integration n is done and awaits its dump.
    * - 0x00010
      - ``INTEGRATIONS``
      - RO
@@ -390,7 +390,7 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - ``DUMPS_PASSED``
      - RO
      - 0
-     - Dumps passed uncorrected.
+     - Dumps passed uncorrected, counted at the dump's ``vin_last`` like ``DUMPS_CORRECTED``.
    * - 0x0001C
      - ``ID``
      - RO

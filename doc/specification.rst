@@ -75,7 +75,7 @@ In the last frame of integration n the partition reports each channel (``intg_re
 Sequencer
 ~~~~~~~~~
 
-For each report of channel c of partition p, the sequencer reads the reference power P and the beam cross-powers Y_b (b < ``LANES``) of bank n mod 2 from SRAM 2, computes the reciprocal, writes it into the reciprocal SRAM at global channel 64p + c, computes the gains and writes them into SRAM 3 of partition p in the reported bank. A reciprocal is written only when no integration is done and awaiting its dump, so the dump of n-1 always reads the reciprocals of n-1. Reports of the four partitions are served round-robin.
+For each report of channel c of partition p, the sequencer reads the reference power P and the beam cross-powers Y_b (b < ``LANES``) of bank n mod 2 from SRAM 2, computes the reciprocal, writes it into the reciprocal SRAM at global channel 64p + c, computes the gains and writes them into SRAM 3 of partition p in the reported bank. A reciprocal is written only when no integration is done and awaiting its dump, so the dump of n-1 always reads the reciprocals of n-1. The sequencer therefore takes no report while an integration awaits its dump, and resumes a few cycles after the dump's ``vin_last``, once the corrector's last operand fetch has returned. Reports of the four partitions are served round-robin. ``cfg_frames`` follows ``FRAMES`` only while no start is armed and no partition has started, and a new start is armed only when no partition has started and no release is pending.
 
 Integration n is done when all four partitions have reported channel 63 of n and every update has been written. ``INTEGRATIONS`` then counts up, and n awaits its dump until the dump's ``vin_last`` has been transferred (or the dump is skipped). Reciprocal writes for the next integration resume only then.
 
@@ -95,6 +95,8 @@ The corrector pairs each dump by ``vin_intg`` = m with these rules, checked at t
      - ``vin_ready`` stays low until m is done, then as above.
    * - any other m, including a number that is armed but has not started anywhere
      - Passed uncorrected. ``STATUS.dump_uncorrected`` is set and ``DUMPS_PASSED`` counts up.
+
+At a dump boundary ``vin_ready`` stays low until the offered first visibility can stream, which means its integration is done and its channel is cached, or it is to be passed. No visibility of a waiting dump is taken before then. ``STATUS.dump_uncorrected`` is set at the first visibility of a passed dump. An integration counts as started once it runs on any link, and stays so until it is done or aborted.
 
 If another integration is done and awaits its dump when the dump of m begins, and m is not that integration, the waiting one is dropped: its bank is released uncorrected and ``STATUS.dump_skipped`` is set. So a dump of a later integration is never blocked by one that the X-engine skipped, and the partitions are never held for good.
 
