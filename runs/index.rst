@@ -1,0 +1,104 @@
+Runs
+====
+
+One row per run of the flow. Slack figures are for the ``func`` mode at the slow corner unless a row says otherwise, timed one corner a session with estimated parasitics and ideal clocks after placement. Hold is the worst hold slack at the slow corner before any clock tree. Area is the standard-cell area at that stage. "RTL" is the commit whose RTL the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - standin
+     - partition (stand-in netlist)
+     - none
+     - detailed placement
+     - -0.45
+     - -6.69
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - 47%
+     - :doc:`partition_floorplan`
+   * - rtl0
+     - partition, ``LANES`` = 2
+     - working tree before 660f8bb
+     - detailed placement
+     - +0.09 (both corners in one session)
+     - 0.00
+     - not timed
+     - not routed
+     - not routed
+     - 365,255
+     - 55.2%
+     - :doc:`partition_floorplan`
+   * - base-2
+     - partition, ``LANES`` = 2
+     - 4026eb2
+     - detailed placement
+     - +0.123
+     - 0.000
+     - -0.569
+     - not routed
+     - not routed
+     - 368,218
+     - 52.2%
+     - :doc:`partition_floorplan`
+   * - top-1
+     - top on ``LANES`` = 2 views
+     - 4026eb2
+     - failed in detailed placement (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`top_placement`
+   * - head (partition)
+     - partition, ``LANES`` = 1
+     - a71966f
+     - detailed placement
+     - +0.334
+     - 0.000
+     - -0.629
+     - not routed
+     - not routed
+     - 304,875
+     - 52.3%
+     - :doc:`partition_floorplan`
+   * - head (top)
+     - top on ``LANES`` = 1 views
+     - a71966f
+     - detailed placement
+     - -1.400
+     - -54.839
+     - +0.121
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`top_placement`
+   * - top-repair
+     - top on ``LANES`` = 1 views
+     - a71966f
+     - placement with setup repair
+     - -0.365
+     - -11.699
+     - +0.121
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`top_placement`
