@@ -47,11 +47,11 @@ Clocks, resets and test
      - Holds every reset synchronizer released and enables every clock gate. 0 in functional mode.
    * - ``scan_in``
      - in
-     - 23
-     - Scan chain inputs. Bits 4p to 4p+3 feed partition p, bits 16 to 21 the top's ``clk_core`` chains, bit 22 the ``clk_ctrl`` chain.
+     - 25
+     - Scan chain inputs. Bits 4p to 4p+3 feed partition p, bits 16 to 23 the top's ``clk_core`` chains, bit 24 the ``clk_ctrl`` chain.
    * - ``scan_out``
      - out
-     - 23
+     - 25
      - Scan chain outputs, numbered as ``scan_in``. Tied low in the RTL; the chains are stitched in the layout.
 
 AXI4-Lite slave (``clk_ctrl``)
