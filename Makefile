@@ -14,6 +14,7 @@ VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
 VIEW_STAGE ?= 3_place
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
+  partition-cts partition-grt partition-route partition-final \
   partition-check partition-ci-check partition-early partition-clean partition-timing top-timing \
   top-synth top-floorplan top-global top-place top-check top-ci-check top-early top-clean partition-repair top-repair \
   check-selftest ci-flow
@@ -31,7 +32,20 @@ partition-global:
 partition-place:
 	$(call ORFS,rfi_partition) place
 
-# Restart from a stage: make partition-clean STAGE=floorplan (synth, floorplan, place)
+# Clock tree, global route alone, routing with fill, then the final database and GDS
+partition-cts:
+	$(call ORFS,rfi_partition) cts
+
+partition-grt:
+	$(call ORFS,rfi_partition) grt
+
+partition-route:
+	$(call ORFS,rfi_partition) route
+
+partition-final:
+	$(call ORFS,rfi_partition) finish
+
+# Restart from a stage: make partition-clean STAGE=floorplan (synth, floorplan, place, cts, route, finish)
 partition-clean:
 	$(call ORFS,rfi_partition) clean_$(STAGE)
 
@@ -126,9 +140,11 @@ check-selftest:
 	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_place.odb --self-test
 
 # CI: partition through global placement with its checks, views from there for the top's
-# synthesis, early sign-off of both levels
+# synthesis, early sign-off of both levels, every stage from an empty variant
 ci-flow: VARIANT = ci
 ci-flow:
+	rm -rf $(foreach level,rfi_partition gastropod_rfi,$(foreach kind,results logs reports objects,\
+	  $(BUILD)/$(level)/$(kind)/ihp-sg13g2/$(level)/ci)) $(BUILD)/rfi_partition/views/ci
 	$(MAKE) partition-synth partition-global VARIANT=ci
 	$(MAKE) partition-ci-check VARIANT=ci
 	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_3_place_gp.odb --stage global
