@@ -46,12 +46,12 @@ set_input_delay {*}$core -min 0.0 [get_ports {vin_valid vin_data* vin_chan* vin_
 set_output_delay {*}$core -max 4.2 [get_ports {vin_ready vout_valid vout_data* vout_chan* vout_ant_a* vout_ant_b* vout_intg* vout_last}]
 set_output_delay {*}$core -min 0.0 [get_ports {vin_ready vout_valid vout_data* vout_chan* vout_ant_a* vout_ant_b* vout_intg* vout_last}]
 
-# Test controls and scan; chain 22 is on the control clock
+# Test controls and scan; chain 24 is on the control clock
 set_input_delay {*}$core -max 3.4 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 24} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -59,10 +59,10 @@ set_input_delay {*}$core -max 3.4 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 4.2 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$ctrl -max 3.4 [get_ports {scan_in[22]}]
-set_input_delay {*}$ctrl -min 0.0 [get_ports {scan_in[22]}]
-set_output_delay {*}$ctrl -max 4.2 [get_ports {scan_out[22]}]
-set_output_delay {*}$ctrl -min 0.0 [get_ports {scan_out[22]}]
+set_input_delay {*}$ctrl -max 3.4 [get_ports {scan_in[24]}]
+set_input_delay {*}$ctrl -min 0.0 [get_ports {scan_in[24]}]
+set_output_delay {*}$ctrl -max 4.2 [get_ports {scan_out[24]}]
+set_output_delay {*}$ctrl -min 0.0 [get_ports {scan_out[24]}]
 
 # Resets, asserted asynchronously and released through synchronizers in both
 # clocks. Each keeps a bound of one core period to its synchronizers and no hold check.

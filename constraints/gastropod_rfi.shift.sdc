@@ -23,8 +23,8 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ctrl [at_mean_arrival clk_ctrl]
-set ctrl_inputs [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready scan_in[22]}]
-set ctrl_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid scan_out[22]}]
+set ctrl_inputs [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready scan_in[24]}]
+set ctrl_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid scan_out[24]}]
 set skipped {clk_core clk_ctrl rst_core_n rst_ctrl_n}
 foreach port [concat $ctrl_inputs $ctrl_outputs] {
   lappend skipped [get_name $port]

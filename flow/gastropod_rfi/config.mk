@@ -63,7 +63,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Scan flops before the grid, the top's own chains after global placement
 export POST_FLOORPLAN_TCL = $(RFI_FLOW_DIR)/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/global_place_post.tcl
-export RFI_SCAN_PORTS = 16:clk_core 17:clk_core 18:clk_core 19:clk_core 20:clk_core 21:clk_core 22:clk_ctrl
+export RFI_SCAN_PORTS = 16:clk_core 17:clk_core 18:clk_core 19:clk_core 20:clk_core 21:clk_core 22:clk_core 23:clk_core 24:clk_ctrl
 
 # Placement rules before every legalization
 export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
