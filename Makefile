@@ -14,7 +14,7 @@ VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
 VIEW_STAGE ?= 3_place
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-views \
-  partition-cts partition-grt partition-route partition-final \
+  partition-cts partition-grt partition-route partition-final partition-clock top-clock \
   partition-check partition-ci-check partition-early partition-clean partition-timing top-timing \
   top-synth top-floorplan top-global top-place top-check top-ci-check top-early top-clean partition-repair top-repair \
   check-selftest ci-flow
@@ -122,6 +122,24 @@ endef
 
 partition-timing:
 	$(call TIMING,rfi_partition)
+
+# Clock latencies of the built tree at each corner, one session each
+define CLOCK_REPORT
+	for corner in slow fast; do \
+	  case $$corner in slow) libs='$$(SLOW_LIB_FILES)';; *) libs='$$(FAST_LIB_FILES)';; esac; \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/report_clock.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	    RFI_CHECK_ODB=$(call RESULTS,$(1))/$(or $(STAGE_ODB_TIMING),4_cts).odb RFI_CORNER=$$corner \
+	    RFI_CHECK_SPEF=$(call RESULTS,$(1))/$(or $(STAGE_ODB_TIMING),4_cts).spef \
+	    RFI_MODE_SDC=$(ROOT)/constraints/$(1).func.sdc "RFI_CORNER_LIBS=$$libs" > /dev/null || exit 1; \
+	  grep -h "^CLOCK\|^MACRO\|^TREE" $(call LOGS,$(1))/clock_$$corner.log || exit 1; \
+	done
+endef
+
+partition-clock:
+	$(call CLOCK_REPORT,rfi_partition)
+
+top-clock:
+	$(call CLOCK_REPORT,gastropod_rfi)
 
 top-timing:
 	$(call TIMING,gastropod_rfi)

@@ -1,15 +1,131 @@
 # After the clock tree
 
+set block [ord::get_db_block]
+
 # Time port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(RFI_SDC)
+set_propagated_clock [all_clocks]
+
+# Net that feeds a net through buffers and inverters, or NULL at a port or another cell
+proc clock_parent {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set master [[$pin getInst] getMaster]
+      if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} {
+        return [[[$pin getInst] findITerm A] getNet]
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Late rising arrival at a clock pin
+proc clock_arrival {pin} {
+  return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+}
+
+# Find the leaf buffers, which drive only flops, with their flops' mean arrival
+set leaves {}
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [clock_arrival $load]
+  }
+  if {[llength $sinks]} {
+    lassign [[$inst findITerm X] getAvgXY] found x y
+    lappend leaves [list $inst $x $y [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]]
+    set total [expr {$total + [tcl::mathop::+ {*}$sinks]}]
+    incr count [llength $sinks]
+  }
+}
+if {![info exists ::rfi_macro_clocks]} {
+  set ::rfi_macro_clocks {}
+}
+if {[llength $::rfi_macro_clocks] && !$count} {
+  error "No leaf buffer drives flops"
+}
+if {$count} {
+  set mean [expr {$total / $count}]
+  puts [format "Mean late arrival at %d flops under %d leaf buffers: %.3f ns" $count [llength $leaves] $mean]
+}
+
+# Hang each macro clock pin on a copy of a leaf buffer near it, fed from that
+# buffer's own input. Of the leaves within 150 um of the nearest, take the one
+# whose flops see the arrival closest to the mean, so the macro is balanced with them.
+set attached 0
+foreach entry $::rfi_macro_clocks {
+  lassign $entry inst_name pin_name root_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set candidates {}
+  foreach leaf $leaves {
+    lassign $leaf inst x y arrival
+
+    # Keep to the tree that the macro was on
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && [$net getName] ne $root_name} {
+      set net [clock_parent $net]
+    }
+    if {$net ne "NULL"} {
+      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst $arrival]
+    }
+  }
+  if {![llength $candidates]} {
+    error "No leaf buffer of $root_name for $inst_name/$pin_name"
+  }
+  set nearest [lindex [lsort -real -index 0 $candidates] 0 0]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate distance inst arrival
+    if {$distance <= $nearest + 150000 && ($best eq "" || abs($arrival - $mean) < abs([lindex $best 2] - $mean))} {
+      set best $candidate
+    }
+  }
+  lassign $best distance leaf arrival
+
+  # Copy the leaf buffer onto the macro pin
+  set name [string map {. _ / _} $inst_name]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on a copy of %s, %.0f um away, whose flops see %.3f ns" $inst_name $pin_name [$leaf getName] \
+    [expr {$distance / 1000.0}] $arrival]
+  incr attached
+}
+global_connect
+estimate_parasitics -placement
+puts "Macro clock pins on the register tree: $attached"
 
 # Give clock nets above the leaf level double width on Metal4 and Metal5
-if {[[ord::get_db_block] findNonDefaultRule clock_double_width] eq "NULL"} {
+if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {
   create_ndr -name clock_double_width -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
 }
 set trunks 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }

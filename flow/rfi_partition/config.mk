@@ -81,8 +81,9 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
-# Repair margins
-export SETUP_SLACK_MARGIN ?= 0.0
+# Repair margins. Sign-off times one corner a session, which can pick another
+# reference register for the port budgets than the flow's two corners do (90 ps seen).
+export SETUP_SLACK_MARGIN ?= 0.1
 export HOLD_SLACK_MARGIN ?= 0.03
 export TNS_END_PERCENT ?= 100
 
@@ -90,5 +91,9 @@ export TNS_END_PERCENT ?= 100
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_BUF_DISTANCE ?= 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_pre.tcl
 export POST_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_post.tcl
 export RFI_SDC = $(SDC_FILE)
+
+# Fill without decap cells, which break Metal1 spacing in this kit
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
