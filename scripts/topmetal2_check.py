@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# TopMetal2 check
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+TOPMETAL2 = (134, 0)
+TOPMETAL2_OTHER = [(134, 2), (134, 22), (134, 25)]
+WIDE = 5.0
+RUN = 50.0
+SPACE = 5.0
+
+
+def dump_odb(path):
+    """Print the TopMetal2 rectangles of a database in um; runs in OpenROAD's Python."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    found = []
+
+    def keep(layer, x0, y0, x1, y1):
+        if layer is not None and layer.getName() == "TopMetal2":
+            found.append([x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu])
+
+    def via(definition, x, y):
+        for box in definition.getBoxes():
+            keep(box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+
+    def shape(item):
+        if item.isVia():
+            via(item.getTechVia() or item.getBlockVia(), *item.getViaXY())
+        else:
+            keep(item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax())
+
+    # Special and signal wiring with their vias
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                shape(box)
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths, path, step = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                item = step.shape
+                if item.isVia():
+                    via(item.getTechVia() or item.getVia(), *item.getViaXY())
+                else:
+                    keep(item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax())
+
+    # Pins, obstructions and the cells' own TopMetal2
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                keep(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        keep(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        boxes = list(master.getObstructions())
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                boxes += list(mpin.getGeometry())
+        for box in boxes:
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == "TopMetal2":
+                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                inst.getTransform().apply(rect)
+                keep(box.getTechLayer(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+    print("RECTANGLES " + json.dumps(found))
+
+
+def odb_rectangles(path):
+    helper = subprocess.run(["openroad", "-python", "-exit", "-no_init", os.path.abspath(__file__), "--dump-odb", path],
+                            capture_output=True, text=True)
+    for line in helper.stdout.splitlines():
+        if line.startswith("RECTANGLES "):
+            return json.loads(line[len("RECTANGLES "):])
+    sys.exit(f"FAIL: cannot read {path} in OpenROAD:\n{helper.stdout[-2000:]}{helper.stderr[-2000:]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="TopMetal2 shapes and wide-line spacing of a layout")
+    parser.add_argument("layout", help="GDS or OpenROAD database (.odb)")
+    parser.add_argument("--allowed", action="store_true",
+                        help="TopMetal2 may be drawn (a chip-level layout); only the spacing rule applies")
+    parser.add_argument("--examples", type=int, default=5)
+    args = parser.parse_args()
+
+    import klayout.db as kdb
+
+    if not os.path.isfile(args.layout):
+        sys.exit(f"FAIL: cannot read {args.layout}")
+    print(f"Reading {args.layout}")
+
+    # Collect TopMetal2, flat, in database units
+    if args.layout.endswith(".odb"):
+        dbu = 0.001
+        drawn = kdb.Region()
+        for x0, y0, x1, y1 in odb_rectangles(args.layout):
+            drawn.insert(kdb.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu)))
+        other = 0
+        cell = "database"
+    else:
+        layout = kdb.Layout()
+        layout.read(args.layout)
+        if layout.top_cells() is None or len(layout.top_cells()) != 1:
+            sys.exit(f"FAIL: {args.layout} has {len(layout.top_cells())} top cells, not one")
+        top = layout.top_cell()
+        cell = top.name
+        dbu = layout.dbu
+        index = layout.find_layer(*TOPMETAL2)
+        drawn = kdb.Region(top.begin_shapes_rec(index)) if index is not None else kdb.Region()
+        other = 0
+        for number, datatype in TOPMETAL2_OTHER:
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                other += kdb.Region(top.begin_shapes_rec(index)).count()
+    drawn.merge()
+    print(f"Cell {cell}: {drawn.count()} merged TopMetal2 polygons, {other} pin, fill or label shapes")
+
+    failures = []
+    if not args.allowed and drawn.count() + other:
+        box = drawn.bbox()
+        failures.append(f"TopMetal2 is drawn in the block ({drawn.count()} polygons, {other} other shapes"
+                        f", within ({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f}))")
+
+    # Lines wider than 5 um, and any TopMetal2 closer than 5 um to them over a run above 50 um
+    half = round(WIDE / 2 / dbu)
+    wide = drawn.sized(-half).sized(half)
+    # Shielding is off, because the wide lines are also part of the drawn metal and would
+    # shield every edge. Two wide lines beside each other give two edge pairs.
+    pairs = drawn.separation_check(wide, round(SPACE / dbu), False, kdb.Metrics.Projection, None,
+                                   round(RUN / dbu) + 1, None, False)
+    print(f"Wide lines (over {WIDE} um): {wide.count()}; edge pairs closer than {SPACE} um over a run above {RUN} um: {pairs.count()}")
+    for index, pair in enumerate(pairs.each()):
+        if index >= args.examples:
+            print(f"  ... {pairs.count() - args.examples} more")
+            break
+        first, second = pair.first, pair.second
+        print(f"  {pair.distance() * dbu:.2f} um apart: ({first.x1 * dbu:.2f}, {first.y1 * dbu:.2f})-({first.x2 * dbu:.2f}, {first.y2 * dbu:.2f})"
+              f" and ({second.x1 * dbu:.2f}, {second.y1 * dbu:.2f})-({second.x2 * dbu:.2f}, {second.y2 * dbu:.2f})")
+    if pairs.count():
+        failures.append(f"{pairs.count()} edge pairs of wide TopMetal2 closer than {SPACE} um")
+
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        sys.exit(1)
+    print("PASS: TopMetal2")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 3 and sys.argv[1] == "--dump-odb":
+        dump_odb(sys.argv[2])
+    else:
+        main()
