@@ -118,6 +118,37 @@ foreach entry $::rfi_macro_clocks {
 }
 global_connect
 estimate_parasitics -placement
+
+# Feed a copy from higher up the tree where that brings its macro nearer the
+# flops' mean: the leaves of the tree's far corners run late
+foreach entry $::rfi_macro_clocks {
+  lassign $entry inst_name pin_name root_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set buffer [$block findInst clkbuf_macro_[string map {. _ / _} $inst_name]]
+  set input [$buffer findITerm A]
+  set best_net [$input getNet]
+  set best_error [expr {abs([clock_arrival $pin] - $mean)}]
+  set net [clock_parent $best_net]
+  while {$net ne "NULL" && [llength [$net getITerms]] <= 8} {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival $pin] - $mean)}]
+    if {$error < $best_error} {
+      set best_net $net
+      set best_error $error
+    }
+    if {[$net getName] eq $root_name} {
+      break
+    }
+    set net [clock_parent $net]
+  }
+  $input disconnect
+  $input connect $best_net
+  estimate_parasitics -placement
+  puts [format "%s/%s fed from %s, %+.3f ns from the flops' mean" $inst_name $pin_name [$best_net getName] \
+    [expr {[clock_arrival $pin] - $mean}]]
+}
 puts "Macro clock pins on the register tree: $attached"
 
 # Give clock nets above the leaf level double width on Metal4 and Metal5

@@ -53,6 +53,7 @@ export TAPCELL_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/tapcell.tcl
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/macros.tcl
 export PDN_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pdn.tcl

@@ -48,7 +48,7 @@ export CORE_AREA ?= 4.8 7.56 1027.2 1673.7
 # SRAM column against the north edge, from north: pin channel, SRAM 1 (MX), SRAM 0 (R0),
 # shared pin channel, SRAM 2 (MX), SRAM 3 (R0), then the logic region
 export RFI_NORTH_CHANNEL ?= 60.9
-export RFI_SHARED_CHANNEL ?= 90.3
+export RFI_SHARED_CHANNEL ?= 132.3
 export RFI_SRAM_GAP ?= 4.2
 export RFI_SRAM_HALO ?= 4.8
 export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
@@ -60,6 +60,7 @@ export RFI_CLOCK_AT ?= 830.0
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/rfi_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/rfi_partition/macros.tcl
 export PDN_TCL = $(RFI_FLOW_DIR)/rfi_partition/pdn.tcl
