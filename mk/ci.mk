@@ -12,3 +12,10 @@ ci-bench:
 
 ci: ci-model ci-bench ci-flow
 	@echo "ci: all checks passed"
+
+# Layout picture of the placed top, committed for the README
+.PHONY: picture
+picture:
+	openroad -python -exit scripts/layout_picture.py \
+	  build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(or $(VARIANT),base)/$(or $(PICTURE_STAGE),3_place).odb \
+	  doc/images/top_placed.png 1200
