@@ -5,8 +5,18 @@ foreach lib $::env(RFI_VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RFI_VIEW_ODB)
+
+# Read the constraints on the built tree from the clock stage on, so that the
+# view's arcs carry the block's own clock latency
 set ::env(RFI_VIEWS) 1
+set tree_built [regexp {/[456]_[^/]*\.odb$} $::env(RFI_VIEW_ODB)]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Estimate wires from placement until the block is routed
