@@ -90,7 +90,7 @@ Clock insertion and skew
 
 ``scripts/clock_report.tcl`` reads both levels as the flat timing does, with the functional SDC, and then removes the on-chip variation derates so that it measures the tree itself. The sinks are the clock pins of every edge-triggered flop and of every SRAM (``A_CLK``). Clock gates belong to the tree and are no sinks. The insertion delay of a sink is the arrival of the rising clock edge at its pin, measured from the clock port, through the top's tree and the partition's.
 
-For each clock it prints the number of sinks, the least, mean and largest insertion delay, the skew (largest less least) and the earliest and latest pins, then the range of each level (``top``, ``u_partition0`` to ``u_partition3``). It fails when a clock's largest insertion exceeds 5.1 ns or its skew 0.7 ns, when a sink has no clock or two, or when a clock reaches no sink. The same environment variables as the flat timing select the inputs, without ``RFI_MODE``.
+For each clock it prints the number of sinks, the least, mean and largest insertion delay, the skew (largest less least) and the earliest and latest pins, then the range of each level (``top``, ``u_partition0`` to ``u_partition3``). A last line (``BOTH``) gives the spread over the sinks of both clocks, which is shown but not judged. It fails when a clock's largest insertion exceeds 5.1 ns or its skew 0.7 ns, when a sink has no clock or two, or when a clock reaches no sink. The same environment variables as the flat timing select the inputs, without ``RFI_MODE``.
 
 Manufacturability rules
 -----------------------
@@ -103,11 +103,11 @@ Manufacturability rules
    * - Rule
      - What is checked
    * - Clock trunks
-     - Every clock net above the leaf level is routed, its wires on Metal4 and Metal5 are at least 0.4 um wide, and below Metal4 it has only pin access pieces of at most 2 um (``--access``). A net is above the leaf level when it feeds a clock buffer, inverter, clock gate or a partition's clock pin. The tree is traced from the clock ports (``--clocks``).
+     - Every clock net above the leaf level is routed, its wires on Metal4 and Metal5 are at least 0.4 um wide, and it has no wire on another layer except pin access, which is wire that lies within 2 um of one of the net's pins (``--access``). A net is above the leaf level when it feeds a clock buffer, inverter, clock gate or a partition's clock pin. The tree is traced from the clock ports (``--clocks``).
    * - Padding
      - Every scan flop, clock gate and cell with five or more signal pins has at least one site (0.48 um) to the next cell on each side in its row. Fill, decap and tap cells, which have no signal pin, count as free space.
    * - Reserved tracks
-     - No signal wire, via, special wire or block pin on Metal4 or Metal5 overlaps a reserved track, taken as the 0.2 um wide strip that the flow obstructs: Metal4 at x = 0.96 + 2.4k um and Metal5 at y = 0.84 + 2.1k um from the die origin. Metal4 inside an SRAM belongs to the macro, which blocks that layer, and is counted apart.
+     - No signal wire, via, special wire or block pin on Metal4 or Metal5 overlaps a reserved track, taken as the 0.2 um wide strip that the flow obstructs: Metal4 at x = 0.96 + 2.4k um and Metal5 at y = 0.84 + 2.1k um from the die origin. Metal4 inside an SRAM belongs to the macro, which blocks that layer, and is counted apart. A partition's pins are its own block pins and are judged at its level.
 
 The report gives a table of checked items and violations per rule, the first violations of each (``--examples``), and the clock lines of the clock reports named with ``--clock-report``. It passes only with no violation, with something checked under every rule and with every clock report read and passed. ``--report`` writes it to a file as well::
 

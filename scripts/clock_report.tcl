@@ -95,6 +95,19 @@ foreach clock [lsort $clock_names] {
   }
 }
 
+# Show the spread over both clocks, whose crossings are timed as synchronous paths
+set all {}
+dict for {clock entries} $latencies {
+  foreach entry $entries {
+    lappend all [lindex $entry 0]
+  }
+}
+if {[dict size $latencies] > 1} {
+  puts [format "BOTH %s: insertion %.3f to %.3f ns, spread %.3f ns (not judged)" $corner \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
 if {[llength $failures]} {
   fail [join $failures ", "]
 }

@@ -154,13 +154,22 @@ def check_clock_rule(block, clocks, access):
     tree, trunks, sinks = clock_tree(block, clocks)
     rule.notes.append(f"{len(tree)} clock nets, {len(trunks)} above the leaf level, {sinks} sink pins")
     low_length = 0.0
+    off_layer = {}
     unrouted = []
+    reach = round(access * dbu)
     for name in sorted(trunks):
         net = block.findNet(name)
         rule.checked += 1
         if net.getWire() is None:
             unrouted.append(name)
             continue
+        pins = [iterm.getBBox() for iterm in net.getITerms()]
+        pins += [box for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+
+        def near_pin(box):
+            return any(box.xMin() >= pin.xMin() - reach and box.xMax() <= pin.xMax() + reach and
+                       box.yMin() >= pin.yMin() - reach and box.yMax() <= pin.yMax() + reach for pin in pins)
+
         for layer, box, is_via, _ in wire_shapes(net):
             if is_via:
                 continue
@@ -169,13 +178,16 @@ def check_clock_rule(block, clocks, access):
             if layer in TRUNK_LAYERS:
                 if width < TRUNK_WIDTH - 1e-3:
                     rule.violate(f"{name}: {layer} wire {width:.2f} um wide at {box_text(box, dbu)}")
-            elif length - width > access + 1e-3:
-                rule.violate(f"{name}: {length - width:.2f} um of {layer} at {box_text(box, dbu)}")
-            else:
+            elif near_pin(box):
                 low_length += length - width
+            else:
+                rule.violate(f"{name}: {length - width:.2f} um of {layer} at {box_text(box, dbu)}")
+                off_layer[layer] = off_layer.get(layer, 0.0) + length - width
     for name in unrouted:
         rule.violate(f"{name}: not routed")
-    rule.notes.append(f"pin access below Metal4: {low_length:.1f} um in pieces of at most {access} um")
+    rule.notes.append(f"pin access below Metal4: {low_length:.1f} um, each piece within {access} um of a pin")
+    for layer, length in sorted(off_layer.items()):
+        rule.notes.append(f"{layer} beyond pin access: {length:.1f} um")
     return rule
 
 
@@ -275,7 +287,7 @@ def clock_lines(paths):
             failures.append(f"no clock report {path}")
             continue
         text = open(path).read()
-        found = re.findall(r"^CLOCK .*$", text, re.M)
+        found = re.findall(r"^(?:CLOCK|BOTH) .*$", text, re.M)
         if not found:
             failures.append(f"{path} holds no clock summary")
         lines += found
@@ -291,7 +303,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF, technology first")
     parser.add_argument("--clocks", default="clk_core clk_ctrl", help="clock ports")
     parser.add_argument("--access", type=float, default=2.0,
-                        help="longest clock trunk wire below Metal4 that counts as pin access, um")
+                        help="distance from a pin within which clock trunk wire below Metal4 counts as pin access, um")
     parser.add_argument("--clock-report", action="append", default=[], help="log of clock_report.tcl, per corner")
     parser.add_argument("--report", help="file for the report")
     parser.add_argument("--examples", type=int, default=int(os.environ.get("EX", 5)))
