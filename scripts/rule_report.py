@@ -20,6 +20,11 @@ TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate|slgcp|lgcp)")
 SRAM = re.compile(r"RM_IHPSG13_")
 
 
+def stop(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
 class Rule:
     def __init__(self, name):
         self.name = name
@@ -37,13 +42,13 @@ def load(args):
         odb.read_db(db, args.layout)
     else:
         if not args.lef:
-            sys.exit("FAIL: a DEF needs its LEF files (--lef)")
+            stop("a DEF needs its LEF files (--lef)")
         for lef in args.lef:
             odb.read_lef(db, lef)
         odb.read_def(db.getTech(), args.layout)
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
-        sys.exit(f"FAIL: no block in {args.layout}")
+        stop(f"no block in {args.layout}")
     return db, chip.getBlock()
 
 
@@ -124,7 +129,7 @@ def clock_tree(block, clocks):
     roots = [block.findBTerm(name) for name in clocks]
     roots = [bterm.getNet() for bterm in roots if bterm is not None and bterm.getNet() is not None]
     if not roots:
-        sys.exit(f"FAIL: none of the clock ports {clocks} is connected")
+        stop(f"none of the clock ports {clocks} is connected")
     tree, trunks, sinks = set(), set(), 0
     queue = list(roots)
     while queue:
@@ -196,7 +201,7 @@ def check_padding(block):
     rule = Rule("one free site beside padded cells")
     rows = block.getRows()
     if not rows:
-        sys.exit("FAIL: the block has no rows")
+        stop("the block has no rows")
     site = rows[0].getSite().getWidth()
     dbu = block.getDbUnitsPerMicron()
     by_row = {}
@@ -311,7 +316,7 @@ def main():
 
     print(f"Reading {args.layout}")
     if not os.path.isfile(args.layout):
-        sys.exit(f"FAIL: cannot read {args.layout}")
+        stop(f"cannot read {args.layout}")
     db, block = load(args)
     print(f"Block {block.getName()}: {len(block.getInsts())} instances, {len(block.getNets())} nets")
 

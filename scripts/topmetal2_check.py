@@ -7,11 +7,17 @@ import os
 import subprocess
 import sys
 
+METAL1 = (8, 0)
 TOPMETAL2 = (134, 0)
 TOPMETAL2_OTHER = [(134, 2), (134, 22), (134, 25)]
 WIDE = 5.0
 RUN = 50.0
 SPACE = 5.0
+
+
+def stop(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
 
 
 def dump_odb(path):
@@ -84,7 +90,7 @@ def odb_rectangles(path):
     for line in helper.stdout.splitlines():
         if line.startswith("RECTANGLES "):
             return json.loads(line[len("RECTANGLES "):])
-    sys.exit(f"FAIL: cannot read {path} in OpenROAD:\n{helper.stdout[-2000:]}{helper.stderr[-2000:]}")
+    stop(f"cannot read {path} in OpenROAD:\n{helper.stdout[-2000:]}{helper.stderr[-2000:]}")
 
 
 def main():
@@ -98,7 +104,7 @@ def main():
     import klayout.db as kdb
 
     if not os.path.isfile(args.layout):
-        sys.exit(f"FAIL: cannot read {args.layout}")
+        stop(f"cannot read {args.layout}")
     print(f"Reading {args.layout}")
 
     # Collect TopMetal2, flat, in database units
@@ -113,10 +119,14 @@ def main():
         layout = kdb.Layout()
         layout.read(args.layout)
         if layout.top_cells() is None or len(layout.top_cells()) != 1:
-            sys.exit(f"FAIL: {args.layout} has {len(layout.top_cells())} top cells, not one")
+            stop(f"{args.layout} has {len(layout.top_cells())} top cells, not one")
         top = layout.top_cell()
         cell = top.name
         dbu = layout.dbu
+        # Refuse a layout without the kit's Metal1, whose layer numbers would not be IHP's
+        metal1 = layout.find_layer(*METAL1)
+        if metal1 is None or top.bbox_per_layer(metal1).empty():
+            stop(f"{args.layout} has no Metal1 {METAL1}, so its layers are not the kit's")
         index = layout.find_layer(*TOPMETAL2)
         drawn = kdb.Region(top.begin_shapes_rec(index)) if index is not None else kdb.Region()
         other = 0

@@ -18,6 +18,11 @@ INVERTER = re.compile(r"sg13g2_inv")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|`[^\n]*|\S", re.S)
 
 
+def stop(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
 class Module:
     def __init__(self, name):
         self.name = name
@@ -326,14 +331,14 @@ def main():
     for path in args.netlist:
         print(f"Reading {path}")
         if not os.path.isfile(path):
-            sys.exit(f"FAIL: cannot read {path}")
+            stop(f"cannot read {path}")
         parse(path, modules)
     if args.top not in modules:
-        sys.exit(f"FAIL: no module {args.top} in the netlists")
+        stop(f"no module {args.top} in the netlists")
     try:
         netlist = Netlist(modules, args.top, models)
     except ValueError as error:
-        sys.exit(f"FAIL: {error}")
+        stop(str(error))
     top = modules[args.top]
 
     # Trace every chain from its scan_in bit to a scan_out bit
@@ -347,18 +352,18 @@ def main():
         try:
             flops, inverted, end = netlist.chain(args.top, port, cache)
         except ValueError as error:
-            sys.exit(f"FAIL: chain {index}: {error}")
+            stop(f"chain {index}: {error}")
         if end != port.replace("scan_in", "scan_out"):
-            sys.exit(f"FAIL: {port} reaches {end}")
+            stop(f"{port} reaches {end}")
         chains.append((index, flops, inverted))
         print(f"Chain {index}: {len(flops)} flops{', inverted' if inverted else ''}")
     stitched = [flop for _, flops, _ in chains for flop in flops]
     every = netlist.all_scan_flops(args.top)
     if len(set(stitched)) != len(stitched):
-        sys.exit("FAIL: a scan flop lies on two chains")
+        stop("a scan flop lies on two chains")
     missing = set(every) - set(stitched)
     if missing:
-        sys.exit(f"FAIL: {len(missing)} of {len(every)} scan flops are on no chain, first {sorted(missing)[:3]}")
+        stop(f"{len(missing)} of {len(every)} scan flops are on no chain, first {sorted(missing)[:3]}")
     print(f"All {len(every)} scan flops lie on the {len(chains)} chains")
 
     # Tie the level into the bench: one shift clock, resets released, scan and test mode on
@@ -366,7 +371,7 @@ def main():
              "scan_en": "1'b1", "test_mode": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}
     for port in ("clk_core", "scan_en", "test_mode", "scan_in", "scan_out"):
         if port not in top.direction:
-            sys.exit(f"FAIL: {args.top} has no port {port}")
+            stop(f"{args.top} has no port {port}")
     connections = ",\n    ".join(f".{port}({known[port]})" for port in top.ports if port in known)
     wrapper = os.path.join(args.build, "scan_shift_dut.v")
     with open(wrapper, "w") as handle:
@@ -399,19 +404,19 @@ def main():
     print(f"Compiling {len(sources)} files")
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
-        sys.exit(f"FAIL: iverilog stopped:\n{result.stderr[-3000:]}")
+        stop(f"iverilog stopped:\n{result.stderr[-3000:]}")
     print(f"Shifting {cycles} cycles")
     samples = os.path.join(args.build, "scan_out.txt")
     result = subprocess.run(["vvp", "-n", binary, f"+pattern={os.path.join(args.build, 'pattern.txt')}",
                              f"+samples={samples}"], capture_output=True, text=True, cwd=args.build)
     print(result.stdout[-2000:], end="")
     if result.returncode or not os.path.isfile(samples):
-        sys.exit(f"FAIL: the simulation stopped:\n{result.stderr[-3000:]}")
+        stop(f"the simulation stopped:\n{result.stderr[-3000:]}")
 
     # Each chain's output must be its input, delayed by exactly its length
     rows = [line.strip() for line in open(samples) if line.strip()]
     if len(rows) != cycles or any(len(row) != count for row in rows):
-        sys.exit(f"FAIL: {len(rows)} samples of the {cycles} expected, or of the wrong width")
+        stop(f"{len(rows)} samples of the {cycles} expected, or of the wrong width")
     failures = 0
     for position, (index, flops, inverted) in enumerate(chains):
         length = len(flops)
@@ -427,7 +432,7 @@ def main():
         else:
             print(f"Chain {index}: {cycles - length} bits arrived after exactly {length} cycles")
     if failures:
-        sys.exit(f"FAIL: {failures} of {len(chains)} chains")
+        stop(f"{failures} of {len(chains)} chains")
     print(f"PASS: scan shift through {len(chains)} chains of {args.top}")
 
 
