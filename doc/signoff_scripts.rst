@@ -48,6 +48,10 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
      - ``6_final``
    * - ``PARTITION_FINAL``, ``TOP_FINAL``
      - ``build/flow/<level>/results/ihp-sg13g2/<level>/$(VARIANT)/$(FINAL_STAGE)``, without the extension
+   * - ``PARTITION_NETLIST``, ``TOP_NETLIST``
+     - written from each level's ``.odb`` into ``$(CHECKS)``
+   * - ``PARTITION_SPEF``, ``TOP_SPEF``
+     - each level's ``.spef``; ``CORNER`` in the path stands for ``slow`` or ``fast``
    * - ``CONSTRAINTS``
      - ``constraints``
    * - ``CHECKS``
@@ -55,7 +59,7 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
    * - ``STA_THREADS``
      - 2
 
-Each level needs ``.v``, ``.spef``, ``.odb`` and ``.gds`` under its stem, as the flow's final stage writes them. To check a netlist that ``signoff`` wrote, set the stem to a folder where you have linked it with the final SPEF.
+Each level needs ``.v``, ``.spef``, ``.odb`` and ``.gds`` under its stem, as the flow's final stage writes them. The flow's ``.v`` leaves out the antenna diodes, whose pins its SPEF still names, so the timing targets first write a netlist of each level from its database with ``scripts/final_netlist.tcl``, which keeps every cell that has a signal pin. To time the netlist and per-corner parasitics that ``signoff`` wrote, set the netlist and SPEF variables, for example ``TOP_SPEF=build/signoff/gastropod_rfi/parasitics/CORNER.spef``.
 
 Flat timing
 -----------

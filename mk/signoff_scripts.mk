@@ -6,13 +6,29 @@ PARTITION_FINAL ?= $(BUILD)/rfi_partition/results/ihp-sg13g2/rfi_partition/$(VAR
 TOP_FINAL ?= $(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(VARIANT)/$(FINAL_STAGE)
 STA_THREADS ?= 2
 CONSTRAINTS ?= $(ROOT)/constraints
-FLAT = RFI_TOP_NETLIST=$(TOP_FINAL).v RFI_TOP_SPEF=$(TOP_FINAL).spef \
-  RFI_PARTITION_NETLIST=$(PARTITION_FINAL).v RFI_PARTITION_SPEF=$(PARTITION_FINAL).spef
+
+# Netlists with the antenna diodes that the SPEF loads, and the SPEF of each level;
+# CORNER in a SPEF path stands for slow or fast
+PARTITION_NETLIST ?= $(CHECKS)/rfi_partition_final.v
+TOP_NETLIST ?= $(CHECKS)/gastropod_rfi_final.v
+PARTITION_SPEF ?= $(PARTITION_FINAL).spef
+TOP_SPEF ?= $(TOP_FINAL).spef
+FLAT = RFI_TOP_NETLIST=$(TOP_NETLIST) RFI_PARTITION_NETLIST=$(PARTITION_NETLIST) \
+  RFI_TOP_SPEF=$$(echo $(TOP_SPEF) | sed s/CORNER/$$corner/g) \
+  RFI_PARTITION_SPEF=$$(echo $(PARTITION_SPEF) | sed s/CORNER/$$corner/g)
 
 .PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift own-checks
 
+$(CHECKS)/rfi_partition_final.v: $(PARTITION_FINAL).odb
+	mkdir -p $(CHECKS)
+	RFI_ODB=$< RFI_NETLIST=$@ openroad -no_init -exit $(ROOT)/scripts/final_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(CHECKS)/gastropod_rfi_final.v: $(TOP_FINAL).odb
+	mkdir -p $(CHECKS)
+	RFI_ODB=$< RFI_NETLIST=$@ openroad -no_init -exit $(ROOT)/scripts/final_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
 # Flat setup and hold of both levels, each mode and corner in its own session
-flat-timing:
+flat-timing: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/flat_timing_summary.txt
 	@status=0; for mode in func shift; do for corner in slow fast; do \
@@ -26,7 +42,7 @@ flat-timing:
 	cat $(CHECKS)/flat_timing_summary.txt; exit $$status
 
 # Clock insertion and skew to every flop and SRAM, both levels at once, one corner a session
-clock-report:
+clock-report: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do \
 	  echo "Clock report $$corner"; \
