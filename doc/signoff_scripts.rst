@@ -68,6 +68,8 @@ Flat timing
 
 The session fails when a netlist, SPEF or SDC gives any warning, or when a net with a load carries no parasitics. Unloaded input ports and the tree builder's dummy loads have no wire and are left out.
 
+The flow extracts each level once, at nominal RC, so by default both corners read the same parasitics. ``signoff`` extracts the slow corner at maximum and the fast corner at minimum RC, and its SPEF, where you have it, makes the flat figures comparable with its own.
+
 It prints the whole die's setup and hold WNS and TNS (``SUMMARY``), and the worst paths through a partition pin other than the clock (``BOUNDARY``), with the full report of the worst one. It fails on negative setup or hold slack anywhere. ``RFI_PATH_COUNT`` sets the number of boundary paths (default 5).
 
 .. list-table::
@@ -107,7 +109,7 @@ Manufacturability rules
    * - Rule
      - What is checked
    * - Clock trunks
-     - Every clock net above the leaf level is routed, its wires on Metal4 and Metal5 are at least 0.4 um wide, and it has no wire on another layer except pin access, which is wire that lies within 2 um of one of the net's pins (``--access``). A net is above the leaf level when it feeds a clock buffer, inverter, clock gate or a partition's clock pin. The tree is traced from the clock ports (``--clocks``).
+     - Every clock net above the leaf level carries a non-default rule of at least 0.4 um on Metal4 and Metal5 and is routed, its wires on those layers are at least 0.4 um wide, and it has no wire on another layer except pin access, which is wire that lies within 2 um of one of the net's pins (``--access``). A net is above the leaf level when it feeds a clock buffer, inverter, clock gate or a partition's clock pin. The tree is traced from the clock ports (``--clocks``).
    * - Padding
      - Every scan flop, clock gate and cell with five or more signal pins has at least one site (0.48 um) to the next cell on each side in its row. Fill, decap and tap cells, which have no signal pin, count as free space.
    * - Reserved tracks

@@ -153,6 +153,19 @@ def clock_tree(block, clocks):
     return tree, trunks, sinks
 
 
+def double_width(net, dbu):
+    """Whether the net's non-default rule sets Metal4 and Metal5 to the trunk width or more."""
+    rule = net.getNonDefaultRule()
+    if rule is None:
+        return False
+    tech = net.getBlock().getDb().getTech()
+    for name in TRUNK_LAYERS:
+        layer = rule.getLayerRule(tech.findLayer(name))
+        if layer is None or layer.getWidth() / dbu < TRUNK_WIDTH - 1e-3:
+            return False
+    return True
+
+
 def check_clock_rule(block, clocks, access):
     rule = Rule("clock trunks on Metal4/Metal5 at 0.4 um")
     dbu = block.getDbUnitsPerMicron()
@@ -165,6 +178,8 @@ def check_clock_rule(block, clocks, access):
     for name in sorted(trunks):
         net = block.findNet(name)
         rule.checked += 1
+        if not double_width(net, dbu):
+            rule.violate(f"{name}: no rule of {TRUNK_WIDTH} um on Metal4 and Metal5")
         if net.getWire() is None:
             unrouted.append(name)
             continue
