@@ -9,8 +9,8 @@ module scan_shift_tb;
   reg [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
   wire [CHAINS-1:0] scan_out;
   reg [CHAINS-1:0] pattern [0:CYCLES-1];
-  reg [1023:0] pattern_file;
-  reg [1023:0] samples_file;
+  reg [4095:0] pattern_file;
+  reg [4095:0] samples_file;
   integer samples;
   integer cycle;
 
