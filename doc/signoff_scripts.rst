@@ -32,7 +32,7 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
      - a shift through every chain of the partition and of the whole die
      - ``scan_shift_partition/``, ``scan_shift_top/``
    * - ``own-checks``
-     - all of the above, each run even when an earlier one fails
+     - all of the above in this order; with ``make -k`` each runs even when an earlier one fails
      -
 
 ``rule-report`` copies the figures of the clock report, so you run ``clock-report`` first (``own-checks`` does). The variables below point the targets at other inputs.
@@ -142,4 +142,4 @@ The kit's models have no delay, and Icarus then loses bits where a clock tree de
      --netlist build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/base/6_final.v \
      --netlist build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.v --build build/checks/base/scan_shift_top
 
-The whole die, 13,400 scan flops in 23 chains, shifted in 2 minutes on one thread.
+A whole die of about 13,400 scan flops takes about 2 minutes on one thread, and the partition alone 11 seconds.

@@ -75,8 +75,5 @@ scan-shift:
 	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top gastropod_rfi --netlist $(TOP_FINAL).v \
 	  --netlist $(PARTITION_FINAL).v --build $(CHECKS)/scan_shift_top
 
-# Every own check, all run even when one fails
-own-checks:
-	@status=0; for target in flat-timing clock-report rule-report topmetal2-check scan-shift; do \
-	  $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL: $$target"; }; \
-	done; exit $$status
+# Every own check; with make -k each runs even when an earlier one fails
+own-checks: flat-timing clock-report rule-report topmetal2-check scan-shift
