@@ -301,11 +301,15 @@ def timed_cells(build):
     zero-delay clock tree in an event-driven simulator."""
     text = open(CELLS).read()
     out = []
+    delayed = 0
     for block in re.split(r"(?=^module )", text, flags=re.M):
         if "ihp_dff" in block:
-            block = re.sub(r"\bbuf \(Q,", "buf #0.1 (Q,", block)
+            block, count = re.subn(r"\bbuf \(Q,", "buf #0.1 (Q,", block)
+            delayed += count
             block = re.sub(r"\bnot \(Q_N,", "not #0.1 (Q_N,", block)
         out.append(block)
+    if delayed == 0:
+        stop(f"found no flop output to delay in {CELLS}")
     path = os.path.join(build, "sg13g2_stdcell_timed.v")
     with open(path, "w") as handle:
         handle.write("".join(out))
