@@ -18,6 +18,10 @@ sdc = ["constraints/rfi_partition.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's reciprocal SRAM, which the bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Port budgets, derived from the top's. A sample link bit crosses the top's
 # input buffer and about 50 um of wire from the die's south edge (0.4 ns on top of
 # the top's 3.4 ns), a cleaned beam crosses the north strip (0.6 ns on top of 4.2 ns).
@@ -65,3 +69,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched by location after global placement"
+
+# Reset, asserted asynchronously and released through the two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "released through u_reset_sync, whose second stage resets every control flop"
+
+# In shift test_mode holds the synchronized reset released, so the raw reset
+# reaches only the synchronizer's own flops
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronizer's output released during scan shift"

@@ -21,9 +21,67 @@ proc clock_parent {net} {
   return NULL
 }
 
+# Inverters between a clock net and its root
+proc clock_inversions {net} {
+  set count 0
+  while {$net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match sg13g2_inv* [[[$pin getInst] getMaster] getName]]} {
+        incr count
+      }
+    }
+    set net [clock_parent $net]
+  }
+  return $count
+}
+
 # Late rising arrival at a clock pin
 proc clock_arrival {pin} {
   return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+}
+
+# Take flops off the trunk where the tree builder left them far from the driver:
+# one in the north pin channel hung on a trunk in the shared channel, 1.2 mm of wire
+# across the SRAM column, with a clock slew of 230 ps at the typical corner
+if {![info exists ::rfi_macro_clocks]} {
+  set ::rfi_macro_clocks {}
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set trunk 0
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {!([$master isSequential] || [$master isBlock]) || [string match *lgcp* [$master getName]]} {
+      set trunk 1
+    }
+  }
+  if {$driver eq "" || !$trunk} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set root $net
+  while {[clock_parent $root] ne "NULL"} {
+    set root [clock_parent $root]
+  }
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {![$pin isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 100000} {
+      lappend ::rfi_macro_clocks [list [[$pin getInst] getName] [[$pin getMTerm] getName] [$root getName] \
+        [expr {[clock_inversions $net] % 2}]]
+      $pin disconnect
+      puts [format "%s/%s taken off trunk %s, %.0f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+        [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]]
+    }
+  }
 }
 
 # Find the leaf buffers, which drive only flops, with their flops' mean arrival
@@ -57,9 +115,6 @@ foreach inst [$block getInsts] {
     incr count [llength $sinks]
   }
 }
-if {![info exists ::rfi_macro_clocks]} {
-  set ::rfi_macro_clocks {}
-}
 if {[llength $::rfi_macro_clocks] && !$count} {
   error "No leaf buffer drives flops"
 }
@@ -68,20 +123,25 @@ if {$count} {
   puts [format "Mean late arrival at %d flops under %d leaf buffers: %.3f ns" $count [llength $leaves] $mean]
 }
 
-# Hang each macro clock pin on a copy of a leaf buffer near it, fed from that
+# Hang each detached clock pin on a copy of a leaf buffer near it, fed from that
 # buffer's own input. Of the leaves within 150 um of the nearest, take the one
-# whose flops see the arrival closest to the mean, so the macro is balanced with them.
+# whose flops see the arrival closest to the mean, so the pin is balanced with them.
+# The copy goes beside the pin: the nearest leaf to SRAM 1 can be 580 um away, across
+# the SRAM column, and that wire after the copy added 0.2 ns at the fast corner.
 set attached 0
 foreach entry $::rfi_macro_clocks {
-  lassign $entry inst_name pin_name root_name
+  lassign $entry inst_name pin_name root_name inverted
   set pin [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set candidates {}
   foreach leaf $leaves {
     lassign $leaf inst x y arrival
 
-    # Keep to the tree that the macro was on
+    # Keep to the tree and the clock edge that the pin was on
     set net [[$inst findITerm A] getNet]
+    if {[clock_inversions $net] % 2 != $inverted} {
+      continue
+    }
     while {$net ne "NULL" && [$net getName] ne $root_name} {
       set net [clock_parent $net]
     }
@@ -102,15 +162,15 @@ foreach entry $::rfi_macro_clocks {
   }
   lassign $best distance leaf arrival
 
-  # Copy the leaf buffer onto the macro pin
+  # Copy the leaf buffer onto the pin
   set name [string map {. _ / _} $inst_name]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$name]
-  set net [odb::dbNet_create $block clknet_macro_$name]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_copy_$name]
+  set net [odb::dbNet_create $block clknet_copy_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm X] connect $net
   $pin connect $net
-  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   puts [format "%s/%s on a copy of %s, %.0f um away, whose flops see %.3f ns" $inst_name $pin_name [$leaf getName] \
     [expr {$distance / 1000.0}] $arrival]
@@ -119,17 +179,17 @@ foreach entry $::rfi_macro_clocks {
 global_connect
 estimate_parasitics -placement
 
-# Feed a copy from higher up the tree where that brings its macro nearer the
+# Feed a copy from higher up the tree where that brings its pin nearer the
 # flops' mean: the leaves of the tree's far corners run late
 foreach entry $::rfi_macro_clocks {
   lassign $entry inst_name pin_name root_name
   set pin [[$block findInst $inst_name] findITerm $pin_name]
-  set buffer [$block findInst clkbuf_macro_[string map {. _ / _} $inst_name]]
+  set buffer [$block findInst clkbuf_copy_[string map {. _ / _} $inst_name]]
   set input [$buffer findITerm A]
   set best_net [$input getNet]
   set best_error [expr {abs([clock_arrival $pin] - $mean)}]
   set net [clock_parent $best_net]
-  while {$net ne "NULL" && [llength [$net getITerms]] <= 8} {
+  while {$net ne "NULL" && [llength [$net getITerms]] <= 8 && [clock_inversions $net] == [clock_inversions $best_net]} {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
@@ -149,7 +209,7 @@ foreach entry $::rfi_macro_clocks {
   puts [format "%s/%s fed from %s, %+.3f ns from the flops' mean" $inst_name $pin_name [$best_net getName] \
     [expr {[clock_arrival $pin] - $mean}]]
 }
-puts "Macro clock pins on the register tree: $attached"
+puts "Clock pins hung on copies of leaf buffers: $attached"
 
 # Give clock nets above the leaf level double width on Metal4 and Metal5
 if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {

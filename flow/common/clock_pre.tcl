@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && [$pin isInputSignal] && [$net getSigType] eq "CLOCK"} {
-      lappend ::rfi_macro_clocks [list [$inst getName] [[$pin getMTerm] getName] [$net getName]]
+      lappend ::rfi_macro_clocks [list [$inst getName] [[$pin getMTerm] getName] [$net getName] 0]
       $pin disconnect
     }
   }

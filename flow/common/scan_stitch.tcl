@@ -113,6 +113,25 @@ foreach clock [dict keys $chains_of] {
       error "Scan ports of chain $index not found"
     }
     set previous [port_inner_net [$in_port getNet] input]
+
+    # Buffer a scan input that port buffering left bare, since it had no load before the chains
+    if {$previous eq "NULL" || $previous eq [$in_port getNet]} {
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_${index}_port"]
+        $in_port connect $previous
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in_${index}_buffer]
+      set inner [odb::dbNet_create $block scan_in_${index}_buffered]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $inner
+      set pin [$in_port getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $inner
+    }
     foreach name [dict get $chain_flops $chain] {
       set inst [$block findInst $name]
       set scan_data [$inst findITerm SCD]

@@ -55,12 +55,13 @@ export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
 
 # Clock pin edge and position, where the insertion estimate is lowest
 export RFI_CLOCK_EDGE ?= east
-export RFI_CLOCK_AT ?= 830.0
+export RFI_CLOCK_AT ?= 755.0
 
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+export POST_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/global_route_post.tcl
 export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/rfi_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/rfi_partition/macros.tcl
 export PDN_TCL = $(RFI_FLOW_DIR)/rfi_partition/pdn.tcl
@@ -74,7 +75,7 @@ export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/global_place_post.tcl
 export RFI_SCAN_PORTS = 0:clk_core 1:clk_core 2:clk_core 3:clk_core
 
 # Placement rules before every legalization
-export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/rfi_partition/place_pre.tcl
 export PRE_RESIZE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export POST_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/connect.tcl
@@ -83,10 +84,17 @@ export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Repair margins. Sign-off times one corner a session, which can pick another
-# reference register for the port budgets than the flow's two corners do (90 ps seen).
+# reference register for the port budgets than the flow's two corners do (90 ps seen),
+# and its hold at minimum RC came out up to 29 ps under the flow's 0.03 ns margin.
 export SETUP_SLACK_MARGIN ?= 0.1
-export HOLD_SLACK_MARGIN ?= 0.03
+export HOLD_SLACK_MARGIN ?= 0.06
 export TNS_END_PERCENT ?= 100
+
+# Repair slew and capacitance with margin: extracted at the slow corner's maximum RC,
+# nets that the global route's estimate had within Liberty's limits came out up to
+# 29% over the capacitance limit and 23% over the slew limit
+export CAP_MARGIN ?= 30
+export SLEW_MARGIN ?= 25
 
 # Clock tree: IHP's fanout limit of 8 binds the leaves; repair follows in the hook
 export CTS_CLUSTER_SIZE ?= 8
