@@ -37,6 +37,7 @@
       "rtl/top/rfi_fetch_router.sv",
       "rtl/top/rfi_vis_corrector.sv",
       "rtl/top/gastropod_rfi.sv",
+      "tb/rfi_stimulus_pkg.sv",
       "tb/gastropod_rfi_tb.sv"
     ],
     "inc": [],
@@ -45,7 +46,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late_dump",
+      "+test=start_skew",
+      "+test=wrong_step",
+      "+test=errors",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=resets",
+      "+test=framing"
     ],
     "instance": "dut.u_partition0"
   },
