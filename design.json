@@ -30,11 +30,12 @@
   "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
   "bench": {
     "top": "gastropod_rfi_tb",
-    "files": ["tb/gastropod_rfi_tb.sv"],
+    "files": ["tb/rfi_stimulus_pkg.sv", "tb/gastropod_rfi_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=late_dump", "+test=start_skew", "+test=wrong_step", "+test=errors",
+                 "+test=stalls", "+test=core_reset", "+test=ctrl_reset", "+test=resets", "+test=framing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rfi_model.py",
