@@ -173,3 +173,4 @@ ci-flow:
 
 # Continuous integration
 include mk/ci.mk
+include mk/signoff_scripts.mk
