@@ -6,7 +6,7 @@ Gastropod-RFI has two levels. The top level ``gastropod_rfi`` is what the chip i
 Conventions
 -----------
 
-Every port is synchronous to the clock named in its table and is registered on its own side, so no path runs from an input port to an output port. A valid/ready link transfers a word at a rising clock edge where both are high. A source must hold its word and valid until the transfer. A link without ready (``bout``) transfers whenever valid is high. Complex words carry the real part in the low half and the imaginary part in the high half, both two's complement.
+Every port is synchronous to the clock named in its table and is registered on its own side, so no path runs from an input port to an output port. The one exception is ``vin_ready``, whose next value also depends, through a few gates, on the ``vin_valid`` and ``vin_last`` of the transfer at that edge, so that a dump's last transfer can close it in time. ``vin_ready`` itself is still driven from a flop. A valid/ready link transfers a word at a rising clock edge where both are high. A source must hold its word and valid until the transfer. A link without ready (``bout``) transfers whenever valid is high. Complex words carry the real part in the low half and the imaginary part in the high half, both two's complement.
 
 Top-level ports
 ---------------
