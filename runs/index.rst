@@ -102,3 +102,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`top_placement`
+   * - route-1
+     - partition, ``LANES`` = 1
+     - 47884ab
+     - GDS, whole sign-off run
+     - -0.080
+     - -0.263
+     - +0.002 (worst corner)
+     - 0
+     - 0
+     - 346,238
+     - 55.7% (core, after the tree and repair)
+     - :doc:`partition_route`
