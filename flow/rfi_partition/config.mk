@@ -55,7 +55,7 @@ export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
 
 # Clock pin edge and position, where the insertion estimate is lowest
 export RFI_CLOCK_EDGE ?= east
-export RFI_CLOCK_AT ?= 906.0
+export RFI_CLOCK_AT ?= 755.0
 
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
@@ -71,7 +71,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Scan flops before the grid, chains after global placement
 export POST_FLOORPLAN_TCL = $(RFI_FLOW_DIR)/common/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/rfi_partition/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/global_place_post.tcl
 export RFI_SCAN_PORTS = 0:clk_core 1:clk_core 2:clk_core 3:clk_core
 
 # Placement rules before every legalization
