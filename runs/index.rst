@@ -114,3 +114,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 346,238
      - 55.7% (core, after the tree and repair)
      - :doc:`partition_route`
+   * - route-3
+     - partition, ``LANES`` = 1
+     - 1637e78
+     - GDS, whole sign-off run
+     - -0.125
+     - -0.125
+     - +0.0002 (worst corner)
+     - 0
+     - 0
+     - not recorded
+     - 55.6% (core, after the tree and repair)
+     - :doc:`partition_route`

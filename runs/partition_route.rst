@@ -33,3 +33,8 @@ Passed: lock, design, size, equiv, rtl, structure, crossings, placement, macros,
    capacitance/func/slow_1p08V_125C | 2 pins over; worst u_sram1.u_macro/A_DOUT[21] 155.4 fF (at most 64)
 
 The SRAM read access uses about 6.8 ns of the period, so the wrapper's read flops must sit at the macro's pins. The flow now moves them there after global placement; the next run checks that this closes both items.
+
+Third run
+---------
+
+A later run (route-3, flow of 1637e78) measured power (26.98 mW on the workload) and static IR drop (0.10% against the partition's 1%), with setup at -0.125 ns on one endpoint of the same SRAM 1 read path, hold +0.0002 ns, clock latency 1.704 ns mean and skew 0.473 ns. Moving the wrapper's read flops beside the SRAM pins tripled the nets across the column (74 to 224) and global routing overflowed, so the fix is left to the RTL: the read-data register should take its data straight from the macro pin, with the hold done by a clock gate on ``read_pending`` rather than a multiplexer.
