@@ -1,6 +1,6 @@
 # Continuous integration targets
 
-.PHONY: ci ci-model ci-bench
+.PHONY: ci ci-model ci-bench ci-flow
 
 # Model properties and the committed cases
 ci-model:
@@ -19,3 +19,18 @@ picture:
 	openroad -python -exit scripts/layout_picture.py \
 	  build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(or $(VARIANT),base)/$(or $(PICTURE_STAGE),3_place).odb \
 	  doc/images/top_placed.png 1200
+
+# CI: partition through global placement with its checks, views from there for the top's
+# synthesis, early sign-off of both levels, every stage from an empty variant
+ci-flow: VARIANT = ci
+ci-flow:
+	rm -rf $(foreach level,rfi_partition gastropod_rfi,$(foreach kind,results logs reports objects,\
+	  $(BUILD)/$(level)/$(kind)/ihp-sg13g2/$(level)/ci)) $(BUILD)/rfi_partition/views/ci
+	$(MAKE) partition-synth partition-global VARIANT=ci
+	$(MAKE) partition-ci-check VARIANT=ci
+	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_3_place_gp.odb --stage global
+	$(MAKE) partition-views VARIANT=ci VIEW_STAGE=3_3_place_gp
+	$(MAKE) top-synth VARIANT=ci
+	$(MAKE) partition-early VARIANT=ci
+	$(MAKE) top-early VARIANT=ci
+
