@@ -2,10 +2,14 @@
 include = "signoff/rfi_partition.limits.toml"
 design = "designs/rfi_partition.json"
 
+# Flow variant of the layout
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/1_2_yosys.v"
-odb = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.odb"
-gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.gds"
+synth = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/1_2_yosys.v"
+odb = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/6_final.odb"
+gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
