@@ -56,3 +56,4 @@ include mk/top.mk
 # Continuous integration
 include mk/ci.mk
 include mk/signoff_scripts.mk
+include mk/signoff.mk
