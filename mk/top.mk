@@ -1,7 +1,7 @@
 # Top stages and checks
 
-.PHONY: top-synth top-floorplan top-global top-place top-repair top-clean top-check \
-  top-ci-check top-clock top-timing top-early
+.PHONY: top-synth top-floorplan top-global top-place top-repair top-cts top-grt top-route top-final \
+  top-clean top-check top-ci-check top-clock top-timing top-early
 
 # Stages on the partition's views
 top-synth:
@@ -20,6 +20,20 @@ top-place:
 top-repair:
 	$(call ORFS,gastropod_rfi) place_repair_timing
 
+# Clock tree, global route alone, routing with fill, then the final database and GDS
+top-cts:
+	$(call ORFS,gastropod_rfi) cts
+
+top-grt:
+	$(call ORFS,gastropod_rfi) grt
+
+top-route:
+	$(call ORFS,gastropod_rfi) route
+
+top-final:
+	$(call ORFS,gastropod_rfi) finish
+
+# Restart from a stage: make top-clean STAGE=cts (synth, floorplan, place, cts, route, finish)
 top-clean:
 	$(call ORFS,gastropod_rfi) clean_$(STAGE)
 

@@ -5,6 +5,7 @@ export RFI_FLOW_DIR := $(RFI_ROOT)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 PARTITION_VIEWS ?= $(RFI_ROOT)/build/flow/rfi_partition/views/$(FLOW_VARIANT)
+PARTITION_GDS ?= $(RFI_ROOT)/build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$(notdir $(PARTITION_VIEWS))/6_final.gds
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = gastropod_rfi
@@ -26,7 +27,7 @@ export SDC_FILE = $(RFI_ROOT)/constraints/gastropod_rfi.func.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/rfi_partition.lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/rfi_partition_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_GDS)
 export LOAD_ADDITIONAL_FILES = 0
 
 # Repair at the slow and the fast corner
@@ -53,11 +54,10 @@ export TAPCELL_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/tapcell.tcl
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/macros.tcl
 export PDN_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pdn.tcl
-export POST_PDN_TCL = $(RFI_FLOW_DIR)/common/reserve_tracks.tcl
+export POST_PDN_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/pdn_join.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -75,14 +75,34 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
-# Repair margins
-export SETUP_SLACK_MARGIN ?= 0.0
-export HOLD_SLACK_MARGIN ?= 0.03
+# Repair margins, as in the partition, since sign-off times one corner a session
+export SETUP_SLACK_MARGIN ?= 0.1
+export HOLD_SLACK_MARGIN ?= 0.06
 export TNS_END_PERCENT ?= 100
+export CAP_MARGIN ?= 30
+export SLEW_MARGIN ?= 25
 
-# Clock tree: IHP's fanout limit of 8 binds the leaves; repair follows in the hook
+# Clock tree: a scripted trunk and H to the partitions and the top's tap buffers, leaf
+# trees under the taps. IHP's fanout limit of 8 binds the leaves; repair follows in the hook.
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_BUF_DISTANCE ?= 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_post.tcl
+export PRE_CTS_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/clock_pre.tcl
+export RFI_TRUNK_BUFFER ?= sg13g2_buf_16
+export RFI_TRUNK_STEP ?= 700
+export RFI_TRUNK_HEIGHT ?= 60
+export RFI_CLOCK_SECTIONS ?= 8
+export RFI_CLOCK_PAD_TOLERANCE ?= 0.04
+export POST_CTS_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/clock_post.tcl
 export RFI_SDC = $(SDC_FILE)
+
+# Mean register clock latency inside the partition at each corner (route-3, extracted),
+# which the top's own registers are padded to follow
+export RFI_PARTITION_LATENCY_SLOW ?= 1.68
+export RFI_PARTITION_LATENCY_FAST ?= 0.78
+
+# Global route: padding, layers and antenna diodes at the partition pins
+export PRE_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_pre.tcl
+
+# Fill without decap cells, which break Metal1 spacing in this kit
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

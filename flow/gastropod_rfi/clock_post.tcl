@@ -1,0 +1,180 @@
+# After the clock tree of the top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(RFI_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late rising arrival at a pin of the database. Both corners are loaded, so this is the slow one.
+proc pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Register and macro clock pins under a net, through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach pin [$current getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set master [[$pin getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend sinks $pin
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        foreach output [[$pin getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Target: the partitions' registers, at their pin's arrival plus their own latency
+set pins {}
+foreach index {0 1 2 3} {
+  lappend pins [[$block findInst u_partition$index] findITerm clk_core]
+}
+set pin_mean [mean_arrival $pins]
+set target [expr {$pin_mean + $::env(RFI_PARTITION_LATENCY_SLOW)}]
+foreach pin $pins {
+  puts [format "Partition pin %s/clk_core at %.3f ns" [[$pin getInst] getName] [pin_arrival $pin]]
+}
+puts [format "Target register latency %.3f ns: partition pins %.3f plus %.3f inside" $target $pin_mean \
+  $::env(RFI_PARTITION_LATENCY_SLOW)]
+
+# Pad each tap and SRAM buffer from its input until its sinks reach the target, largest
+# cell first. Delays are guessed, then taken from the cells inserted so far.
+set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set pad_delay [dict create sg13g2_dlygate4sd3_1 0.50 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.08]
+set tolerance $::env(RFI_CLOCK_PAD_TOLERANCE)
+set padded_cells {}
+set heads {}
+foreach net $::rfi_tap_nets {
+  foreach pin [[$block findNet $net] getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend heads [list [$pin getInst] [tree_sinks [$block findNet $net]]]
+    }
+  }
+}
+foreach name $::rfi_sram_clocks {
+  set inst [$block findInst $name]
+  lappend heads [list $inst [tree_sinks [[$inst findITerm X] getNet]]]
+}
+
+for {set round 1} {$round <= 12} {incr round} {
+  set inserted 0
+  foreach head $heads {
+    lassign $head inst sinks
+    set deficit [expr {$target - [mean_arrival $sinks]}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    set choice ""
+    foreach cell $pad_cells {
+      if {[dict get $pad_delay $cell] <= $deficit + $tolerance} {
+        set choice $cell
+        break
+      }
+    }
+    if {$choice eq ""} {
+      continue
+    }
+
+    # Insert the cell between the feed and the head buffer
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set name clk_pad_[llength $padded_cells]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    $input connect $net
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    lappend padded_cells $name
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+
+  # Learn each cell's delay from those placed so far
+  foreach cell $pad_cells {
+    set delays {}
+    foreach name $padded_cells {
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] eq $cell} {
+        lappend delays [expr {[pin_arrival [$inst findITerm X]] - [pin_arrival [$inst findITerm A]]}]
+      }
+    }
+    if {[llength $delays]} {
+      dict set pad_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+  }
+  puts "Padding round $round: $inserted cells, delays $pad_delay"
+}
+
+# Report each group against the target
+foreach head $heads {
+  lassign $head inst sinks
+  set arrivals [lmap pin $sinks {pin_arrival $pin}]
+  puts [format "%s: %d sinks, %.3f to %.3f ns, mean %+.3f ns from the target" [$inst getName] [llength $sinks] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]]
+}
+puts "Clock padding cells: [llength $padded_cells]"
+
+# Give clock nets above the leaf level double width on Metal4 and Metal5, partition pins included
+if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {
+  create_ndr -name clock_double_width -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
+}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isInputSignal] && ([$master getName] eq "rfi_partition" || \
+        (![$master isBlock] && ![$master isSequential]))} {
+      assign_ndr -ndr clock_double_width -net [$net getName]
+      incr trunks
+      break
+    }
+  }
+}
+puts "Double-width rule on $trunks clock nets above the leaf level"
+
+# Legalize with the padding rules, hold the trunk, then repair with the tree's latencies
+source $::env(RFI_FLOW_DIR)/common/rules.tcl
+detailed_placement
+foreach name [concat $::rfi_trunk_cells $padded_cells] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
