@@ -490,7 +490,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer, so logic leaves reset two or three edges of its own clock after the pin rises. Each reset must be held low for at least 8 ``clk_ctrl`` cycles (16 ``clk_core`` cycles) with both clocks running. That covers the bridge's reset sequence below, which needs 6 ``clk_ctrl`` cycles.
 
-No port accepts a transfer while the logic behind it is in reset: ``smp<p>_ready``, ``vin_ready``, ``mem_req_ready`` and ``intg_report_valid`` are low during a core reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during a control reset.
+No port accepts a transfer while the logic behind it is in reset: ``smp<p>_ready``, ``vin_ready``, ``mem_req_ready`` and ``intg_report_valid`` are low during a core reset, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during a control reset. ``vout_valid`` and ``vout_last`` are low during a core reset, and ``vout_last`` stays low whenever ``vout_valid`` is low. The other ``vout_`` fields are undefined until the first visibility leaves.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +498,7 @@ No port accepts a transfer while the logic behind it is in reset: ``smp<p>_ready
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Partitions, registers, sequencer, corrector and router return to their reset state. ``run`` is 0, ``FRAMES`` is 2 and both gain banks read as zero, so beams pass through uncleaned until the first integration after the next start has ended. A dump after the reset passes uncorrected. The control side answers every AXI access with SLVERR while the core domain is in reset, and an access that was waiting on the core side ends with SLVERR.
+     - Partitions, registers, sequencer, corrector and router return to their reset state. ``run`` is 0, ``FRAMES`` is 2 and both gain banks read as zero, so beams pass through uncleaned until the first integration after the next start has ended. A dump after the reset passes uncorrected. The control side answers every AXI access with SLVERR while the core domain is in reset, and an access that was waiting on the core side ends with SLVERR. An access whose response had waited its 3 ``clk_ctrl`` cycles on the control side before that side saw the reset completes with the response and read data that the registers gave before the reset.
    * - ``rst_ctrl_n`` alone
      - Only the AXI4-Lite engine and its half of the bridge are reset. Configuration, status and the datapath keep running. A table read in flight is dropped when it returns, and the core side takes no new request until it has returned.
    * - both
