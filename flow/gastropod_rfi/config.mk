@@ -49,6 +49,7 @@ export RFI_PARTITION_X ?= 12.0
 export RFI_PARTITION_Y ?= 21.0
 export RFI_PARTITION_CHANNEL ?= 24.0
 export RFI_SRAM_HALO ?= 4.8
+export RFI_SRAM_CLEARANCE ?= 40.0
 export TAPCELL_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/tapcell.tcl
 
 # Tracks, pins and grid

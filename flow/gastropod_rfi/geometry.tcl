@@ -22,11 +22,20 @@ for {set index 0} {$index < 4} {incr index} {
   set partition_x($index) [expr {$::env(RFI_PARTITION_X) + $index * ($partition_width + $channel)}]
 }
 
-# Reciprocal SRAM in the north-east corner of the strip, pins facing the strip
+# Reciprocal SRAM at the north edge of the strip's east end, pins facing the strip.
+# It stays west of partition 3's cleaned-beam pins: those nets run straight north to
+# the die edge, and over the SRAM, which blocks Metal1 to Metal4, they overflowed
+# Metal5 together with the visibility nets from the east edge.
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set sram_x [snap_down [expr {$core_x1 - $sram_width}] 0.48]
+set beam_x $partition_width
+foreach mterm [$partition_master getMTerms] {
+  if {[string match bout_* [$mterm getName]]} {
+    set beam_x [expr {min($beam_x, [[[lindex [$mterm getMPins] 0] getBBox] xMin] / double($dbu))}]
+  }
+}
+set sram_x [snap_down [expr {min($core_x1, $partition_x(3) + $beam_x - $::env(RFI_SRAM_CLEARANCE)) - $sram_width}] 0.48]
 set sram_y [snap_down [expr {$core_y1 - $sram_height}] 2.1]
 
 set halo $::env(RFI_SRAM_HALO)
