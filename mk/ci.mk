@@ -1,16 +1,22 @@
 # Continuous integration targets
 
-.PHONY: ci ci-model ci-bench ci-flow
+.PHONY: ci ci-model ci-bench ci-verif ci-flow
 
 # Model properties and the committed cases
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
+CI_OUT ?= build/ci
+
 # Lock, design file and every testbench run on the RTL
 ci-bench:
-	signoff run signoff/gastropod_rfi.toml --only lock,design,bench --out build/ci/bench -j 4
+	signoff run signoff/gastropod_rfi.toml --only lock,design,bench --out $(CI_OUT)/bench -j 4
 
-ci: ci-model ci-bench ci-flow
+# The same runs with coverage and mutants of the RTL, which CI runs instead of ci-bench
+ci-verif:
+	signoff run signoff/gastropod_rfi.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/verif -j 4
+
+ci: ci-model ci-verif ci-flow
 	@echo "ci: all checks passed"
 
 # Layout picture of the placed top, committed for the README
