@@ -40,12 +40,14 @@ proc clock_arrival {pin} {
   return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 
-# Take flops off the trunk where the tree builder left them far from the driver:
-# one in the north pin channel hung on a trunk in the shared channel, 1.2 mm of wire
-# across the SRAM column, with a clock slew of 230 ps at the typical corner
+# Take flops off the trunks. Where the tree builder left one far from the driver it
+# is hung on a copy of a leaf buffer below: one in the north pin channel hung on a
+# trunk in the shared channel, 1.2 mm of wire across the SRAM column, with a clock
+# slew of 230 ps at the typical corner
 if {![info exists ::rfi_macro_clocks]} {
   set ::rfi_macro_clocks {}
 }
+set trunk_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -68,6 +70,7 @@ foreach net [$block getNets] {
   while {[clock_parent $root] ne "NULL"} {
     set root [clock_parent $root]
   }
+  set near {}
   foreach pin [$net getITerms] {
     set master [[$pin getInst] getMaster]
     if {![$pin isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
@@ -80,9 +83,42 @@ foreach net [$block getNets] {
       $pin disconnect
       puts [format "%s/%s taken off trunk %s, %.0f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
         [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]]
+    } else {
+      lappend near [list $pin $x $y]
     }
   }
+
+  # Give the flops left on the trunk a leaf buffer of their own, eight at most,
+  # since the global router treats a net with a register clock pin as a leaf and
+  # ignores the clock layer range on it
+  set group 0
+  for {set first 0} {$first < [llength $near]} {incr first 8} {
+    set pins [lrange $near $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $pins {
+      lassign $entry pin x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name [string map {. _ / _ \\ {} [ _ ] _} [$net getName]]_$group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_leaf_$name]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_$name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach entry $pins {
+      set pin [lindex $entry 0]
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
+    incr group
+    incr trunk_leaves
+  }
 }
+puts "Leaf buffers for flops left on trunks: $trunk_leaves"
 
 # Find the leaf buffers, which drive only flops, with their flops' mean arrival
 set leaves {}
@@ -212,24 +248,7 @@ foreach entry $::rfi_macro_clocks {
 puts "Clock pins hung on copies of leaf buffers: $attached"
 
 # Give clock nets above the leaf level double width on Metal4 and Metal5
-if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {
-  create_ndr -name clock_double_width -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
-}
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach pin [$net getITerms] {
-    set master [[$pin getInst] getMaster]
-    if {[$pin isInputSignal] && ![$master isBlock] && (![$master isSequential] || [string match *lgcp* [$master getName]])} {
-      assign_ndr -ndr clock_double_width -net [$net getName]
-      incr trunks
-      break
-    }
-  }
-}
-puts "Double-width rule on $trunks clock nets above the leaf level"
+source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
 
 # Repair with the tree's latencies, then legalize
 repair_timing_helper

@@ -1,5 +1,8 @@
 # Before the clock tree
 
+# Pad the placement rules' cells for the tree's and the repair's legalization
+source $::env(RFI_FLOW_DIR)/common/rules.tcl
+
 # Take the macros' clock pins off their nets, so that the tree builder makes no
 # separate macro tree: it clocked the SRAMs 0.5 ns after the registers' mean at the
 # slow corner. clock_post.tcl hangs each pin on the register tree again.

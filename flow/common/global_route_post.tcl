@@ -9,7 +9,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Protect with diodes what the repair moved, without jumpers that reroute it again
+# Protect with diodes what the repair moved, without jumpers that reroute it again.
+# This is the stage's only antenna repair (SKIP_ANTENNA_REPAIR): the flow's own
+# stopped on its placement check once the padding was set.
 repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_antennas
+if {[catch {check_placement -verbose} message]} {
+  puts "Placement check after antenna repair: $message"
+}
+
+# Restore the clock rule where the global router dropped it
+source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
 estimate_parasitics -global_routing

@@ -60,8 +60,12 @@ export RFI_CLOCK_AT ?= 755.0
 # Tracks, pins and grid
 export MAKE_TRACKS = $(RFI_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFI_FLOW_DIR)/common/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/global_route_post.tcl
+
+# The global-route hook repairs antennas itself: the flow's own repair ends on a
+# placement check that the last round's diodes fail beside padded cells
+export SKIP_ANTENNA_REPAIR = 1
 export FOOTPRINT_TCL = $(RFI_FLOW_DIR)/rfi_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RFI_FLOW_DIR)/rfi_partition/macros.tcl
 export PDN_TCL = $(RFI_FLOW_DIR)/rfi_partition/pdn.tcl
@@ -69,15 +73,18 @@ export POST_PDN_TCL = $(RFI_FLOW_DIR)/common/reserve_tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Scan flops before the grid, chains after global placement
+# Scan flops before the grid; after global placement the SRAM read flops go to
+# their pins and the chains are stitched
 export POST_FLOORPLAN_TCL = $(RFI_FLOW_DIR)/common/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/rfi_partition/global_place_post.tcl
 export RFI_SCAN_PORTS = 0:clk_core 1:clk_core 2:clk_core 3:clk_core
 
-# Placement rules before every legalization
+# Placement rules before every legalization: the clock, global-route and
+# detailed-route hooks source them too
 export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_RESIZE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
+export PRE_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/connect.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
@@ -96,9 +103,12 @@ export TNS_END_PERCENT ?= 100
 export CAP_MARGIN ?= 30
 export SLEW_MARGIN ?= 25
 
-# Clock tree: IHP's fanout limit of 8 binds the leaves; repair follows in the hook
+# Clock tree: IHP's fanout limit of 8 binds the leaves; repair follows in the hook.
+# No dummy loads, since an inverter on a leaf net makes it a trunk under the clock rule.
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_BUF_DISTANCE ?= 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_pre.tcl
 export POST_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_post.tcl

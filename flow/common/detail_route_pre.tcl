@@ -1,0 +1,9 @@
+# Before detailed routing
+
+# Pad the placement rules' cells, and legalize the diodes of the last antenna
+# round of global routing, which the repair leaves beside padded cells
+source $::env(RFI_FLOW_DIR)/common/rules.tcl
+detailed_placement
+
+# Route the clock trunks ahead of the other nets
+source $::env(RFI_FLOW_DIR)/common/clock_trunks.tcl
