@@ -126,3 +126,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - 55.6% (core, after the tree and repair)
      - :doc:`partition_route`
+   * - t1
+     - top on route-3 views
+     - 57c5667
+     - failed in global routing (GRT-0116)
+     - not timed
+     - not timed
+     - not timed
+     - 82
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`top_route`
+   * - t2
+     - top on route-3 views
+     - e042aaa
+     - GDS, sign-off without drc
+     - -0.058
+     - -0.270
+     - -0.011 (fast)
+     - 0
+     - 0 router violations, deck not run
+     - 676,036
+     - 87.0% (core, partitions included)
+     - :doc:`top_route`
