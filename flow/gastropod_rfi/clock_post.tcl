@@ -7,6 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(RFI_SDC)
 set_propagated_clock [all_clocks]
+
+# Estimate clock wires as the double-width Metal4 and Metal5 that they are routed on
+# (0.103 ohm per square at 0.4 um). With the platform's clock wire, ten times as
+# resistive, the 700 um trunk runs read 0.6 ns slower than extracted, and the taps
+# were padded against a wrong partition arrival (clk_ctrl 0.7 ns after clk_core in t2).
+set_wire_rc -clock -resistance 2.6e-04 -capacitance 9.3e-05
 estimate_parasitics -placement
 
 # Late rising arrival at a pin of the database. Both corners are loaded, so this is the slow one.
@@ -146,30 +152,14 @@ foreach head $heads {
 }
 puts "Clock padding cells: [llength $padded_cells]"
 
-# Give clock nets above the leaf level double width on Metal4 and Metal5, partition pins included
-if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {
-  create_ndr -name clock_double_width -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
-}
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach pin [$net getITerms] {
-    set master [[$pin getInst] getMaster]
-    if {[$pin isInputSignal] && ([$master getName] eq "rfi_partition" || \
-        (![$master isBlock] && ![$master isSequential]))} {
-      assign_ndr -ndr clock_double_width -net [$net getName]
-      incr trunks
-      break
-    }
-  }
-}
-puts "Double-width rule on $trunks clock nets above the leaf level"
+# Give clock nets above the leaf level double width on Metal4 and Metal5
+source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_rule.tcl
 
-# Legalize with the padding rules, hold the trunk, then repair with the tree's latencies
+# Legalize with the padding rules, hold the trunk, then repair with the tree's latencies.
+# Connect the supplies first: global_connect skips dont_touch cells.
 source $::env(RFI_FLOW_DIR)/common/rules.tcl
 detailed_placement
+global_connect
 foreach name [concat $::rfi_trunk_cells $padded_cells] {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM

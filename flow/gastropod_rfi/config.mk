@@ -102,8 +102,12 @@ export RFI_SDC = $(SDC_FILE)
 export RFI_PARTITION_LATENCY_SLOW ?= 1.68
 export RFI_PARTITION_LATENCY_FAST ?= 0.78
 
-# Global route: padding, layers and antenna diodes at the partition pins
+# Global route: padding, layers and antenna diodes at the partition pins, and the clock rule again after it
 export PRE_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_post.tcl
+
+# Detailed route: padding, then the clock trunks alone before the other nets
+export PRE_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_pre.tcl
 
 # Fill without decap cells, which break Metal1 spacing in this kit
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
