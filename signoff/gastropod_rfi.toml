@@ -2,6 +2,9 @@
 include = "signoff/gastropod_rfi.limits.toml"
 design = "design.json"
 
+# Every tool at the top works on the whole die with four partitions
+patience = 3
+
 # Flow variants of the top and of the partition views it is built on
 [vars]
 variant = "base"
@@ -32,3 +35,35 @@ name = "rfi_partition"
 lef = "build/flow/rfi_partition/views/$partition/rfi_partition.lef"
 gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$partition/6_final.gds"
 lib = { slow = "build/flow/rfi_partition/views/$partition/rfi_partition_slow.lib", typical = "build/flow/rfi_partition/views/$partition/rfi_partition_typ.lib", fast = "build/flow/rfi_partition/views/$partition/rfi_partition_fast.lib" }
+report = "build/flow/signoff/rfi_partition/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched by location after global placement"
+
+# A partition releases its core reset through its own two-flop synchronizer,
+# which the partition's own sign-off run judges
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_partition*.rst_core_n"]
+reason = "the partition's input feeds only its own reset synchronizer, checked in the partition's run"
+
+# Resets, asserted asynchronously and released through the two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+reason = "each reset reaches only the two-flop synchronizers of the top and of the bridge (Gastropod-RFI interface, Resets)"
+
+# Bits that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "a response is OKAY (0) or SLVERR (2), so bit 0 is always 0 (Gastropod-RFI interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register has a bit above 15, and bits not listed ignore writes (Gastropod-RFI interface, Registers)"
