@@ -7,17 +7,24 @@ TOP_FINAL ?= $(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(VARIANT)/
 STA_THREADS ?= 2
 CONSTRAINTS ?= $(ROOT)/constraints
 
-# Netlists with the antenna diodes that the SPEF loads, and the SPEF of each level;
-# CORNER in a SPEF path stands for slow or fast
+# Netlists with the antenna diodes that the SPEF loads, and the SPEF of each level.
+# The flow extracts at nominal RC only, so the SPEFs are sign-off's, one per corner:
+# CORNER stands for slow_1p08V_125C (maximum RC) or fast_1p32V_m40C (minimum RC).
 PARTITION_NETLIST ?= $(CHECKS)/rfi_partition_final.v
 TOP_NETLIST ?= $(CHECKS)/gastropod_rfi_final.v
-PARTITION_SPEF ?= $(PARTITION_FINAL).spef
-TOP_SPEF ?= $(TOP_FINAL).spef
+PARTITION_SPEF ?= $(ROOT)/build/signoff/rfi_partition/parasitics/CORNER.spef
+TOP_SPEF ?= $(ROOT)/build/signoff/gastropod_rfi/parasitics/CORNER.spef
+RC_CORNER = $$(case $$corner in (slow) echo slow_1p08V_125C;; (fast) echo fast_1p32V_m40C;; esac)
 FLAT = RFI_TOP_NETLIST=$(TOP_NETLIST) RFI_PARTITION_NETLIST=$(PARTITION_NETLIST) \
-  RFI_TOP_SPEF=$$(echo $(TOP_SPEF) | sed s/CORNER/$$corner/g) \
-  RFI_PARTITION_SPEF=$$(echo $(PARTITION_SPEF) | sed s/CORNER/$$corner/g)
+  RFI_TOP_SPEF=$$(echo $(TOP_SPEF) | sed s/CORNER/$(RC_CORNER)/g) \
+  RFI_PARTITION_SPEF=$$(echo $(PARTITION_SPEF) | sed s/CORNER/$(RC_CORNER)/g)
 
-.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift own-checks
+# Refuse one SPEF for both corners
+spef-corners:
+	@case "$(PARTITION_SPEF) $(TOP_SPEF)" in *CORNER*CORNER*) ;; \
+	  *) echo "FAIL: PARTITION_SPEF and TOP_SPEF must each name CORNER, one SPEF per corner"; exit 1;; esac
+
+.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift own-checks spef-corners
 
 $(CHECKS)/rfi_partition_final.v: $(PARTITION_FINAL).odb
 	mkdir -p $(CHECKS)
@@ -28,7 +35,7 @@ $(CHECKS)/gastropod_rfi_final.v: $(TOP_FINAL).odb
 	RFI_ODB=$< RFI_NETLIST=$@ openroad -no_init -exit $(ROOT)/scripts/final_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # Flat setup and hold of both levels, each mode and corner in its own session
-flat-timing: $(PARTITION_NETLIST) $(TOP_NETLIST)
+flat-timing: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/flat_timing_summary.txt
 	@status=0; for mode in func shift; do for corner in slow fast; do \
@@ -36,21 +43,29 @@ flat-timing: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	  $(FLAT) RFI_MODE=$$mode RFI_CORNER=$$corner RFI_SDC=$(CONSTRAINTS)/gastropod_rfi.$$mode.sdc \
 	    sta -no_init -threads $(STA_THREADS) -exit $(ROOT)/scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h -e "^SUMMARY" -e "^BOUNDARY" -e "^FAIL" -e "^PASS" $(CHECKS)/flat_timing_$${mode}_$$corner.log \
+	  log=$(CHECKS)/flat_timing_$${mode}_$$corner.log; \
+	  grep -h -e "^SUMMARY" -e "^WORST" -e "^LEVEL" -e "^BOUNDARY" -e "^  slack" -e "^FAIL" -e "^PASS" $$log \
 	    >> $(CHECKS)/flat_timing_summary.txt || status=1; \
+	  sections="$$(grep -c "^SUMMARY" $$log) $$(grep -c "^WORST" $$log) $$(grep -c "^LEVEL" $$log) $$(grep -c "^BOUNDARY" $$log) $$(grep -c -e "^PASS" -e "^FAIL" $$log)"; \
+	  if [ "$$sections" != "1 2 10 8 1" ]; then \
+	    echo "FAIL: flat timing $$mode $$corner: SUMMARY, WORST, LEVEL, BOUNDARY and verdict lines are $$sections, not 1 2 10 8 1" \
+	      | tee -a $(CHECKS)/flat_timing_summary.txt; status=1; \
+	  fi; \
 	done; done; \
 	cat $(CHECKS)/flat_timing_summary.txt; exit $$status
 
 # Clock insertion and skew to every flop and SRAM, both levels at once, one corner a session
-clock-report: $(PARTITION_NETLIST) $(TOP_NETLIST)
+clock-report: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do \
 	  echo "Clock report $$corner"; \
 	  $(FLAT) RFI_CORNER=$$corner RFI_SDC=$(CONSTRAINTS)/gastropod_rfi.func.sdc \
 	    sta -no_init -threads $(STA_THREADS) -exit $(ROOT)/scripts/clock_report.tcl \
 	    > $(CHECKS)/clock_report_$$corner.log 2>&1 || status=1; \
-	  if grep -q "^CLOCK" $(CHECKS)/clock_report_$$corner.log; then sed -n '/^CLOCK/,$$p' $(CHECKS)/clock_report_$$corner.log; \
-	  else tail -5 $(CHECKS)/clock_report_$$corner.log; status=1; fi; \
+	  log=$(CHECKS)/clock_report_$$corner.log; \
+	  sections="$$(grep -c "^CLOCK" $$log) $$(grep -c "^BOTH" $$log) $$(grep -c -e "^PASS" -e "^FAIL" $$log)"; \
+	  if [ "$$sections" = "2 1 1" ]; then sed -n '/^CLOCK/,$$p' $$log; \
+	  else tail -5 $$log; echo "FAIL: clock report $$corner: CLOCK, BOTH and verdict lines are $$sections, not 2 1 1"; status=1; fi; \
 	done; exit $$status
 
 # Manufacturability rules of each level, with the clock report beside them

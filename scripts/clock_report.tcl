@@ -95,17 +95,26 @@ foreach clock [lsort $clock_names] {
   }
 }
 
-# Show the spread over both clocks, whose crossings are timed as synchronous paths
+# Judge the skew over both clocks too. They leave one source with aligned edges, and
+# the chip balances its neighbours to one insertion figure for the block.
 set all {}
 dict for {clock entries} $latencies {
   foreach entry $entries {
-    lappend all [lindex $entry 0]
+    lappend all $entry
   }
 }
-if {[dict size $latencies] > 1} {
-  puts [format "BOTH %s: insertion %.3f to %.3f ns, spread %.3f ns (not judged)" $corner \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+if {[llength $all]} {
+  set all [lsort -real -index 0 $all]
+  lassign [lindex $all 0] earliest earliest_pin
+  lassign [lindex $all end] latest latest_pin
+  set spread [expr {$latest - $earliest}]
+  puts [format "BOTH %s: sinks %d, insertion %.3f to %.3f ns, skew %.3f ns" $corner [llength $all] \
+    $earliest $latest $spread]
+  puts "  earliest $earliest_pin"
+  puts "  latest   $latest_pin"
+  if {$spread > $max_skew} {
+    lappend failures [format "skew over both clocks %.3f ns over %.1f ns" $spread $max_skew]
+  }
 }
 
 if {[llength $failures]} {
