@@ -8,8 +8,11 @@ import subprocess
 import sys
 
 METAL1 = (8, 0)
-TOPMETAL2 = (134, 0)
-TOPMETAL2_OTHER = [(134, 2), (134, 22), (134, 25)]
+TOPMETAL1 = (126, 0)
+TOPMETAL2 = 134
+TOPVIA2 = 133
+# Drawing, pin and fill shapes are metal; the other datatypes only mark it
+TOPMETAL2_METAL = (0, 2, 22)
 WIDE = 5.0
 RUN = 50.0
 SPACE = 5.0
@@ -127,21 +130,38 @@ def main():
         metal1 = layout.find_layer(*METAL1)
         if metal1 is None or top.bbox_per_layer(metal1).empty():
             stop(f"{args.layout} has no Metal1 {METAL1}, so its layers are not the kit's")
-        index = layout.find_layer(*TOPMETAL2)
-        drawn = kdb.Region(top.begin_shapes_rec(index)) if index is not None else kdb.Region()
+        # Count the supply straps one layer down, to show that the top metal was read
+        topmetal1 = layout.find_layer(*TOPMETAL1)
+        straps = kdb.Region(top.begin_shapes_rec(topmetal1)).count() if topmetal1 is not None else 0
+        print(f"  TopMetal1 {TOPMETAL1[0]}/{TOPMETAL1[1]}: {straps} shapes")
+        if straps == 0:
+            stop(f"{args.layout} has no TopMetal1 {TOPMETAL1}, which carries both levels' supply pins")
+        # Take every datatype of TopMetal2 and TopVia2, so that a label or a via counts too
+        drawn = kdb.Region()
         other = 0
-        for number, datatype in TOPMETAL2_OTHER:
-            index = layout.find_layer(number, datatype)
-            if index is not None:
-                other += kdb.Region(top.begin_shapes_rec(index)).count()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer not in (TOPMETAL2, TOPVIA2):
+                continue
+            shapes = kdb.Region(top.begin_shapes_rec(index))
+            texts = kdb.Texts(top.begin_shapes_rec(index)).count()
+            if shapes.count() + texts == 0:
+                continue
+            print(f"  layer {info.layer}/{info.datatype}: {shapes.count()} shapes, {texts} texts")
+            if info.layer == TOPMETAL2 and info.datatype in TOPMETAL2_METAL:
+                drawn += shapes
+            else:
+                other += shapes.count()
+            other += texts
     drawn.merge()
-    print(f"Cell {cell}: {drawn.count()} merged TopMetal2 polygons, {other} pin, fill or label shapes")
+    print(f"Cell {cell}: {drawn.count()} merged TopMetal2 polygons, {other} other TopMetal2 or TopVia2 shapes")
 
     failures = []
     if not args.allowed and drawn.count() + other:
         box = drawn.bbox()
-        failures.append(f"TopMetal2 is drawn in the block ({drawn.count()} polygons, {other} other shapes"
-                        f", within ({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f}))")
+        where = (f", within ({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f})"
+                 if drawn.count() else "")
+        failures.append(f"TopMetal2 is drawn in the block ({drawn.count()} polygons, {other} other shapes{where})")
 
     # Lines wider than 5 um, and any TopMetal2 closer than 5 um to them over a run above 50 um
     half = round(WIDE / 2 / dbu)
