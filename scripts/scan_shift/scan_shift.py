@@ -30,6 +30,7 @@ class Module:
         self.direction = {}
         self.width = {}
         self.instances = []
+        self.flop = False
 
 
 def tokens(text):
@@ -85,6 +86,9 @@ def parse(path, modules):
             if not words:
                 continue
             kind = words[0]
+            # A cell model built on the kit's flop primitive is a flop
+            if kind.startswith("ihp_dff"):
+                module.flop = True
             if kind in ("input", "output", "inout"):
                 rest = words[1:]
                 width = 1
@@ -159,7 +163,7 @@ class Netlist:
         self.loads = {}
         self.pins = {}
         self.scan_flops = {}
-        self.check_pins = {}
+        self.plain_flops = {}
         for name in self.walk(top):
             self.build(modules[name])
 
@@ -174,7 +178,7 @@ class Netlist:
         return seen
 
     def build(self, module):
-        loads, pins, flops = {}, {}, []
+        loads, pins, flops, plain = {}, {}, [], []
         widths = {}
         for port, width in module.width.items():
             if width:
@@ -226,9 +230,12 @@ class Netlist:
                     loads.setdefault(net, []).append((cell, name, pin))
             if "SCD" in master.direction and "SCE" in master.direction:
                 flops.append(name)
+            elif master.flop:
+                plain.append(name)
         self.loads[module.name] = loads
         self.pins[module.name] = pins
         self.scan_flops[module.name] = flops
+        self.plain_flops[module.name] = plain
 
     def targets(self, module, net):
         """Scan targets reached from a net through buffers and inverters: (kind, name, pin, inverted)."""
@@ -288,11 +295,11 @@ class Netlist:
             if net is None:
                 raise ValueError(f"{module}: {name}.{out_port} is not connected")
 
-    def all_scan_flops(self, module):
-        flops = list(self.scan_flops[module])
+    def all_scan_flops(self, module, kind="scan"):
+        flops = list(self.scan_flops[module] if kind == "scan" else self.plain_flops[module])
         for name, (cell, _) in self.pins[module].items():
             if cell in self.pins:
-                flops += [f"{name}/{flop}" for flop in self.all_scan_flops(cell)]
+                flops += [f"{name}/{flop}" for flop in self.all_scan_flops(cell, kind)]
         return flops
 
 
@@ -369,6 +376,11 @@ def main():
     if missing:
         stop(f"{len(missing)} of {len(every)} scan flops are on no chain, first {sorted(missing)[:3]}")
     print(f"All {len(every)} scan flops lie on the {len(chains)} chains")
+    plain = netlist.all_scan_flops(args.top, "plain")
+    if plain:
+        stop(f"{len(plain)} flops have no scan input, first {sorted(plain)[:3]}")
+    if not every:
+        stop(f"{args.top} has no scan flop")
 
     # Tie the level into the bench: one shift clock, resets released, scan and test mode on
     known = {"clk_core": "clock", "clk_ctrl": "clock", "rst_core_n": "1'b1", "rst_ctrl_n": "1'b1",
