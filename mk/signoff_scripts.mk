@@ -24,13 +24,16 @@ spef-corners:
 	@case "$(PARTITION_SPEF) $(TOP_SPEF)" in *CORNER*CORNER*) ;; \
 	  *) echo "FAIL: PARTITION_SPEF and TOP_SPEF must each name CORNER, one SPEF per corner"; exit 1;; esac
 
-.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift own-checks spef-corners
+.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift own-checks spef-corners FORCE
 
-$(CHECKS)/rfi_partition_final.v: $(PARTITION_FINAL).odb
+FORCE:
+
+# Written afresh every time, because the same folder can serve another layout
+$(CHECKS)/rfi_partition_final.v: $(PARTITION_FINAL).odb FORCE
 	mkdir -p $(CHECKS)
 	RFI_ODB=$< RFI_NETLIST=$@ openroad -no_init -exit $(ROOT)/scripts/final_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-$(CHECKS)/gastropod_rfi_final.v: $(TOP_FINAL).odb
+$(CHECKS)/gastropod_rfi_final.v: $(TOP_FINAL).odb FORCE
 	mkdir -p $(CHECKS)
 	RFI_ODB=$< RFI_NETLIST=$@ openroad -no_init -exit $(ROOT)/scripts/final_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
