@@ -51,7 +51,7 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
    * - ``PARTITION_NETLIST``, ``TOP_NETLIST``
      - written from each level's ``.odb`` into ``$(CHECKS)``
    * - ``PARTITION_SPEF``, ``TOP_SPEF``
-     - each level's ``.spef``; ``CORNER`` in the path stands for ``slow`` or ``fast``
+     - ``build/signoff/<level>/parasitics/CORNER.spef``, where ``CORNER`` stands for ``slow_1p08V_125C`` (maximum RC) or ``fast_1p32V_m40C`` (minimum RC)
    * - ``CONSTRAINTS``
      - ``constraints``
    * - ``CHECKS``
@@ -59,18 +59,22 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
    * - ``STA_THREADS``
      - 2
 
-Each level needs ``.v``, ``.spef``, ``.odb`` and ``.gds`` under its stem, as the flow's final stage writes them. The flow's ``.v`` leaves out the antenna diodes, whose pins its SPEF still names, so the timing targets first write a netlist of each level from its database with ``scripts/final_netlist.tcl``, which keeps every cell that has a signal pin. To time the netlist and per-corner parasitics that ``signoff`` wrote, set the netlist and SPEF variables, for example ``TOP_SPEF=build/signoff/gastropod_rfi/parasitics/CORNER.spef``.
+Each level needs ``.v``, ``.odb`` and ``.gds`` under its stem, as the flow's final stage writes them. The flow's ``.v`` leaves out the antenna diodes, whose pins the SPEF still names, so the timing targets first write a netlist of each level from its database with ``scripts/final_netlist.tcl``, which keeps every cell that has a signal pin. The netlists are written afresh on every run (about 2 seconds each), so a check folder can serve another layout.
+
+The flow extracts each level once, at nominal RC, so the timing targets read the per-corner SPEFs that ``signoff`` writes for the same database: the slow corner at maximum RC and the fast corner at minimum RC. The kit's extraction rules are nominal only, and sign-off's corner SPEFs are the nominal extraction with the capacitance unit scaled to 1.12 pF and 0.88 pF. A SPEF path without ``CORNER``, which would serve both corners, is refused. The defaults are the folders of ``make signoff``. If another sign-off run judged the layouts you time, point the variables at its folder, for example::
+
+   make flat-timing clock-report STA_THREADS=3 \
+     PARTITION_FINAL=$PWD/build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final \
+     TOP_FINAL=$PWD/build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/t2/6_final \
+     PARTITION_SPEF=$PWD/build/flow/signoff/rfi_partition/parasitics/CORNER.spef \
+     TOP_SPEF=$PWD/build/signoff/gastropod_rfi/parasitics/CORNER.spef
 
 Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` runs in OpenSTA at one corner and one mode a session. It reads the top's netlist and the partition's own netlist in place of its timing view, links ``gastropod_rfi``, annotates the top's SPEF and the partition's SPEF at each of ``u_partition0`` to ``u_partition3`` and reads the mode's SDC with the clocks propagated. The reading is shared with the clock report (``scripts/flat_read.tcl``).
 
-The session fails when a netlist, SPEF or SDC gives any warning, or when a net with a load carries no parasitics. Unloaded input ports and the tree builder's dummy loads have no wire and are left out.
-
-The flow extracts each level once, at nominal RC, so by default both corners read the same parasitics. ``signoff`` extracts the slow corner at maximum and the fast corner at minimum RC, and its SPEF, where you have it, makes the flat figures comparable with its own.
-
-It prints the whole die's setup and hold WNS and TNS (``SUMMARY``), and the worst paths through a partition pin other than the clock (``BOUNDARY``), with the full report of the worst one. It fails on negative setup or hold slack anywhere. ``RFI_PATH_COUNT`` sets the number of boundary paths (default 5).
+The standard cells are timed with the flow platform's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), which the flow and ``signoff`` use. The kit's own copy (revision 0.1.4) has slower arcs. With it the top's worst setup path read -0.234 ns, against -0.089 ns with the platform's (t2 over base, slow corner). The SRAMs are the kit's views, whose timing is the platform's.
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +82,40 @@ It prints the whole die's setup and hold WNS and TNS (``SUMMARY``), and the wors
    * - Corner
      - Standard cells
      - SRAMs
+     - SPEF
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``*_slow_1p08V_125C``
+     - maximum RC (``C_UNIT`` above 1 pF)
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``*_fast_1p32V_m55C``
+     - minimum RC (``C_UNIT`` below 1 pF)
+
+The session fails when a netlist, SPEF or SDC gives any warning, when a SPEF names another design or its capacitance unit does not match the corner, or when a net with a load carries no parasitics or only part of them. Unloaded input ports and the tree builder's dummy loads have no wire and are left out. The port budgets count from the register nearest the mean clock arrival, and the log names that register for each clock. In a flat session the mean takes in the partitions' registers, so it differs from the one that ``signoff`` uses at the top.
+
+The log gives these lines, which ``make flat-timing`` collects in ``flat_timing_summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - ``SUMMARY``
+     - setup and hold WNS, TNS and failing endpoints of the whole die
+   * - ``WORST``
+     - the worst setup and hold path of the die, followed by its full report
+   * - ``LEVEL``
+     - the worst setup and hold path ending in the top (its registers, SRAM and output ports) and in each partition, to set beside each level's sign-off
+   * - ``BOUNDARY``
+     - the worst paths through a partition input (top to partition) and through a partition output (partition to top), clock pins aside, once over any path and once from register to register, with the full report of the worst register path
+
+It fails on negative setup or hold slack anywhere. ``make flat-timing`` also fails a session whose log lacks any of these lines (1 ``SUMMARY``, 2 ``WORST``, 10 ``LEVEL``, 8 ``BOUNDARY`` and a verdict). ``RFI_PATH_COUNT`` sets the number of paths in each list (default 5).
 
 To run one session by hand::
 
    RFI_MODE=func RFI_CORNER=slow RFI_SDC=constraints/gastropod_rfi.func.sdc \
-   RFI_TOP_NETLIST=top.v RFI_TOP_SPEF=top.spef RFI_PARTITION_NETLIST=partition.v RFI_PARTITION_SPEF=partition.spef \
+   RFI_TOP_NETLIST=top.v RFI_TOP_SPEF=top_slow.spef RFI_PARTITION_NETLIST=partition.v RFI_PARTITION_SPEF=partition_slow.spef \
    sta -no_init -threads 2 -exit scripts/flat_timing.tcl
 
 Clock insertion and skew
@@ -96,7 +123,7 @@ Clock insertion and skew
 
 ``scripts/clock_report.tcl`` reads both levels as the flat timing does, with the functional SDC, and then removes the on-chip variation derates so that it measures the tree itself. The sinks are the clock pins of every edge-triggered flop and of every SRAM (``A_CLK``). Clock gates belong to the tree and are no sinks. The insertion delay of a sink is the arrival of the rising clock edge at its pin, measured from the clock port, through the top's tree and the partition's.
 
-For each clock it prints the number of sinks, the least, mean and largest insertion delay, the skew (largest less least) and the earliest and latest pins, then the range of each level (``top``, ``u_partition0`` to ``u_partition3``). A last line (``BOTH``) gives the spread over the sinks of both clocks, which is shown but not judged. It fails when a clock's largest insertion exceeds 5.1 ns or its skew 0.7 ns, when a sink has no clock or two, or when a clock reaches no sink. The same environment variables as the flat timing select the inputs, without ``RFI_MODE``.
+For each clock it prints the number of sinks, the least, mean and largest insertion delay, the skew (largest less least) and the earliest and latest pins, then the range of each level (``top``, ``u_partition0`` to ``u_partition3``). A last line (``BOTH``) gives the same over the sinks of both clocks. It fails when a clock's largest insertion exceeds 5.1 ns, when the skew of either clock or of both together exceeds 0.7 ns, when a sink has no clock or two, or when a clock reaches no sink. Both clocks are judged together because they leave one source with aligned edges, the ``clk_ctrl`` tree is padded to the insertion of ``clk_core``, and the chip balances its neighbours to one insertion figure for the block. ``make clock-report`` fails a log without two ``CLOCK`` lines, a ``BOTH`` line and a verdict. The same environment variables as the flat timing select the inputs, without ``RFI_MODE``.
 
 Manufacturability rules
 -----------------------
@@ -123,7 +150,7 @@ The report gives a table of checked items and violations per rule, the first vio
 TopMetal2
 ---------
 
-``scripts/topmetal2_check.py`` reads a GDS with KLayout, or a database through OpenROAD, and flattens TopMetal2 (134/0, with its pin, fill and label datatypes). It fails when the block draws any TopMetal2, which the chip's own TopMetal2 needs. With ``--allowed`` only the spacing rule applies, for a layout that may carry TopMetal2.
+``scripts/topmetal2_check.py`` reads a GDS with KLayout, or a database through OpenROAD, and flattens every datatype of TopMetal2 (134) and TopVia2 (133). Drawing, pin and fill shapes (134/0, 134/2, 134/22) are the metal that the spacing rule measures. It fails when the block draws any shape on either layer, label or via alone included, because TopMetal2 belongs to the chip. A GDS must hold Metal1 and TopMetal1 shapes, which shows that its layers are the kit's and that the top metal was read. With ``--allowed`` only the spacing rule applies, for a layout that may carry TopMetal2.
 
 The spacing rule is that of the kit for wide lines: where a TopMetal2 line wider than 5 um runs beside other TopMetal2 for more than 50 um, the two are at least 5 um apart. Wide parts are found by shrinking the merged metal by 2.5 um and growing it back, and the gap is measured by projection from every wide part to all TopMetal2, so a wide line beside a narrow one counts as well. Each close pair of wide lines is reported from both sides. ::
 
@@ -132,7 +159,7 @@ The spacing rule is that of the kit for wide lines: where a TopMetal2 line wider
 Scan shift
 ----------
 
-``scripts/scan_shift/scan_shift.py`` traces every chain of a netlist from ``scan_in[i]`` to ``scan_out[i]``: through buffers, delay cells and inverters from each scan flop's Q to the next scan data pin (SCD), and through the partition instances by their own chains. A chain that branches, stops or ends at another output fails, as does a scan flop that lies on no chain. The chain lengths for the simulation are those traced.
+``scripts/scan_shift/scan_shift.py`` traces every chain of a netlist from ``scan_in[i]`` to ``scan_out[i]``: through buffers, delay cells and inverters from each scan flop's Q to the next scan data pin (SCD), and through the partition instances by their own chains. A chain that branches, stops or ends at another output fails, as does a scan flop that lies on no chain and any flop of the kit without a scan input. The chain lengths for the simulation are those traced.
 
 It then runs the netlist in Icarus Verilog with the kit's cell and SRAM models, with ``scan_en`` and ``test_mode`` at 1, the resets released and both clocks at 20 MHz from one source (``scan_shift_tb.v``). A random pattern is shifted into every chain for the longest chain plus 256 cycles. Each chain passes when every output bit from its length on equals the input of exactly that many cycles before, inverted where the chain holds an odd number of inverters.
 
@@ -143,3 +170,131 @@ The kit's models have no delay, and Icarus then loses bits where a clock tree de
      --netlist build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.v --build build/checks/base/scan_shift_top
 
 A whole die of about 13,400 scan flops takes about 2 minutes on one thread, and the partition alone 11 seconds.
+
+Results on the routed layouts
+-----------------------------
+
+The figures below come from the top of variant ``t2``, built on the partition views of variant ``base`` (the route-3 partition), with the sign-off SPEFs of those two databases. Every check ran through its ``make`` target.
+
+Flat timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (endpoints)
+     - Hold WNS / TNS (endpoints)
+     - Worst path
+   * - func, slow
+     - -0.125 / -1.093 ns (19)
+     - +0.036 ns
+     - ``u_partitionN/u_sram1.u_macro/A_DOUT[44]`` to ``u_sram1.rdata[44]``, in all four partitions
+   * - func, fast
+     - +2.549 ns
+     - -0.017 / -0.017 ns (1)
+     - hold: ``scan_in[17]`` to ``u_registers.frames[6]`` (SCD)
+   * - shift, slow
+     - +5.876 ns
+     - +0.036 ns
+     - setup: ``rst_core_n`` to partition 3's reset synchronizer
+   * - shift, fast
+     - +7.149 ns
+     - -0.017 / -0.017 ns (1)
+     - hold: ``scan_in[17]`` to ``u_registers.frames[6]`` (SCD)
+
+So the flat die fails in three of the four sessions, on the partition's SRAM 1 read path at the slow corner and on one scan input's hold at the fast corner.
+
+The worst paths across the partition boundary, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, corner
+     - Top to partition (any / register to register)
+     - Partition to top (any / register to register)
+   * - setup, slow
+     - +0.580 ns (``smp3_valid``) / +1.848 ns (``u_sequencer.report_ready[2]`` to partition 2's ``reports_pending[6]``)
+     - +0.481 ns (to ``scan_out[13]``) / +0.913 ns (partition 3's ``mem_req_ready`` to ``u_sequencer.writes_pending[3]``)
+   * - hold, slow
+     - +0.708 ns (``smp0_ant[36]``) / +1.099 ns (``u_fetch_router.mem_req_addr[12]`` to partition 1's ``entry_addr[30]``)
+     - +0.295 ns (partition 0's ``stat_missed`` to ``missed_q[0]``)
+   * - setup, fast
+     - +3.190 ns / +5.917 ns
+     - +2.549 ns / +5.519 ns
+   * - hold, fast
+     - +0.226 ns (``smp0_intg[1]``) / +0.314 ns (``u_fetch_router.mem_req_addr[16]`` to partition 1's ``entry_addr[34]``)
+     - +0.142 ns (partition 0's ``stat_missed`` to ``missed_q[0]``)
+
+Every path that crosses the boundary meets setup and hold with at least 0.14 ns. In shift mode the boundary hold figures equal the functional ones, and setup has more than 21 ns to spare, except the reset release into partition 3's synchronizer, which keeps its bound of one functional period (+5.876 ns at the slow corner).
+
+Against sign-off
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (t2 over base)
+     - Flat
+     - ``signoff``
+   * - top setup, func, slow
+     - -0.089 ns
+     - -0.058 ns
+   * - partition setup, func, slow
+     - -0.125 ns
+     - -0.125 ns (the partition's own run)
+   * - top hold, func and shift, slow
+     - +0.036 ns
+     - +0.122 ns
+   * - top hold, func and shift, fast
+     - -0.017 ns
+     - -0.011 ns
+   * - setup, shift, slow
+     - +5.876 ns
+     - +6.653 ns
+
+Both runs find the same top path, ``u_fetch_router.mem_req_write[1]`` to ``u_fetch_router.mem_req_wdata[19]``, with the same clock arrivals to 0.1 ps. Its first net also reaches partition 1's ``mem_req_write``, which the flat session loads with the partition's own wire and input buffer (189.3 fF in all) instead of the view's pin capacitance (185.4 fF), so the path is 31 ps later. The hold figures are those of one port path, ``scan_in[17]``, whose input delay counts from the register nearest the mean clock arrival. In the flat session that mean takes in the partitions' registers, which the tree clocks earlier than the top's, so the reference moves earlier and the hold slack falls by 86 ps at the slow corner and 6 ps at the fast one. The shift-mode setup figure of ``signoff`` ends at the partition's ``rst_core_n`` pin, while the flat path runs on to the synchronizer inside it.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner (t2 over base)
+     - Sinks
+     - Insertion min / mean / max
+     - Skew
+   * - ``clk_core``, slow
+     - 13,240 (16 SRAMs in the partitions, 1 at the top)
+     - 2.929 / 3.184 / 3.425 ns
+     - 0.496 ns
+   * - ``clk_ctrl``, slow
+     - 224
+     - 3.989 / 3.997 / 4.006 ns
+     - 0.017 ns
+   * - both, slow
+     - 13,464
+     - 2.929 to 4.006 ns
+     - 1.077 ns, fails
+   * - ``clk_core``, fast
+     - 13,240
+     - 1.363 / 1.460 / 1.671 ns
+     - 0.308 ns
+   * - ``clk_ctrl``, fast
+     - 224
+     - 1.719 / 1.726 / 1.731 ns
+     - 0.012 ns
+   * - both, fast
+     - 13,464
+     - 1.363 to 1.731 ns
+     - 0.368 ns
+
+Every insertion lies under 5.1 ns and each clock alone keeps within 0.7 ns. The ``clk_ctrl`` tree, however, reaches its registers 0.81 ns after the mean of ``clk_core`` at the slow corner, so the skew over both clocks is 1.077 ns and the slow corner fails. At the slow corner the top's ``clk_core`` registers see 3.134 to 3.374 ns and each partition's 2.93 to 3.42 ns.
+
+TopMetal2 and scan
+~~~~~~~~~~~~~~~~~~
+
+Neither GDS draws TopMetal2 or TopVia2 (partition ``base``, top ``t2``), so the spacing rule has nothing to measure, and both pass.
+
+The scan shift passes on both netlists. The partition (``base``) has 2,245 scan flops on four chains of 563, 560, 561 and 561. The whole die (``t2`` over ``base``) has 13,447 scan flops on 25 chains: chains 0 to 15 run through the partitions with the partition's lengths, chains 16 to 23 hold the top's ``clk_core`` flops (529 to 532 each) and chain 24 its 224 ``clk_ctrl`` flops. Every chain delivered the pattern after exactly its length, with no inversion.
