@@ -92,7 +92,7 @@ The standard cells are timed with the flow platform's Liberty (``$FLOW_HOME/plat
      - ``*_fast_1p32V_m55C``
      - minimum RC (``C_UNIT`` below 1 pF)
 
-The session fails when a netlist, SPEF or SDC gives any warning, when a SPEF names another design or its capacitance unit does not match the corner, or when a net with a load carries no parasitics or only part of them. Unloaded input ports and the tree builder's dummy loads have no wire and are left out. The port budgets count from the register nearest the mean clock arrival, and the log names that register for each clock. In a flat session the mean takes in the partitions' registers, so it differs from the one that ``signoff`` uses at the top.
+The session fails when a netlist, SPEF or SDC gives any warning, when a SPEF names another design or its capacitance unit does not match the corner, when ``check_setup`` finds an unclocked register, a register on two clocks, a generated clock without its master or a combinational loop, or when a net with a load carries no parasitics or only part of them. Unconstrained endpoints are not refused, because the first stages of the bridge's reset synchronizers have a setup bound and no hold check (four endpoints). Unloaded input ports and the tree builder's dummy loads have no wire and are left out. The port budgets count from the register nearest the mean clock arrival, and the log names that register for each clock. In a flat session the mean takes in the partitions' registers, so it differs from the one that ``signoff`` uses at the top.
 
 The log gives these lines, which ``make flat-timing`` collects in ``flat_timing_summary.txt``:
 

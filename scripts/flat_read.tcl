@@ -129,6 +129,10 @@ if {[array exists ::clock_arrival::chosen]} {
   }
 }
 
+# Refuse unclocked registers, registers on two clocks and combinational loops. Unconstrained
+# endpoints are left out, because the reset synchronizers' first stages have setup bounds only.
+checked "clocking" {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks}
+
 # Refuse a session in which a driven net lacks parasitics. Unread input ports have
 # no wire and carry none.
 set annotation [checked "annotation" {report_parasitic_annotation -report_unannotated} 0]
