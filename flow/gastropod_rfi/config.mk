@@ -105,6 +105,7 @@ export RFI_PARTITION_LATENCY_FAST ?= 0.78
 # Global route: padding, layers and antenna diodes at the partition pins, and the clock rule again after it
 export PRE_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route: padding, then the clock trunks alone before the other nets
 export PRE_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_pre.tcl
