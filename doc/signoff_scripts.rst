@@ -106,7 +106,7 @@ The log gives these lines, which ``make flat-timing`` collects in ``flat_timing_
    * - ``WORST``
      - the worst setup and hold path of the die, followed by its full report
    * - ``LEVEL``
-     - the worst setup and hold path ending in the top (its registers, SRAM and output ports) and in each partition, to set beside each level's sign-off
+     - the worst setup and hold path ending in the top (its registers, SRAM and output ports) and in each partition, with the number of endpoints below zero, to set beside each level's sign-off
    * - ``BOUNDARY``
      - the worst paths through a partition input (top to partition) and through a partition output (partition to top), clock pins aside, once over any path and once from register to register, with the full report of the worst register path
 
@@ -187,7 +187,7 @@ Flat timing
      - Hold WNS / TNS (endpoints)
      - Worst path
    * - func, slow
-     - -0.125 / -1.093 ns (19)
+     - -0.125 / -1.093 ns (19: 15 in the top, 1 in each partition)
      - +0.036 ns
      - ``u_partitionN/u_sram1.u_macro/A_DOUT[44]`` to ``u_sram1.rdata[44]``, in all four partitions
    * - func, fast
@@ -238,8 +238,8 @@ Against sign-off
      - Flat
      - ``signoff``
    * - top setup, func, slow
-     - -0.089 ns
-     - -0.058 ns
+     - -0.089 ns (15 endpoints)
+     - -0.058 ns (8 endpoints)
    * - partition setup, func, slow
      - -0.125 ns
      - -0.125 ns (the partition's own run)
@@ -253,7 +253,7 @@ Against sign-off
      - +5.876 ns
      - +6.653 ns
 
-Both runs find the same top path, ``u_fetch_router.mem_req_write[1]`` to ``u_fetch_router.mem_req_wdata[19]``, with the same clock arrivals to 0.1 ps. Its first net also reaches partition 1's ``mem_req_write``, which the flat session loads with the partition's own wire and input buffer (189.3 fF in all) instead of the view's pin capacitance (185.4 fF), so the path is 31 ps later. The hold figures are those of one port path, ``scan_in[17]``, whose input delay counts from the register nearest the mean clock arrival. In the flat session that mean takes in the partitions' registers, which the tree clocks earlier than the top's, so the reference moves earlier and the hold slack falls by 86 ps at the slow corner and 6 ps at the fast one. The shift-mode setup figure of ``signoff`` ends at the partition's ``rst_core_n`` pin, while the flat path runs on to the synchronizer inside it.
+Both runs find the same top path, ``u_fetch_router.mem_req_write[1]`` to ``u_fetch_router.mem_req_wdata[19]``, with the same clock arrivals to 0.1 ps. Its first net also reaches partition 1's ``mem_req_write``, which the flat session loads with the partition's own wire and input buffer (189.3 fF in all) instead of the view's pin capacitance (185.4 fF), so the path is 31 ps later. All 15 top endpoints that fail flat start at ``mem_req_write[1]`` and end on bits of ``mem_req_wdata``, and the 31 ps take 7 more of them below zero than sign-off counts. The hold figures are those of one port path, ``scan_in[17]``, whose input delay counts from the register nearest the mean clock arrival. In the flat session that mean takes in the partitions' registers, which the tree clocks earlier than the top's, so the reference moves earlier and the hold slack falls by 86 ps at the slow corner and 6 ps at the fast one. The shift-mode setup figure of ``signoff`` ends at the partition's ``rst_core_n`` pin, while the flat path runs on to the synchronizer inside it.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,8 +50,18 @@ foreach side {max min} {
     if {![llength $worst]} {
       fail "no $check path ends in $level"
     }
-    puts [format "LEVEL %s %s %s %s: %.3f  %s -> %s" $mode $corner $check $level \
-      {*}[lrange [path_ends [lindex $worst 0]] 0 2]]
+    lassign [path_ends [lindex $worst 0]] slack start end
+    set failing 0
+    if {$slack < 0} {
+      foreach path [find_timing_paths -to [dict get $level_ends $level] -path_delay $side -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        if {[sta::time_sta_ui [$path slack]] < 0} {
+          incr failing
+        }
+      }
+    }
+    puts [format "LEVEL %s %s %s %s: %.3f (%d endpoints below zero)  %s -> %s" $mode $corner $check $level \
+      $slack $failing $start $end]
   }
 }
 
