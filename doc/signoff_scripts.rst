@@ -74,7 +74,7 @@ Flat timing
 
 ``scripts/flat_timing.tcl`` runs in OpenSTA at one corner and one mode a session. It reads the top's netlist and the partition's own netlist in place of its timing view, links ``gastropod_rfi``, annotates the top's SPEF and the partition's SPEF at each of ``u_partition0`` to ``u_partition3`` and reads the mode's SDC with the clocks propagated. The reading is shared with the clock report (``scripts/flat_read.tcl``).
 
-The standard cells are timed with the flow platform's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), which the flow and ``signoff`` use. The kit's own copy (revision 0.1.4) has slower arcs. With it the top's worst setup path read -0.234 ns, against -0.089 ns with the platform's (t2 over base, slow corner). The SRAMs are the kit's views, whose timing is the platform's.
+The standard cells are timed with the flow platform's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), which the flow and ``signoff`` use. The kit's own copy (revision 0.1.4) has slower arcs. With it the top's worst setup path read -0.234 ns, against -0.089 ns with the platform's (t2 over base, slow corner). The SRAMs are the kit's views, which differ from the platform's copies only in the format of one capacitance limit.
 
 .. list-table::
    :header-rows: 1
