@@ -74,7 +74,14 @@ clock-report: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 # Manufacturability rules of each level, with the clock report beside them
 rule-report:
 	mkdir -p $(CHECKS)
-	@status=0; for level in partition top; do \
+	@status=0; for corner in slow fast; do \
+	  for layout in $(PARTITION_FINAL).odb $(TOP_FINAL).odb; do \
+	    if [ ! $(CHECKS)/clock_report_$$corner.log -nt $$layout ]; then \
+	      echo "FAIL: $(CHECKS)/clock_report_$$corner.log is missing or older than $$layout"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	for level in partition top; do \
 	  case $$level in partition) layout=$(PARTITION_FINAL).odb;; *) layout=$(TOP_FINAL).odb;; esac; \
 	  python3 $(ROOT)/scripts/rule_report.py $$layout --report $(CHECKS)/rules_$$level.txt \
 	    --clock-report $(CHECKS)/clock_report_slow.log --clock-report $(CHECKS)/clock_report_fast.log || status=1; \
