@@ -159,7 +159,7 @@ The spacing rule is that of the kit for wide lines: where a TopMetal2 line wider
 Scan shift
 ----------
 
-``scripts/scan_shift/scan_shift.py`` traces every chain of a netlist from ``scan_in[i]`` to ``scan_out[i]``: through buffers, delay cells and inverters from each scan flop's Q to the next scan data pin (SCD), and through the partition instances by their own chains. A chain that branches, stops or ends at another output fails, as does a scan flop that lies on no chain and any flop of the kit without a scan input. The chain lengths for the simulation are those traced.
+``scripts/scan_shift/scan_shift.py`` traces every chain of a netlist from ``scan_in[i]`` to ``scan_out[i]``: through buffers, delay cells and inverters from each scan flop's Q to the next scan data pin (SCD), and through the partition instances by their own chains. A chain that branches, stops or ends at another output fails, as does a scan flop that lies on no chain and any flop of the kit without a scan input. Each flop's clock pin is traced back through buffers, inverters and clock gates, and across the partition boundary, to a clock port of the level, and a chain whose flops reach more than one port, or none, fails. The chain lengths for the simulation are those traced.
 
 It then runs the netlist in Icarus Verilog with the kit's cell and SRAM models, with ``scan_en`` and ``test_mode`` at 1, the resets released and both clocks at 20 MHz from one source (``scan_shift_tb.v``). A random pattern is shifted into every chain for the longest chain plus 256 cycles. Each chain passes when every output bit from its length on equals the input of exactly that many cycles before, inverted where the chain holds an odd number of inverters.
 
@@ -297,4 +297,4 @@ TopMetal2 and scan
 
 Neither GDS draws TopMetal2 or TopVia2 (partition ``base``, top ``t2``), so the spacing rule has nothing to measure, and both pass.
 
-The scan shift passes on both netlists. The partition (``base``) has 2,245 scan flops on four chains of 563, 560, 561 and 561. The whole die (``t2`` over ``base``) has 13,447 scan flops on 25 chains: chains 0 to 15 run through the partitions with the partition's lengths, chains 16 to 23 hold the top's ``clk_core`` flops (529 to 532 each) and chain 24 its 224 ``clk_ctrl`` flops. Every chain delivered the pattern after exactly its length, with no inversion.
+The scan shift passes on both netlists. The partition (``base``) has 2,245 scan flops on four chains of 563, 560, 561 and 561. The whole die (``t2`` over ``base``) has 13,447 scan flops on 25 chains: chains 0 to 15 run through the partitions with the partition's lengths, chains 16 to 23 hold the top's ``clk_core`` flops (529 to 532 each) and chain 24 its 224 ``clk_ctrl`` flops. Every chain is clocked from one port, chains 0 to 23 from ``clk_core`` and chain 24 from ``clk_ctrl``, and every chain delivered the pattern after exactly its length, with no inversion.

@@ -15,6 +15,7 @@ PRIMITIVES = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|`[^\n]*|\S", re.S)
 
 
@@ -161,6 +162,7 @@ class Netlist:
         self.leaves = leaves
         self.top = top
         self.loads = {}
+        self.drivers = {}
         self.pins = {}
         self.scan_flops = {}
         self.plain_flops = {}
@@ -178,7 +180,7 @@ class Netlist:
         return seen
 
     def build(self, module):
-        loads, pins, flops, plain = {}, {}, [], []
+        loads, drivers, pins, flops, plain = {}, {}, {}, [], []
         widths = {}
         for port, width in module.width.items():
             if width:
@@ -189,6 +191,7 @@ class Netlist:
                 target, source = expression_bits(words[:split], widths), expression_bits(words[split + 1:], widths)
                 for left, right in zip(target, source):
                     loads.setdefault(right, []).append(("assign", left, None))
+                    drivers[left] = ("assign", right, None)
                 continue
             if cell not in self.modules:
                 raise ValueError(f"{module.name}: no model of {cell} (instance {name})")
@@ -228,11 +231,14 @@ class Netlist:
             for pin, net in connections.items():
                 if net is not None and master.direction.get(pin.split("[")[0]) == "input":
                     loads.setdefault(net, []).append((cell, name, pin))
+                elif net is not None and master.direction.get(pin.split("[")[0]) == "output":
+                    drivers[net] = (cell, name, pin)
             if "SCD" in master.direction and "SCE" in master.direction:
                 flops.append(name)
             elif master.flop:
                 plain.append(name)
         self.loads[module.name] = loads
+        self.drivers[module.name] = drivers
         self.pins[module.name] = pins
         self.scan_flops[module.name] = flops
         self.plain_flops[module.name] = plain
@@ -294,6 +300,44 @@ class Netlist:
             net = connections.get(out_port)
             if net is None:
                 raise ValueError(f"{module}: {name}.{out_port} is not connected")
+
+    def clock_port(self, module, net):
+        """The input port of a module that drives a clock net through buffers, inverters and clock gates."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if self.modules[module].direction.get(net.split("[")[0]) == "input":
+                return net
+            driver = self.drivers[module].get(net)
+            if driver is None:
+                return None
+            cell, name, _ = driver
+            if cell == "assign":
+                net = name
+                continue
+            connections = self.pins[module][name][1]
+            inputs = [pin for pin in connections if self.modules[cell].direction.get(pin) == "input"]
+            if CLOCK_GATE.match(cell):
+                net = connections.get("CLK")
+            elif (PASS_THROUGH.match(cell) or INVERTER.match(cell)) and len(inputs) == 1:
+                net = connections[inputs[0]]
+            else:
+                return None
+        return None
+
+    def flop_clock(self, path):
+        """The top-level port that clocks a flop given by its hierarchical name."""
+        parts = path.split("/")
+        modules, module = [], self.top
+        for instance in parts[:-1]:
+            modules.append((module, instance))
+            module = self.pins[module][instance][0]
+        port = self.clock_port(module, self.pins[module][parts[-1]][1].get("CLK"))
+        for parent, instance in reversed(modules):
+            if port is None:
+                return None
+            port = self.clock_port(parent, self.pins[parent][instance][1].get(port))
+        return port
 
     def all_scan_flops(self, module, kind="scan"):
         flops = list(self.scan_flops[module] if kind == "scan" else self.plain_flops[module])
@@ -367,7 +411,11 @@ def main():
         if end != port.replace("scan_in", "scan_out"):
             stop(f"{port} reaches {end}")
         chains.append((index, flops, inverted))
-        print(f"Chain {index}: {len(flops)} flops{', inverted' if inverted else ''}")
+        clocks = {netlist.flop_clock(flop) for flop in flops}
+        print(f"Chain {index}: {len(flops)} flops{', inverted' if inverted else ''}, "
+              f"clocked by {', '.join(sorted(str(clock) for clock in clocks))}")
+        if None in clocks or len(clocks) != 1:
+            stop(f"chain {index} is clocked by {len(clocks)} ports ({', '.join(sorted(str(c) for c in clocks))}), not one")
     stitched = [flop for _, flops, _ in chains for flop in flops]
     every = netlist.all_scan_flops(args.top)
     if len(set(stitched)) != len(stitched):
