@@ -159,7 +159,7 @@ The spacing rule is that of the kit for wide lines: where a TopMetal2 line wider
 Scan shift
 ----------
 
-``scripts/scan_shift/scan_shift.py`` traces every chain of a netlist from ``scan_in[i]`` to ``scan_out[i]``: through buffers, delay cells and inverters from each scan flop's Q to the next scan data pin (SCD), and through the partition instances by their own chains. A chain that branches, stops or ends at another output fails, as does a scan flop that lies on no chain and any flop of the kit without a scan input. Each flop's clock pin is traced back through buffers, inverters and clock gates, and across the partition boundary, to a clock port of the level, and a chain whose flops reach more than one port, or none, fails. The chain lengths for the simulation are those traced.
+``scripts/scan_shift/scan_shift.py`` traces every chain of a netlist from ``scan_in[i]`` to ``scan_out[i]``: through buffers, delay cells and inverters from each scan flop's Q to the next scan data pin (SCD), and through the partition instances by their own chains. A chain that branches, stops or ends at another output fails, as does a scan flop that lies on no chain and any flop of the kit without a scan input. Each flop's clock pin is traced back through buffers, inverters and clock gates, and across the partition boundary, to a clock port of the level, and a chain whose flops reach more than one port, or none, fails. A chain also fails when it ends on a flop whose output, through buffers, feeds only other flops' data pins besides the scan path, because the stitching keeps such a flop right before the flop it feeds, so that no chain ends on a synchronizer's first stage. The chain lengths for the simulation are those traced.
 
 It then runs the netlist in Icarus Verilog with the kit's cell and SRAM models, with ``scan_en`` and ``test_mode`` at 1, the resets released and both clocks at 20 MHz from one source (``scan_shift_tb.v``). A random pattern is shifted into every chain for the longest chain plus 256 cycles. Each chain passes when every output bit from its length on equals the input of exactly that many cycles before, inverted where the chain holds an odd number of inverters.
 

@@ -301,6 +301,34 @@ class Netlist:
             if net is None:
                 raise ValueError(f"{module}: {name}.{out_port} is not connected")
 
+    def feeds_only_data(self, path):
+        """Whether a flop's output, through buffers, reaches only flops' D pins besides the scan path."""
+        parts = path.split("/")
+        module = self.top
+        for instance in parts[:-1]:
+            module = self.pins[module][instance][0]
+        queue, seen, data = [self.pins[module][parts[-1]][1].get("Q")], set(), 0
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if self.modules[module].direction.get(net.split("[")[0]) == "output":
+                if not net.startswith("scan_out"):
+                    return False
+                continue
+            for cell, name, pin in self.loads[module].get(net, []):
+                if cell == "assign":
+                    queue.append(name)
+                elif PASS_THROUGH.match(cell):
+                    queue += [out for pin_name, out in self.pins[module][name][1].items()
+                              if self.modules[cell].direction.get(pin_name) == "output"]
+                elif pin == "D" and self.modules[cell].flop:
+                    data += 1
+                elif pin != "SCD":
+                    return False
+        return data > 0
+
     def clock_port(self, module, net):
         """The input port of a module that drives a clock net through buffers, inverters and clock gates."""
         seen = set()
@@ -416,6 +444,10 @@ def main():
               f"clocked by {', '.join(sorted(str(clock) for clock in clocks))}")
         if None in clocks or len(clocks) != 1:
             stop(f"chain {index} is clocked by {len(clocks)} ports ({', '.join(sorted(str(c) for c in clocks))}), not one")
+        # A flop that feeds only another flop's D is stitched just before it, so that no chain
+        # ends on a synchronizer's first stage
+        if flops and netlist.feeds_only_data(flops[-1]):
+            stop(f"chain {index} ends on {flops[-1]}, whose output feeds only flops' data pins")
     stitched = [flop for _, flops, _ in chains for flop in flops]
     every = netlist.all_scan_flops(args.top)
     if len(set(stitched)) != len(stitched):
