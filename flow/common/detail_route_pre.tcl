@@ -4,6 +4,3 @@
 # round of global routing, which the repair leaves beside padded cells
 source $::env(RFI_FLOW_DIR)/common/rules.tcl
 detailed_placement
-
-# Route the clock trunks ahead of the other nets
-source $::env(RFI_FLOW_DIR)/common/clock_trunks.tcl
