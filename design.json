@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=late_dump", "+test=start_skew", "+test=wrong_step", "+test=errors",
-                 "+test=stalls", "+test=core_reset", "+test=ctrl_reset", "+test=resets", "+test=framing"]
+                 "+test=stalls", "+test=core_reset", "+test=ctrl_reset", "+test=resets", "+test=framing",
+                 "+test=missed", "+test=queues"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rfi_model.py",

@@ -55,7 +55,9 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=resets",
-      "+test=framing"
+      "+test=framing",
+      "+test=missed",
+      "+test=queues"
     ],
     "instance": "dut.u_partition0"
   },
