@@ -61,7 +61,7 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
 
 Each level needs ``.v``, ``.odb`` and ``.gds`` under its stem, as the flow's final stage writes them. The flow's ``.v`` leaves out the antenna diodes, whose pins the SPEF still names, so the timing targets first write a netlist of each level from its database with ``scripts/final_netlist.tcl``, which keeps every cell that has a signal pin. The netlists are written afresh on every run (about 2 seconds each), so a check folder can serve another layout.
 
-The flow extracts each level once, at nominal RC, so the timing targets read the per-corner SPEFs that ``signoff`` writes for the same database: the slow corner at maximum RC and the fast corner at minimum RC. The kit's extraction rules are nominal only, and sign-off's corner SPEFs are the nominal extraction with the capacitance unit scaled to 1.12 pF and 0.88 pF. A SPEF path without ``CORNER``, which would serve both corners, is refused. The defaults are the folders of ``make signoff``. If another sign-off run judged the layouts you time, point the variables at its folder, for example::
+The flow extracts each level once, at nominal RC, so the timing targets read the per-corner SPEFs that ``signoff`` writes for the same database: the slow corner at maximum RC and the fast corner at minimum RC. The kit's extraction rules are nominal only, and sign-off's corner SPEFs are the nominal extraction with the capacitance unit scaled to 1.12 pF and 0.88 pF. A SPEF path without ``CORNER``, which would serve both corners, is refused. The defaults are the folders of ``make signoff``. For a layout that no sign-off run has judged yet, the extraction alone gives the SPEFs in about 1.5 minutes for the top (``signoff run signoff/gastropod_rfi.toml -D variant=t3 --only parasitics --out FOLDER``). If another sign-off run judged the layouts you time, point the variables at its folder, for example::
 
    make flat-timing clock-report STA_THREADS=3 \
      PARTITION_FINAL=$PWD/build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final \
