@@ -67,12 +67,12 @@ Second reading
      - Partitions whose links step at slightly different times could start on different integration numbers when ``run`` was written near a step. The late partition's integration never ended, and the block hung.
      - serious
      - The sequencer chooses one start number two steps ahead of partition 0's link and arms all four with it. A partition that already carries that number reports a missed start, and the choice is made again.
-     - ``start_skew``
+     - ``start_skew``, ``missed``
    * - 9
      - An early step, or clearing ``run`` in mid-integration, left an integration with no gains and no release, which stopped the links two integrations later.
      - serious
      - An abort ends every integration that is not done, keeps the current gain bank, drops pending reports and gain writes, releases the banks, passes the aborted dump uncorrected and arms a new start.
-     - ``wrong_step``
+     - ``wrong_step``, ``missed``
    * - 10
      - An asynchronous reset of one bridge half could change its toggle while the other half was still taking requests, so a partial payload could be written into ``run`` or ``FRAMES``.
      - serious
