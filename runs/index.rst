@@ -150,3 +150,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 676,036
      - 87.0% (core, partitions included)
      - :doc:`top_route`
+   * - t3
+     - top on route-3 views
+     - b4e55a7
+     - stopped in detailed routing (2 violations that never cleared)
+     - -0.33 (global route, flow-only ``scan_en`` path)
+     - -0.64 (global route)
+     - +0.061 (global route repair)
+     - 0
+     - 2 router violations
+     - not recorded
+     - not recorded
+     - :doc:`top_route`
