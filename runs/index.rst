@@ -162,3 +162,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`top_route`
+   * - p2
+     - partition, ``LANES`` = 1
+     - 514b97b
+     - GDS, detailed routing stopped after eight iterations with 1170 router markers
+     - +0.388 (extracted, flow timing)
+     - 0.000
+     - +0.051 (fast corner)
+     - 0
+     - 1170 router markers, not run through DRC
+     - 340,145
+     - 55% (core, after the tree and repair)
+     - :doc:`partition_route`
