@@ -38,3 +38,79 @@ Third run
 ---------
 
 A later run (route-3, flow of 1637e78) measured power (26.98 mW on the workload) and static IR drop (0.10% against the partition's 1%), with setup at -0.125 ns on one endpoint of the same SRAM 1 read path, hold +0.0002 ns, clock latency 1.704 ns mean and skew 0.473 ns. Moving the wrapper's read flops beside the SRAM pins tripled the nets across the column (74 to 224) and global routing overflowed, so the fix is left to the RTL: the read-data register should take its data straight from the macro pin, with the hold done by a clock gate on ``read_pending`` rather than a multiplexer.
+
+Fourth run (p2)
+---------------
+
+Run p2 takes the RTL of 514b97b, in which each SRAM wrapper holds its read data in flops on a gated read clock, through the flow with the manufacturability rules applied at every stage. On route-3 the rule report had found 457 padding violations and clock trunk wire on Metal2 and Metal3 away from the pins:
+
+.. code-block:: text
+
+   clock trunks on Metal4/Metal5 at 0.4 um          386        1955
+   one free site beside padded cells               2555         498
+     Metal2 beyond pin access: 6439.9 um
+     Metal3 beyond pin access: 6207.5 um
+     violation: u_canceller.bout_beam\[22\]$_DFF_P_: 0.00 um from clkbuf_4_11_0_clk_core_regs
+
+The padding was set only in the placement stages, so the clock tree's, the global-route repair's and the antenna repair's legalizations ignored it. The hooks of those stages now source ``rules.tcl`` as well. The trunk wire had two causes. The global router keeps a clock net to Metal4 and Metal5 only if no register clock pin hangs on it, and 204 of the 386 trunks carried one: 146 leaf nets with a dummy load inverter from the tree builder and 58 upper nets with flops left on them. The tree is now built with ``-dont_use_dummy_load``, and the flops on a trunk get a leaf buffer of their own. The other cause is the detailed router, which climbs from a trunk's pins to Metal4 over Metal2 and Metal3 pieces of 2 to 10 um.
+
+The first global route of p2 did not converge and was stopped after 15 minutes. The gated read clocks of SRAM 1 and SRAM 3 had flops on both sides of the column, the placer had put the gates in the shared channel, and those trunks cannot cross an SRAM on Metal4:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_2_0_u_sram1.read_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_0_u_sram3.read_clk
+   [INFO GRT-0102] Start extra iteration 13/30
+
+After global placement each wrapper's read flops and clock gate are now moved beside the macro's pins (``read_flops.tcl``). Global routing then converged without overflow, with a worst slack of +0.11 ns and no padding violation until the antenna diodes:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (4).
+    u_canceller.g_gain\[0\].u_gain_gate.u_gate
+   violation: u_canceller.g_gain\[0\].u_gain_gate.u_gate: 0.00 um from ANTENNA_242
+
+The flow's own antenna repair stops on that check, so the global-route hook repairs with diodes alone, and the diodes of the last round are legalized before detailed routing.
+
+Routing the trunks alone ahead of the other nets was tried to shorten their pin access. Routed alone they still had 438 violations, with pieces of 3 to 8 um on Metal3, and held to Metal4 and above they kept 125 spacing markers after eight iterations. The pass was dropped.
+
+Detailed routing of p2 stalled, with or without that pass, on Metal4 shorts over SRAM 0 and SRAM 1, where the read data of SRAM 1 (``sram_rdata[64]`` to ``[127]``), its write data and the scan-enable buffers of its read flops cross the column on TopMetal1:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 740.
+   Viol/Layer      Metal2 Metal4 Metal5 To..l1
+   Metal Spacing        5    104      8     13
+   Short                0    610      0      0
+
+Two layouts were tried against it and stopped at global route. With SRAM 1's read flops in the shared channel under SRAM 0, the channel's east end overflowed. With TopMetal1 derated to 0.4, the east end of the column overflowed instead. To give the top a routed block, p2 was routed with the detailed router stopped after eight iterations.
+
+.. list-table:: Rule report and routing, route-3 against p2
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - p2
+   * - Clock trunk violations (trunks checked)
+     - 1955 (386)
+     - 442 (239)
+   * - Trunk wire on Metal2 / Metal3 beyond pin access
+     - 6440 / 6208 um
+     - 291 / 1954 um
+   * - Trunk wire on TopMetal1
+     - none
+     - 416 um (two root nets of the read clock gates, see GRT-0273 above)
+   * - Padding violations
+     - 498
+     - 1 (a diode of the antenna repair after detailed routing)
+   * - Reserved-track violations
+     - 0
+     - 0
+   * - Router violations at the end of detailed routing
+     - 0
+     - 1170 (920 Metal4 shorts over SRAM 0 and SRAM 1)
+   * - Setup and hold slack, ``func``, one corner a session, extracted (``make partition-timing``)
+     - -0.125 ns and +0.0002 ns at sign-off
+     - +0.388 ns (slow) and +0.051 ns (fast)
+
+The rule report was run without clock reports, which need the top's routed netlist, so its clock part fails as "no clock report given". Still open: the Metal4 shorts over SRAM 0 and SRAM 1, the trunks' pin access on Metal2 and Metal3, the two root nets on TopMetal1 and the diode beside ``u_input.sample_ant[27]``.
