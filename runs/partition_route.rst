@@ -52,7 +52,7 @@ Run p2 takes the RTL of 514b97b, in which each SRAM wrapper holds its read data 
      Metal3 beyond pin access: 6207.5 um
      violation: u_canceller.bout_beam\[22\]$_DFF_P_: 0.00 um from clkbuf_4_11_0_clk_core_regs
 
-The padding was set only in the placement stages, so the clock tree's, the global-route repair's and the antenna repair's legalizations ignored it. The hooks of those stages now source ``rules.tcl`` as well. The trunk wire had two causes. The global router keeps a clock net to Metal4 and Metal5 only if no register clock pin hangs on it, and 204 of the 386 trunks carried one: 146 leaf nets with a dummy load inverter from the tree builder and 58 upper nets with flops left on them. The tree is now built with ``-dont_use_dummy_load``, and the flops on a trunk get a leaf buffer of their own. The other cause is the detailed router, which climbs from a trunk's pins to Metal4 over Metal2 and Metal3 pieces of 2 to 10 um.
+The padding was set only in the placement stages, so the clock tree's, the global-route repair's and the antenna repair's legalizations ignored it. The hooks of those stages now source ``rules.tcl`` as well. The trunk wire had two causes. The global router keeps a clock net to Metal4 and Metal5 only if no register clock pin hangs on it, and 208 of the 386 trunks carried one: 150 leaf nets that the tree builder had given a dummy load inverter, and 58 upper nets with flops left on them. The tree is now built with ``-dont_use_dummy_load``, and the flops on a trunk get a leaf buffer of their own. The other cause is the detailed router, which climbs from a trunk's pins to Metal4 over Metal2 and Metal3 pieces of 2 to 10 um.
 
 The first global route of p2 did not converge and was stopped after 15 minutes. The gated read clocks of SRAM 1 and SRAM 3 had flops on both sides of the column, the placer had put the gates in the shared channel, and those trunks cannot cross an SRAM on Metal4:
 
