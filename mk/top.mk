@@ -1,7 +1,7 @@
 # Top stages and checks
 
 .PHONY: top-synth top-floorplan top-global top-place top-repair top-cts top-grt top-route top-final \
-  top-clean top-check top-ci-check top-clock top-timing top-early
+  top-eco top-clean top-check top-ci-check top-clock top-timing top-early
 
 # Stages on the partition's views
 top-synth:
@@ -32,6 +32,24 @@ top-route:
 
 top-final:
 	$(call ORFS,gastropod_rfi) finish
+
+# Scripted ECO on a routed variant, repaired on sign-off's extracted parasitics and saved as
+# the fill stage of a new variant: make top-eco ECO_FROM=t2 VARIANT=t2e ECO_SPEF=build/h_top/signoff_t2/parasitics
+ECO_FROM ?= base
+ECO_SPEF ?= $(ROOT)/build/signoff/gastropod_rfi/parasitics
+ECO_SPEF_SLOW ?= $(abspath $(ECO_SPEF))/slow_1p08V_125C.spef
+ECO_SPEF_FAST ?= $(abspath $(ECO_SPEF))/fast_1p32V_m40C.spef
+ECO_START = $(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(ECO_FROM)
+top-eco:
+	mkdir -p $(call RESULTS,gastropod_rfi) $(call LOGS,gastropod_rfi) \
+	  $(BUILD)/gastropod_rfi/reports/ihp-sg13g2/gastropod_rfi/$(VARIANT)
+	cp $(ECO_START)/6_final.odb $(call RESULTS,gastropod_rfi)/5_eco_start.odb
+	cp $(ECO_START)/6_final.sdc $(call RESULTS,gastropod_rfi)/5_eco_start.sdc
+	cp $(ECO_START)/1_2_yosys.v $(ECO_START)/1_synth.sdc $(call RESULTS,gastropod_rfi)/
+	$(call ORFS,gastropod_rfi) run RUN_SCRIPT=$(ROOT)/flow/gastropod_rfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  RFI_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) RFI_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST))
+	test -s $(call RESULTS,gastropod_rfi)/6_1_fill.odb
+	$(call ORFS,gastropod_rfi) do-6_report do-gds
 
 # Restart from a stage: make top-clean STAGE=cts (synth, floorplan, place, cts, route, finish)
 top-clean:

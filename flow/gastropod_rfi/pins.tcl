@@ -39,6 +39,6 @@ place_edge_pins east [port_names {vin_* vout_*}] $strip_y0 $core_y1 {Metal3}
 
 # Clocks, resets, test and AXI4-Lite on the west edge of the strip. The clocks come
 # first and on Metal5, so that their trunks need no wire below Metal4.
-place_edge_pins west [port_names {clk_core clk_ctrl}] $strip_y0 [expr {$strip_y0 + 4.2}] {Metal5}
+source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_pins.tcl
 place_edge_pins west [port_names {rst_core_n rst_ctrl_n scan_en test_mode scan_in* scan_out* axi_*}] \
   [expr {$strip_y0 + 8.4}] $core_y1 {Metal3}

@@ -1,0 +1,150 @@
+# Routed ECO of the top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+set block [ord::get_db_block]
+
+# Read the constraints on the built tree and sign-off's extracted parasitics of each corner
+set ::clock_tree_built 1
+read_sdc $::env(RFI_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RFI_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(RFI_ECO_SPEF_FAST)
+puts "Before the ECO:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_capacitance -max_slew -violators
+
+# Connect the supplies of the held trunk cells, which global_connect skips while they are dont_touch
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+puts "Supplies connected on [llength $held] held trunk cells"
+
+# Note every cell's master and place and every net's pins, so that changed nets can be rerouted
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Put the clock ports where the flow now puts them
+proc port_boxes {} {
+  set boxes {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+set ports_before [port_boxes]
+source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_pins.tcl
+set ports_after [port_boxes]
+
+# Repair on the extracted parasitics
+remove_fillers
+source $::env(RFI_FLOW_DIR)/common/rules.tcl
+
+# Give the incremental global route the layers' whole capacity: it counts the routed wires
+# of every net, and with the flow's derates it stopped at once with GRT-0232
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock Metal4-Metal5
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+global_route -start_incremental
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+repair_design_helper
+repair_timing_helper
+
+# Legalize with the padding rules, moving only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && \
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed or whose cells were replaced or moved
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach bterm [$net getBTerms] {
+    if {[dict get $ports_before [$bterm getName]] ne [dict get $ports_after [$bterm getName]]} {
+      set reroute 1
+    }
+  }
+  foreach pin [$net getITerms] {
+    set cell [[$pin getInst] getName]
+    if {![dict exists $cells_before $cell] || \
+        [dict get $cells_before $cell] ne [list [[[$pin getInst] getMaster] getName] [[$pin getInst] getLocation]]} {
+      set reroute 1
+    }
+  }
+  if {$reroute} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "Nets rerouted after the repair: [llength $changed]"
+global_route -end_incremental -allow_congestion
+
+# Route the changes, with the flow's antenna repair
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas
+
+# Fill, connect and save as the fill stage of this variant
+filler_placement $::env(FILL_CELLS)
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
