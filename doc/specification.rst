@@ -5,6 +5,8 @@ Gastropod-RFI removes a known interferer from the beams and visibilities of the 
 
 The block is built in IHP SG13G2 for a 118 MHz core clock. It has four identical hardened partitions (``rfi_partition``) along the south edge and a top level (``gastropod_rfi``) in a strip along the north edge. Ports and registers are tabled in the Gastropod-RFI interface document. This document gives the behaviour and arithmetic that the reference model (``model/``) implements bit-exactly, then the implementation plan: pipelines, SRAM maps, floorplan and clocking.
 
+The RTL is frozen at commit 56bc473, and the outline with it (see Outline). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason.
+
 Stream and integrations
 -----------------------
 
@@ -285,6 +287,13 @@ A partition's area is its standard-cell area at the first placement plus its fou
      - SRAM 2 (MX) and SRAM 0 (R0) face each other; updater and memory port
    * - SRAM 1 (MX)
      - pins facing the channel under the north edge
+
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze (commit 56bc473). At ``LANES`` = 1 the partition's standard cells take about 300,000 um2 at the first placement, so its area is (300,000 + 4 x 150,102) / 0.52 = 1,731,500 um2. It is 1032 um wide, which leaves a side channel of 233 um beside the 784.48 um SRAM column, and 1677.9 um tall (1,731,593 um2). The first placement of the partition came out at 52.3% utilization.
+
+Four partitions with 24 um channels between them and 12 um margins need 4 x 1032 + 3 x 24 + 2 x 12 = 4224 um of width. The 2:1 rule then gives a height of 2112 um, so the die is 4224 x 2112 um, and ``die_area_um2`` is 8,921,088. The partitions' origins lie at y = 21 um, which leaves a north strip of 413.1 um for the top's logic and its SRAM. Both sides of the partition and its origins are multiples of five track pitches (2.4 um across, 2.1 um up), so the reserved Metal4 and Metal5 tracks of the two levels line up.
 
 Side-channel track budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
