@@ -1,0 +1,154 @@
+Top clock tree and routing
+==========================
+
+The top was taken through clock tree, global and detailed routing, fill and GDS on the views of the partition's route-3 run (``PARTITION_VIEWS=build/flow/rfi_partition/views/base``). Each run below is a flow variant, started from synthesis of a committed RTL exported with ``git archive``.
+
+Clock tree
+----------
+
+``clk_core`` enters at the west end of the strip. A chain of ``sg13g2_buf_16`` at most 700 um apart runs east to x = 2627.6 um, the middle of the four partition clock pins, and splits there into a balanced H whose four leaves sit above the channels east of each partition. The middle of the die (x = 2112 um) is not the balanced point, because every partition has its clock pin on its east edge. At each leaf a buffer drives the partition pin alone, 930 um down the channel, and further buffers feed the taps of the top's own registers. The top's flops are grouped by eighths of the strip, and each group gets a tap buffer at its centre, under which ``clock_tree_synthesis -clk_nets`` builds the leaf tree (clusters of 8, buffers at most 100 um apart). ``clk_ctrl`` has one tap, fed by its own chain from the west port. The SRAM's clock pin hangs on a buffer of its own beside the pin, fed like a tap.
+
+Inside the partition the registers are clocked about 1.68 ns after its pin at the slow corner, so the partition pins must be reached that much earlier than the top's own flops. After the tree is built, ``clock_post.tcl`` pads each tap (and the SRAM and ``clk_ctrl`` buffers) with delay cells until its sinks' mean arrival is within 0.04 ns of the partition pins' arrival plus 1.68 ns. Every clock net above the leaf level, the partition pin nets included, gets a non-default rule of 0.4 um width and 0.42 um spacing on Metal4 and Metal5.
+
+With ``sg13g2_buf_8`` every 300 um the partition pins were reached at 3.11 ns, which would have put the partition's latest registers (2.04 ns after the pin in route-1) at 5.15 ns, over the 5.1 ns limit. Each stage cost 0.16 ns, nearly all of it in the buffer, so the trunk now uses ``sg13g2_buf_16`` every 700 um.
+
+.. code-block:: text
+
+   Partition pin u_partition3/clk_core at 2.415 ns
+   Target register latency 4.102 ns: partition pins 2.422 plus 1.680 inside
+   clk_core_tap_7: 848 sinks, 3.904 to 4.052 ns, mean -0.068 ns from the target
+   clk_ctrl_tap: 224 sinks, 4.100 to 4.113 ns, mean +0.005 ns from the target
+   clk_core_sram_0: 1 sinks, 4.094 to 4.094 ns, mean -0.009 ns from the target
+
+Global route
+------------
+
+Run t1 (RTL 57c5667) ended global routing with 82 overflows, all in the north-east corner of the strip, where the reciprocal SRAM sat under the cleaned-beam pins of partition 3 and beside the east-edge visibility pins:
+
+.. code-block:: text
+
+   Metal4          316612         42890           13.55%             0 /  1 /  8
+   Metal5          362014        128487           35.49%             2 /  0 / 64
+   TopMetal1        57319           565            0.99%             0 /  2 /  9
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The nets in the congested cells were ``vout_data``, ``bout3_beam``, ``bout3_chan`` and ``bout3_first``. The SRAM blocks Metal1 to Metal4, and its own Metal5 straps at 8.4 um pitch leave little of Metal5 over it. The SRAM now sits at the north edge 40 um west of partition 3's cleaned-beam pins, so those nets run straight north and the visibility nets pass east of it.
+
+Routed run t2
+-------------
+
+Run t2 (RTL e042aaa) routed with no global-route overflow and no router violation after detailed routing (16 minutes on 6 threads). Setup at the global route was +0.08 ns with the flow's estimate. Sign-off was run on it without the drc check (``signoff run signoff/gastropod_rfi.toml -D variant=t2 -D partition=base --only ...``).
+
+.. list-table:: Sign-off figures of t2
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, slow
+     - -0.058 ns (8 endpoints, -0.270 ns in all)
+   * - Hold slack, ``func`` and ``shift``, fast
+     - -0.011 ns (1 endpoint, ``scan_in[17]``)
+   * - Hold slack, slow and typical
+     - +0.122 ns and +0.042 ns
+   * - Placed cells, cell area
+     - 44,380 and 676,036 um2
+   * - Wire length, vias
+     - 2,995,666 um, 278,478
+   * - Power on the workload
+     - 158.1 mW, each partition counted at 26.98 mW
+   * - Port skew
+     - 0.080 ns
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C | -0.057668 ns (at least 0), u_fetch_router.mem_req_write[1]$_SDFFE_PP0P_/Q to u_fetch_router.mem_req_wdata[19]$_SDFFCE_PP0P_/D
+   capacitance/func/slow_1p08V_125C | 3 pins over; worst place18942/X 642.9 fF (at most 600)
+   pins: 164 supply pins are on no net of their kind: clk_core_tap_7/VDD, clk_core_tap_7/VSS, ...
+
+The setup miss starts at a ``sdfrbpq_1`` that drives 185 fF with a slew of 1.16 ns. The 164 loose supply pins are those of the 82 trunk and padding cells, which were marked dont_touch after the tree, and ``global_connect`` skips dont_touch cells. The grid and IR checks failed on them (IR could not be computed). The clock hook now connects the supplies before it holds the trunk.
+
+The flat clock report (``make clock-report`` on the sign-off parasitics, without derates) gave these insertion delays:
+
+.. code-block:: text
+
+   CLOCK clk_core slow: sinks 13240, insertion min 2.939 mean 3.199 max 3.417 ns, skew 0.478 ns
+     top           sinks  4244, insertion 3.160 to 3.404 ns
+     u_partition0  sinks  2249, insertion 2.960 to 3.415 ns
+   CLOCK clk_ctrl slow: sinks 224, insertion min 4.008 mean 4.016 max 4.025 ns, skew 0.017 ns
+   CLOCK clk_core fast: sinks 13240, insertion min 1.393 mean 1.491 max 1.727 ns, skew 0.334 ns
+
+``clk_core`` meets both limits, with the top's registers inside the partitions' spread. ``clk_ctrl`` came out 0.8 ns after ``clk_core``, because the padding was chosen on the platform's clock wire estimate (2.49 ohm/um), ten times the resistance of the double-width Metal4 and Metal5 that the trunk is routed on. The long ``clk_core`` runs therefore read 0.6 ns slower in the flow than extracted, and ``clk_ctrl``, which has almost no trunk wire, did not. The clock hook now estimates clock wires at 0.26 ohm/um and 0.093 fF/um while it pads.
+
+The rule report (``scripts/rule_report.py``) found no padding violation and nothing on a reserved track, but 3,277 pieces of clock trunk wire off Metal4 and Metal5 (10.4 mm of Metal2, 12.4 mm of Metal3 and 45 um of TopMetal1 beyond pin access). The clock ports now sit on Metal5, the clock rule is restored after global routing, and the trunks are routed alone before the other nets.
+
+Run t3
+------
+
+Run t3 (RTL b4e55a7) carries the fixes above. With the clock wires estimated as routed, the tree gave these arrivals at the slow corner (late, derated):
+
+.. code-block:: text
+
+   Partition pin u_partition0/clk_core at 1.577 ns
+   Target register latency 3.248 ns: partition pins 1.568 plus 1.680 inside
+   clk_core_tap_4: 373 sinks, 3.198 to 3.330 ns, mean +0.069 ns from the target
+   clk_ctrl_tap: 224 sinks, 3.262 to 3.267 ns, mean +0.016 ns from the target
+
+Its global routing stopped once on the flow's antenna repair, whose closing placement check failed on a diode beside a padded flop (``DPL-0011 Padding check failed (1)``). Antennas are now repaired in the global-route hook with diodes only (141 diodes, no violation left), and the detailed-route hook legalizes them with the padding. Global routing then had no overflow.
+
+Detailed routing of t3 never cleared two violations, both between a clock port and the obstruction of the reserved Metal5 track beside it:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: obstruction:  net:clk_core
+   	bbox = (0.2000, 1704.0400) - (0.6000, 1704.1600) on Layer Metal5
+
+The ports sat one track from a reserved track, and the port nets carry the clock rule, whose 0.4 um wire needs 0.42 um to the obstruction. The ports are now placed two tracks from a reserved track (``clock_pins.tcl``). The route was stopped when the flow's antenna round started a second full detailed route with the same two violations, and the run went no further. Its global routing had no overflow, and at that stage the only setup miss was the flow-only path into ``u_partition3/scan_en``, which sign-off holds by case analysis.
+
+ECO on t2 (t2e)
+---------------
+
+``make top-eco ECO_FROM=t2 VARIANT=t2e ECO_SPEF=build/h_top/signoff_t2/parasitics`` repaired t2 on sign-off's slow and fast parasitics, moved the clock ports to Metal5 two tracks from a reserved track, connected the held trunk cells' supplies, and rerouted. The first attempt stopped at ``global_route -end_incremental`` with ``GRT-0232 Routing congestion too high``, because the incremental global route counts every routed wire against the flow's derated capacity, so the ECO now gives it the layers' whole capacity. The second stopped on the placement check after fill (``DPL-0011 Padding check failed (5)``), which is now made once, after legalization and before routing.
+
+.. code-block:: text
+
+   Before the ECO:
+   worst slack max -0.058
+   worst slack min -0.016
+   [INFO RSZ-0038] Inserted 64 buffers in 81 nets.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   Nets rerouted after the repair: 84
+
+Detailed routing ended with no violation after three antenna rounds (20 minutes). Sign-off of t2e then passed slack at every mode and corner, and structure, crossings, equiv and grid with the new sign-off entries and the connected supplies. It failed parasitics and electrical, so t2 stays the best routed top.
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 25 of 43592 loaded nets have no or partial parasitics (unrouted or open?): clknet_4_3_0_clk_core_tap_5_net, ..., clk_core_trunk_1_net, clk_core_trunk_4_net and 20 more
+   fail capacitance/func/slow_1p08V_125C: 16 pins over; worst wire20536/X 421 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 7 pins over; worst u_recip_sram.u_macro/A_DIN[11] 0.8106 ns (at most 0.5952)
+
+The 25 nets are clock nets with the double-width rule. ``clk_core_trunk_1_net``, a 700 um run, holds 214 um of wire in t2e. Detailed routing rerouted the whole design from the incremental global route's guides, and these nets came out partly routed without a router violation. The cause was not found. The capacitance misses are the wire buffers that ``repair_design`` inserted on the global route's estimate. The power and IR checks could not run on t2e, because the workload in the working tree now requires ``vout_last`` low without ``vout_valid``, which the RTL of e042aaa, from before 4fb7934, does not meet.
+
+.. list-table:: Sign-off before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - t2
+     - t2e
+   * - Setup slack, slow
+     - -0.058 ns
+     - met
+   * - Hold slack, fast
+     - -0.011 ns
+     - met
+   * - Capacitance misses, slow
+     - 3 (642.9 fF worst)
+     - 16 (421 fF worst)
+   * - Nets with partial parasitics
+     - 0
+     - 25
+   * - Loose supply pins
+     - 164
+     - 0
+
+Not checked on any run: the kit's DRC deck (left out, as the other checks do not pass yet), flat setup and hold across both levels, and the stricter antenna deck on the assembled GDS.
