@@ -34,7 +34,7 @@ top-final:
 	$(call ORFS,gastropod_rfi) finish
 
 # Scripted ECO on a routed variant, repaired on sign-off's extracted parasitics and saved as
-# the fill stage of a new variant: make top-eco ECO_FROM=t2 VARIANT=t2e ECO_SPEF=build/h_top/signoff_t2/parasitics
+# the fill stage of a new variant: make top-eco ECO_FROM=t2 VARIANT=t2e ECO_SPEF=build/signoff/gastropod_rfi/parasitics
 ECO_FROM ?= base
 ECO_SPEF ?= $(ROOT)/build/signoff/gastropod_rfi/parasitics
 ECO_SPEF_SLOW ?= $(abspath $(ECO_SPEF))/slow_1p08V_125C.spef

@@ -108,7 +108,7 @@ The ports sat one track from a reserved track, and the port nets carry the clock
 ECO on t2 (t2e)
 ---------------
 
-``make top-eco ECO_FROM=t2 VARIANT=t2e ECO_SPEF=build/h_top/signoff_t2/parasitics`` repaired t2 on sign-off's slow and fast parasitics, moved the clock ports to Metal5 two tracks from a reserved track, connected the held trunk cells' supplies, and rerouted. The first attempt stopped at ``global_route -end_incremental`` with ``GRT-0232 Routing congestion too high``, because the incremental global route counts every routed wire against the flow's derated capacity, so the ECO now gives it the layers' whole capacity. The second stopped on the placement check after fill (``DPL-0011 Padding check failed (5)``), which is now made once, after legalization and before routing.
+``make top-eco ECO_FROM=t2 VARIANT=t2e``, with ``ECO_SPEF`` at the parasitics folder of t2's sign-off run, repaired t2 on sign-off's slow and fast parasitics, moved the clock ports to Metal5 two tracks from a reserved track, connected the held trunk cells' supplies, and rerouted. The first attempt stopped at ``global_route -end_incremental`` with ``GRT-0232 Routing congestion too high``, because the incremental global route counts every routed wire against the flow's derated capacity, so the ECO now gives it the layers' whole capacity. The second stopped on the placement check after fill (``DPL-0011 Padding check failed (5)``), which is now made once, after legalization and before routing.
 
 .. code-block:: text
 
