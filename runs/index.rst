@@ -174,3 +174,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 340,145
      - 55% (core, after the tree and repair)
      - :doc:`partition_route`
+   * - t2e
+     - top on route-3 views, ECO of t2
+     - e042aaa
+     - GDS, sign-off without drc
+     - met
+     - 0.000
+     - met (all corners)
+     - 0
+     - 25 opens and 58 minimum-area markers on clock nets (sign-off routing check)
+     - not recorded
+     - not recorded
+     - :doc:`top_route`

@@ -127,6 +127,13 @@ Detailed routing ended with no violation after three antenna rounds (20 minutes)
    fail capacitance/func/slow_1p08V_125C: 16 pins over; worst wire20536/X 421 fF (at most 300)
    fail slew/func/slow_1p08V_125C: 7 pins over; worst u_recip_sram.u_macro/A_DIN[11] 0.8106 ns (at most 0.5952)
 
+The routing check confirmed them as opens, with minimum-area violations on the same nets:
+
+.. code-block:: text
+
+   fail opens: 25 of 43608 signal nets open: clk_core_trunk_1_net (clk_core_trunk_2/A on Metal1 at 1330.850 1767.355 um does not reach clk_core_trunk_1/X), ...
+   fail rules/Min_Area/Metal5: 29 in .../routing/violations.txt: clk_core_trunk_1_net at 1048.800 1766.100 um, ...
+
 The 25 nets are clock nets with the double-width rule. ``clk_core_trunk_1_net``, a 700 um run, holds 214 um of wire in t2e. Detailed routing rerouted the whole design from the incremental global route's guides, and these nets came out partly routed without a router violation. The cause was not found. The capacitance misses are the wire buffers that ``repair_design`` inserted on the global route's estimate. The power and IR checks could not run on t2e, because the workload in the working tree now requires ``vout_last`` low without ``vout_valid``, which the RTL of e042aaa, from before 4fb7934, does not meet.
 
 .. list-table:: Sign-off before and after the ECO
