@@ -97,10 +97,9 @@ export RFI_CLOCK_PAD_TOLERANCE ?= 0.04
 export POST_CTS_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/clock_post.tcl
 export RFI_SDC = $(SDC_FILE)
 
-# Mean register clock latency inside the partition at each corner (route-3, extracted),
-# which the top's own registers are padded to follow
+# Mean register clock latency inside the partition at the slow corner, routed and
+# extracted, which the top's own registers are padded to follow
 export RFI_PARTITION_LATENCY_SLOW ?= 1.68
-export RFI_PARTITION_LATENCY_FAST ?= 0.78
 
 # Global route: padding, layers and antenna diodes at the partition pins, and the clock rule again after it
 export PRE_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_pre.tcl
