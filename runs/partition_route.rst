@@ -114,3 +114,14 @@ Two layouts were tried against it and stopped at global route. With SRAM 1's rea
      - +0.388 ns (slow) and +0.051 ns (fast)
 
 The rule report was run without clock reports, which need the top's routed netlist, so its clock part fails as "no clock report given". Still open: the Metal4 shorts over SRAM 0 and SRAM 1, the trunks' pin access on Metal2 and Metal3, the two root nets on TopMetal1 and the diode beside ``u_input.sample_ant[27]``.
+
+The whole sign-off was run on p2 (``signoff run signoff/rfi_partition.toml -D variant=p2``). Setup now passes at every corner (worst +0.247 ns at the slow corner), hold passes (worst +0.036 ns at the fast corner), and electrical, clocks, power (24.0 mW in the supply analysis) and static IR drop (0.08% on VDD) pass. Routing fails on the stalled shorts, LVS on one supply short among them, and antenna on one net:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 14 items passed
+           fail rules/Short/Metal4: 461 ... VDD and net2342 at 31.680 1522.920 um
+   FAIL  lvs          9 of 10 items passed
+           fail shorts: 1 shorts: VDD [clkbuf_leaf_55_clk_core_regs/VDD (810.00, 1419.39)] with VSS [...] with net8283 [place8283/A (113.52, 1173.69)]
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net7043 on Metal3 at place7033/A (ratio 235.82, at most 200.00)
