@@ -298,3 +298,32 @@ TopMetal2 and scan
 Neither GDS draws TopMetal2 or TopVia2 (partition ``base``, top ``t2``), so the spacing rule has nothing to measure, and both pass.
 
 The scan shift passes on both netlists. The partition (``base``) has 2,245 scan flops on four chains of 563, 560, 561 and 561. The whole die (``t2`` over ``base``) has 13,447 scan flops on 25 chains: chains 0 to 15 run through the partitions with the partition's lengths, chains 16 to 23 hold the top's ``clk_core`` flops (529 to 532 each) and chain 24 its 224 ``clk_ctrl`` flops. Every chain is clocked from one port, chains 0 to 23 from ``clk_core`` and chain 24 from ``clk_ctrl``, and every chain delivered the pattern after exactly its length, with no inversion.
+
+The ECO top ``t2e``
+~~~~~~~~~~~~~~~~~~~
+
+The top of variant ``t2e``, a metal ECO of ``t2`` on the same partition views, was run through every check with SPEFs extracted by ``signoff run --only parasitics``. The flat timing and the clock report fail on both corners before any slack is judged, because 25 loaded nets of the top, among them ``clk_core_trunk_1_net``, ``clk_core_trunk_4_net`` and leaf nets under ``clk_core_tap_5``, carry only part of their parasitics. The extraction of ``signoff`` reports the same 25 nets as unrouted or open, so the ECO's routing of the clock trunks must be mended first. The figures read with that gap are these, and they are not a result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (t2e over base)
+     - Slow
+     - Fast
+   * - top setup / hold, func
+     - +0.206 / +0.192 ns
+     - +2.537 / +0.049 ns
+   * - die setup, func
+     - -0.125 ns (the partitions' SRAM 1 read path, 4 endpoints)
+     - +2.537 ns
+   * - ``clk_core`` insertion, skew
+     - 2.812 to 3.301 ns, 0.489 ns
+     - 1.301 to 1.612 ns, 0.311 ns
+   * - ``clk_ctrl`` insertion, skew
+     - 3.985 to 4.002 ns, 0.017 ns
+     - 1.718 to 1.730 ns, 0.012 ns
+   * - skew over both clocks
+     - 1.190 ns
+     - 0.429 ns
+
+Neither GDS draws TopMetal2, and the scan shift passes through all 25 chains of ``t2e``.
