@@ -302,7 +302,7 @@ The scan shift passes on both netlists. The partition (``base``) has 2,245 scan 
 The ECO top ``t2e``
 ~~~~~~~~~~~~~~~~~~~
 
-The top of variant ``t2e``, a metal ECO of ``t2`` on the same partition views, was run through every check with SPEFs extracted by ``signoff run --only parasitics``. The flat timing and the clock report fail on both corners before any slack is judged, because 25 loaded nets of the top, among them ``clk_core_trunk_1_net``, ``clk_core_trunk_4_net`` and leaf nets under ``clk_core_tap_5``, carry only part of their parasitics. The extraction of ``signoff`` reports the same 25 nets as unrouted or open, so the ECO's routing of the clock trunks must be mended first. The figures read with that gap are these, and they are not a result:
+The top of variant ``t2e``, a metal ECO of ``t2`` on the same partition views, was run through every check with SPEFs extracted by ``signoff run --only parasitics``. The flat timing and the clock report fail in every session, whatever the slack, because 25 loaded nets of the top, among them ``clk_core_trunk_1_net``, ``clk_core_trunk_4_net`` and leaf nets under ``clk_core_tap_5``, carry only part of their parasitics. The extraction of ``signoff`` reports the same 25 nets as unrouted or open, so the ECO's routing of the clock trunks must be mended first. The figures read with that gap are these, and they are not a result:
 
 .. list-table::
    :header-rows: 1
