@@ -326,7 +326,7 @@ def main():
                         help="distance from a pin within which clock trunk wire below Metal4 counts as pin access, um")
     parser.add_argument("--clock-report", action="append", default=[], help="log of clock_report.tcl, per corner")
     parser.add_argument("--report", help="file for the report")
-    parser.add_argument("--examples", type=int, default=int(os.environ.get("EX", 5)))
+    parser.add_argument("--examples", type=int, default=5, help="violations listed for each rule")
     args = parser.parse_args()
 
     print(f"Reading {args.layout}")
