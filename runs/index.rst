@@ -186,3 +186,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`top_route`
+   * - p4
+     - partition, ``LANES`` = 1, from p2's clock tree
+     - 514b97b
+     - stopped in detailed routing after eleven iterations (496 markers)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 496 router markers
+     - not recorded
+     - not recorded
+     - :doc:`partition_route`

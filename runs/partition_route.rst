@@ -125,3 +125,41 @@ The whole sign-off was run on p2 (``signoff run signoff/rfi_partition.toml -D va
            fail shorts: 1 shorts: VDD [clkbuf_leaf_55_clk_core_regs/VDD (810.00, 1419.39)] with VSS [...] with net8283 [place8283/A (113.52, 1173.69)]
    FAIL  antenna      0 of 1 items passed
            fail nets: 1 nets break an antenna rule: net7043 on Metal3 at place7033/A (ratio 235.82, at most 200.00)
+
+Run p4: Metal4 blocked over the SRAMs
+-------------------------------------
+
+The SRAM's LEF obstructs Metal4 only in strips, with gaps at its Metal4 supply pins, so the global router counted Metal4 tracks over the column. Run p4 restarted p2 from its clock-tree database (``4_cts.odb``) with a hook before global routing that placed a Metal4 obstruction over the whole outline of each SRAM. Global routing had no overflow, with Metal4 at 23.8% and TopMetal1 at 17.2% of their capacity:
+
+.. code-block:: text
+
+   Metal4          187559         44639           23.80%             0 /  0 /  0
+   TopMetal1        52261          8994           17.21%             0 /  0 /  0
+
+Detailed routing converged faster than p2 but still stalled, with Metal4 shorts as before, so the cause is not only the gaps in the SRAM's obstruction. It was stopped after eleven iterations, and the hook was not kept.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 514.
+   [INFO DRT-0199]   Number of violations = 496.
+   Viol/Layer      Metal2 Metal4 Metal5 To..a1 To..l1
+   Metal Spacing       13     10     31      0     89
+   Short                0    265     25      8     55
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - p2 markers
+     - p4 markers
+   * - 2
+     - 836
+     - 599
+   * - 4
+     - 725
+     - 531
+   * - 6
+     - 643
+     - 496
+
+The shorts of p2's sign-off run lie over SRAM 1 (for example VDD with ``net2342`` at 31.68, 1522.92 um), away from any SRAM pin, so the next step is to find which nets the global router sends down from TopMetal1 over the column, and to keep the crossing nets on TopMetal1 and Metal5 until they reach a channel.
