@@ -189,7 +189,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - p4
      - partition, ``LANES`` = 1, from p2's clock tree
      - 514b97b
-     - stopped in detailed routing after eleven iterations (496 markers)
+     - stopped in detailed routing after seven iterations (496 markers)
      - not timed
      - not timed
      - not timed

@@ -136,7 +136,7 @@ The SRAM's LEF obstructs Metal4 only in strips, with gaps at its Metal4 supply p
    Metal4          187559         44639           23.80%             0 /  0 /  0
    TopMetal1        52261          8994           17.21%             0 /  0 /  0
 
-Detailed routing converged faster than p2 but still stalled, with Metal4 shorts as before, so the cause is not only the gaps in the SRAM's obstruction. It was stopped after eleven iterations, and the hook was not kept.
+Detailed routing converged faster than p2 but still stalled, with Metal4 shorts as before, so the cause is not only the gaps in the SRAM's obstruction. It was stopped after seven iterations, and the hook was not kept.
 
 .. code-block:: text
 
