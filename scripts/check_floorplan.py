@@ -541,16 +541,29 @@ def run_checks(design, level, config, stage):
     return checks
 
 
-def report(checks):
+def report(checks, waivers=None):
+    waivers = dict(waivers or {})
     failed = 0
     for check in checks:
+        reason = waivers.pop(check.name, None)
         verdict = "FAIL" if check.failures else "pass"
+        if reason is not None:
+            verdict = "WAIVED" if check.failures else "STALE"
         print(f"{verdict:4}  {check.name}")
         for note in check.notes:
             print(f"      {note}")
         for failure in check.failures:
             print(f"      {failure}")
-        failed += bool(check.failures)
+        if reason is not None:
+            print(f"      waived: {reason}")
+
+        # A waiver under which nothing fails is itself a failure
+        if reason is not None and not check.failures:
+            print("      the waiver is stale: the check passes, so remove it")
+        failed += (reason is None) == bool(check.failures)
+    for name in waivers:
+        print(f"FAIL  waiver of '{name}' matches no check")
+        failed += 1
     return failed
 
 
@@ -610,14 +623,23 @@ def main():
                         help="floorplan: chains not yet stitched; global: cells not yet legal")
     parser.add_argument("--self-test", action="store_true",
                         help="also plant each known defect in a fresh copy and require its check to fail")
+    parser.add_argument("--waive", action="append", default=[], metavar="CHECK=REASON",
+                        help="report a failing check as waived with its written reason")
     args = parser.parse_args()
+    waivers = {}
+    for entry in args.waive:
+        name, _, reason = entry.partition("=")
+        if not reason.strip():
+            print(f"FAIL: the waiver '{entry}' has no reason")
+            sys.exit(1)
+        waivers[name.strip()] = reason.strip()
     config = read_config(args.level)
     if not os.path.isfile(args.odb):
         print(f"FAIL: {args.odb} does not exist")
         sys.exit(1)
 
     print(f"Checking {args.odb} as {args.level} after {args.stage}")
-    failed = report(run_checks(Design(args.odb), args.level, config, args.stage))
+    failed = report(run_checks(Design(args.odb), args.level, config, args.stage), waivers)
 
     if args.self_test:
         for defect, name in DEFECTS:
