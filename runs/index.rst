@@ -198,3 +198,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`partition_route`
+   * - t4
+     - top on route-3 views
+     - 56bc473
+     - GDS, sign-off without mutants (drc run apart)
+     - -0.079
+     - -0.079
+     - -0.070 (fast)
+     - 0
+     - 0 router violations
+     - 678,380
+     - not recorded
+     - :doc:`top_route`

@@ -159,3 +159,48 @@ The 25 nets are clock nets with the double-width rule. ``clk_core_trunk_1_net``,
      - 0
 
 Not checked on any run: the kit's DRC deck (left out, as the other checks do not pass yet), flat setup and hold across both levels, and the stricter antenna deck on the assembled GDS.
+
+Run t4
+------
+
+Run t4 took the frozen RTL (56bc473) from synthesis to GDS with the committed flow (``make top-synth top-place top-cts top-route top-final VARIANT=t4 NUM_CORES=8``) on the views of route-3, with the clock wires estimated as routed, the trunk cells' supplies connected, the clock ports two tracks from a reserved track and the antennas repaired in the global-route hook. Global routing had no overflow, and detailed routing ended with no violation after two antenna rounds. The sign-off run left out mutants, which CI measures, and ran drc on its own (``signoff run signoff/gastropod_rfi.toml -D variant=t4 -D partition=base --out build/me/signoff_t4``).
+
+.. code-block:: text
+
+   FAIL  slack        34 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.07901 ns (at least 0), u_fetch_router.mem_req_write[2]$_SDFFE_PP0P_/Q to u_fetch_router.mem_req_addr[8]$_DFFE_PP_/D; 1 of 9685 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.069838 ns (at least 0), u_control_bridge.req_addr[12]$_DFFE_PN0P_/Q to u_control_bridge.core_req_addr[12]$_DFF_P_/D; 9 of 9673 endpoints miss
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst _64527_/B1 2.674 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place18915/X 610.8 fF (at most 600)
+   SIGNOFF FAIL gastropod_rfi (not signed off): 25 passed; failed: slack, electrical, levels, record
+
+Grid, IR drop, LVS, routing, antenna, gatesim, power, equivalence, RTL, crossings, clocks and the SDC checks now pass on the top, where t2 had failed grid and IR on the loose trunk supplies. The remaining misses are a setup path from the fetch router's request register, whose flop drives the request fields of all four partitions, hold on the bridge's request address where ``clk_ctrl`` launches and ``clk_core`` captures, and four electrical pins. The levels check fails because the views are those of route-3, whose partition RTL predates the SRAM wrapper's read clock gate.
+
+.. list-table:: t2 against t4 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - t2
+     - t4
+   * - Setup slack, ``func``, slow
+     - -0.058 ns (8 endpoints)
+     - -0.079 ns (1 endpoint)
+   * - Hold slack, fast
+     - -0.011 ns (1 endpoint)
+     - -0.070 ns (9 endpoints)
+   * - Electrical pins over
+     - 3
+     - 4
+   * - Supply pins on no net
+     - 164
+     - 0
+   * - Static IR drop
+     - not computed
+     - pass
+   * - Power on the workload
+     - 158.1 mW
+     - 159.07 mW
+   * - Cell area, wire length
+     - 676,036 um2, 2,995,666 um
+     - 678,380 um2, 3,133,400 um
