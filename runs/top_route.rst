@@ -197,7 +197,7 @@ Grid, IR drop, LVS, routing, antenna, gatesim, power, equivalence, RTL, crossing
      - 0
    * - Static IR drop
      - not computed
-     - pass
+     - 0.22% (2.63 mV, VDD)
    * - Power on the workload
      - 158.1 mW
      - 159.07 mW
