@@ -204,3 +204,15 @@ Grid, IR drop, LVS, routing, antenna, gatesim, power, equivalence, RTL, crossing
    * - Cell area, wire length
      - 676,036 um2, 2,995,666 um
      - 678,380 um2, 3,133,400 um
+
+The project's own checks ran on t4 over route-3 with the per-corner parasitics of this sign-off run. The flat clock report passes at both corners, with ``clk_ctrl`` now inside the spread of ``clk_core``:
+
+.. code-block:: text
+
+   CLOCK clk_core slow: sinks 13240, insertion min 2.904 mean 3.210 max 3.541 ns, skew 0.637 ns
+   CLOCK clk_ctrl slow: sinks 224, insertion min 3.098 mean 3.108 max 3.125 ns, skew 0.028 ns
+   BOTH slow: sinks 13464, insertion 2.904 to 3.541 ns, skew 0.637 ns
+   BOTH fast: sinks 13464, insertion 1.336 to 1.659 ns, skew 0.324 ns
+
+Flat timing fails on the partition's SRAM 1 read path of route-3 (-0.125 ns), the top's setup path (-0.079 ns) and hold at -0.051 ns (slow, ``vin_data[14]``) and -0.070 ns (fast, the bridge's request address). The rule report fails on 3,768 pieces of clock trunk below Metal4 (9,478 um of Metal2 and 14,525 um of Metal3 beyond pin access) and on 4 flops that abut antenna diodes of the global-route repair.
+
