@@ -24,7 +24,7 @@ spef-corners:
 	@case "$(PARTITION_SPEF) $(TOP_SPEF)" in *CORNER*CORNER*) ;; \
 	  *) echo "FAIL: PARTITION_SPEF and TOP_SPEF must each name CORNER, one SPEF per corner"; exit 1;; esac
 
-.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift own-checks spef-corners FORCE
+.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift xcheck own-checks spef-corners FORCE
 
 FORCE:
 
@@ -100,5 +100,9 @@ scan-shift:
 	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top gastropod_rfi --netlist $(TOP_FINAL).v \
 	  --netlist $(PARTITION_FINAL).v --build $(CHECKS)/scan_shift_top
 
+# No control output unknown after reset, in a four-state simulation of the RTL
+xcheck:
+	XCHECK_OUT=$(CHECKS)/xcheck bash $(ROOT)/scripts/run_xcheck.sh
+
 # Every own check; with make -k each runs even when an earlier one fails
-own-checks: flat-timing clock-report rule-report topmetal2-check scan-shift
+own-checks: flat-timing clock-report rule-report topmetal2-check scan-shift xcheck
