@@ -3,7 +3,7 @@
 .PHONY: signoff signoff-partition signoff-top signoff-build-partition signoff-build-top signoff-own
 
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 LEVEL_STAMP = $(BUILD)/$(1)/$(VARIANT).inputs
 
 # Rebuild a level whole when the content of any input differs from the last build's.
@@ -18,7 +18,7 @@ define BUILD_LEVEL
 	  echo "$(1): building $(VARIANT) from synthesis"; \
 	  rm -f $(call LEVEL_STAMP,$(1)); \
 	  rm -rf $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/ihp-sg13g2/$(1)/$(VARIANT)); \
-	  $(MAKE) --no-print-directory $(2) VARIANT=$(VARIANT) || exit 1; \
+	  $(MAKE) --no-print-directory -j 1 $(2) VARIANT=$(VARIANT) || exit 1; \
 	  echo "$$digest" > $(call LEVEL_STAMP,$(1)); \
 	fi
 endef
@@ -38,17 +38,25 @@ signoff-build-top: signoff-build-partition
 signoff-partition: signoff-build-partition
 	signoff run signoff/rfi_partition.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)/rfi_partition -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-build-top signoff-partition
+# The top's sign-off alone. Its levels check reads the partition's report, which
+# 'signoff' makes first; the partition's verdict, pass or fail, must not stop this run,
+# so that sign-off is not a prerequisite here.
+signoff-top: signoff-build-top
+	@test -s $(SIGNOFF_OUT)/rfi_partition/report.json || \
+	  echo "note: no partition sign-off report in $(SIGNOFF_OUT)/rfi_partition; the top's levels check fails without it"
 	signoff run signoff/gastropod_rfi.toml -D variant=$(VARIANT) -D partition=$(VARIANT) \
 	  --out $(SIGNOFF_OUT)/gastropod_rfi -j $(SIGNOFF_JOBS)
 
 signoff-own: signoff-build-top
 	$(MAKE) --no-print-directory -k own-checks VARIANT=$(VARIANT)
 
-# Run every part even when one fails, then fail if any did
+# Run every part even when one fails, then fail if any did. The partition's sign-off
+# runs beside the top's build, which takes longer, so SIGNOFF_JOBS and NUM_CORES share
+# the machine (6 and 8 of 15 cores by default).
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-partition VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory signoff-build-partition VARIANT=$(VARIANT) || exit 1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-partition signoff-build-top VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory signoff-top VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own VARIANT=$(VARIANT) || status=1; \
 	for level in rfi_partition gastropod_rfi; do \

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# TopMetal1's tracks are 2.28 um apart, but its wires need 3.28 um (1.64 width and
-# 1.64 space), so 0.3 gives the global router the real capacity. At 0.0 the nets
-# that cross the SRAM column piled up there and detailed routing shorted them.
-set_global_routing_layer_adjustment TopMetal1 0.3
+# TopMetal1's tracks follow its real pitch of 3.28 um (tracks.tcl), so the global
+# router counts its capacity unadjusted; the derate of 0.3 stood for the platform's
+# 2.28 um tracks, which gave the same count.
+set_global_routing_layer_adjustment TopMetal1 0.0
