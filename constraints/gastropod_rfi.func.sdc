@@ -7,6 +7,14 @@ create_clock -name clk_ctrl -period 16.948 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Flow only: more hold margin from the control clock into the core clock. Their trees
+# differ (the control tap is padded with delay cells), and in t4 the routed trees
+# moved this crossing's hold by 0.13 ns at the fast corner from the global-route
+# repair to sign-off. Sign-off reads the 0.05 ns above.
+if {[info exists ::env(RFI_FLOW)]} {
+  set_clock_uncertainty -hold 0.15 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -49,6 +57,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {vin_ready vout_valid vout_data* v
 # Test controls and scan; chain 24 is on the control clock
 set_input_delay {*}$core -max 3.4 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+
+# Flow only: no setup from the test controls. Both are constant in every sign-off mode,
+# and the repair spent its rounds on the 4 mm run of scan_en to the partitions (t4e:
+# -0.257 ns at u_partition1/scan_en). Their hold stays timed for the shift paths.
+if {[info exists ::env(RFI_FLOW)]} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 24} {incr chain} {

@@ -32,7 +32,7 @@ signoff-build-partition:
 	fi
 
 signoff-build-top: signoff-build-partition
-	$(call BUILD_LEVEL,gastropod_rfi,top-synth top-place top-cts top-route top-final)
+	$(call BUILD_LEVEL,gastropod_rfi,top-synth top-place top-cts top-route top-final top-eco-final)
 
 # Sign-off of the partition first: the top's levels check reads its report
 signoff-partition: signoff-build-partition

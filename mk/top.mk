@@ -1,7 +1,7 @@
 # Top stages and checks
 
 .PHONY: top-synth top-floorplan top-global top-place top-repair top-cts top-grt top-route top-final \
-  top-eco top-clean top-check top-ci-check top-clock top-timing top-early
+  top-eco top-eco-final top-clean top-check top-ci-check top-clock top-timing top-early
 
 # Stages on the partition's views
 top-synth:
@@ -45,11 +45,23 @@ top-eco:
 	  $(BUILD)/gastropod_rfi/reports/ihp-sg13g2/gastropod_rfi/$(VARIANT)
 	cp $(ECO_START)/6_final.odb $(call RESULTS,gastropod_rfi)/5_eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(call RESULTS,gastropod_rfi)/5_eco_start.sdc
-	cp $(ECO_START)/1_2_yosys.v $(ECO_START)/1_synth.sdc $(call RESULTS,gastropod_rfi)/
+	if [ "$(ECO_FROM)" != "$(VARIANT)" ]; then \
+	  cp $(ECO_START)/1_2_yosys.v $(ECO_START)/1_synth.sdc $(call RESULTS,gastropod_rfi)/; fi
 	$(call ORFS,gastropod_rfi) run RUN_SCRIPT=$(ROOT)/flow/gastropod_rfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  RFI_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) RFI_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST))
 	test -s $(call RESULTS,gastropod_rfi)/6_1_fill.odb
 	$(call ORFS,gastropod_rfi) do-6_report do-gds
+
+# The ECO as the top's last stage, in place, on sign-off's extraction of the routed top.
+# The extraction run is partial (--only), so its own verdict is not judged here: the
+# ECO needs its two SPEF files, and stops without them.
+ECO_EXTRACTION = $(BUILD)/gastropod_rfi/eco_extraction/$(VARIANT)
+top-eco-final:
+	-signoff run signoff/gastropod_rfi.toml -D variant=$(VARIANT) -D partition=$(VARIANT) --only parasitics \
+	  --out $(ECO_EXTRACTION) -j $(or $(SIGNOFF_JOBS),4)
+	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory top-eco ECO_FROM=$(VARIANT) VARIANT=$(VARIANT) ECO_SPEF=$(ECO_EXTRACTION)/parasitics
 
 # Restart from a stage: make top-clean STAGE=cts (synth, floorplan, place, cts, route, finish)
 top-clean:

@@ -76,12 +76,9 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
-# Repair margins, as in the partition, since sign-off times one corner a session.
-# Hold has more: in t4 the global-route repair left core_req_addr[12] (clk_ctrl to
-# clk_core) at +0.061 ns, and sign-off read -0.070 ns at the fast corner on the routed
-# clock nets, a shift of 0.13 ns.
+# Repair margins, as in the partition, since sign-off times one corner a session
 export SETUP_SLACK_MARGIN ?= 0.1
-export HOLD_SLACK_MARGIN ?= 0.2
+export HOLD_SLACK_MARGIN ?= 0.06
 export TNS_END_PERCENT ?= 100
 export CAP_MARGIN ?= 30
 export SLEW_MARGIN ?= 25

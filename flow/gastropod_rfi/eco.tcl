@@ -93,6 +93,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Legalize once more with every cell free. The routed database can hold cells that
+# break the padding rule beside antenna diodes (t4: four), and only this pass moves them.
+detailed_placement
 check_placement -verbose
 
 # Unroute every net whose pins changed or whose cells were replaced or moved
@@ -124,6 +128,27 @@ foreach net $changed {
 }
 puts "Nets rerouted after the repair: [llength $changed]"
 global_route -end_incremental -allow_congestion
+
+# Keep the routed clock nets as they are. The incremental global route leaves guides on
+# every net, and the detailed router reroutes the design from them: in t2e, 25 clock nets
+# of the double-width rule came out partly routed. Without guides a net keeps its wires.
+# Signal nets keep their guides, so that the router can move them around the new cells
+# (t4e: with every unchanged net held, 137 markers stayed against held wires).
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_names [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "Routed clock nets kept with their wires: $kept"
 
 # Route the changes, with the flow's antenna repair
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
