@@ -49,6 +49,25 @@ define CLOCK_REPORT
 	done
 endef
 
+# The ECO as a level's last stage, in place, on sign-off's extraction of the routed layout.
+# The extraction run is partial (--only), so its verdict is not judged here: the ECO needs
+# its two SPEF files, and stops without them.
+ECO_EXTRACTION = $(BUILD)/$(1)/eco_extraction/$(VARIANT)
+define ECO_FINAL
+	-signoff run signoff/$(1).toml -D variant=$(VARIANT) $(2) --only parasitics \
+	  --out $(call ECO_EXTRACTION,$(1)) -j $(or $(SIGNOFF_JOBS),4)
+	test -s $(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef
+	test -s $(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef
+	cp $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/5_eco_start.odb
+	cp $(call RESULTS,$(1))/6_final.sdc $(call RESULTS,$(1))/5_eco_start.sdc
+	rm -f $(call RESULTS,$(1))/6_1_fill.odb
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  RFI_ECO_SPEF_SLOW=$(call ECO_EXTRACTION,$(1))/parasitics/slow_1p08V_125C.spef \
+	  RFI_ECO_SPEF_FAST=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef
+	test -s $(call RESULTS,$(1))/6_1_fill.odb
+	$(call ORFS,$(1)) do-6_report do-gds
+endef
+
 # Stages and checks of each level
 include mk/partition.mk
 include mk/top.mk

@@ -1,7 +1,7 @@
 # Partition stages and checks
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts partition-grt \
-  partition-route partition-final partition-clean partition-views partition-check partition-repair \
+  partition-route partition-final partition-eco-final partition-clean partition-views partition-check partition-repair \
   partition-ci-check partition-timing partition-clock partition-early check-selftest
 
 # Stages, each saving its database under build/flow/rfi_partition
@@ -29,6 +29,10 @@ partition-route:
 
 partition-final:
 	$(call ORFS,rfi_partition) finish
+
+# The ECO in place, the partition's last stage in make signoff
+partition-eco-final:
+	$(call ECO_FINAL,rfi_partition,)
 
 # Restart from a stage: make partition-clean STAGE=floorplan (synth, floorplan, place, cts, route, finish)
 partition-clean:

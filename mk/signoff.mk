@@ -24,7 +24,7 @@ define BUILD_LEVEL
 endef
 
 signoff-build-partition:
-	$(call BUILD_LEVEL,rfi_partition,partition-synth partition-place partition-cts partition-route partition-final)
+	$(call BUILD_LEVEL,rfi_partition,partition-synth partition-place partition-cts partition-route partition-final partition-eco-final)
 	@if [ -s $(VIEWS)/rfi_partition_fast.lib ] && [ $(VIEWS)/rfi_partition_fast.lib -nt $(call LEVEL_STAMP,rfi_partition) ]; then \
 	  echo "rfi_partition: views of $(VARIANT) are newer than its layout, kept"; \
 	else \

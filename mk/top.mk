@@ -47,21 +47,14 @@ top-eco:
 	cp $(ECO_START)/6_final.sdc $(call RESULTS,gastropod_rfi)/5_eco_start.sdc
 	if [ "$(ECO_FROM)" != "$(VARIANT)" ]; then \
 	  cp $(ECO_START)/1_2_yosys.v $(ECO_START)/1_synth.sdc $(call RESULTS,gastropod_rfi)/; fi
-	$(call ORFS,gastropod_rfi) run RUN_SCRIPT=$(ROOT)/flow/gastropod_rfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(call ORFS,gastropod_rfi) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  RFI_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) RFI_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST))
 	test -s $(call RESULTS,gastropod_rfi)/6_1_fill.odb
 	$(call ORFS,gastropod_rfi) do-6_report do-gds
 
-# The ECO as the top's last stage, in place, on sign-off's extraction of the routed top.
-# The extraction run is partial (--only), so its own verdict is not judged here: the
-# ECO needs its two SPEF files, and stops without them.
-ECO_EXTRACTION = $(BUILD)/gastropod_rfi/eco_extraction/$(VARIANT)
+# The ECO in place, the top's last stage in make signoff
 top-eco-final:
-	-signoff run signoff/gastropod_rfi.toml -D variant=$(VARIANT) -D partition=$(VARIANT) --only parasitics \
-	  --out $(ECO_EXTRACTION) -j $(or $(SIGNOFF_JOBS),4)
-	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef
-	test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
-	$(MAKE) --no-print-directory top-eco ECO_FROM=$(VARIANT) VARIANT=$(VARIANT) ECO_SPEF=$(ECO_EXTRACTION)/parasitics
+	$(call ECO_FINAL,gastropod_rfi,-D partition=$(VARIANT))
 
 # Restart from a stage: make top-clean STAGE=cts (synth, floorplan, place, cts, route, finish)
 top-clean:

@@ -163,3 +163,31 @@ Detailed routing converged faster than p2 but still stalled, with Metal4 shorts 
      - 496
 
 The shorts of p2's sign-off run lie over SRAM 1 (for example VDD with ``net2342`` at 31.68, 1522.92 um), away from any SRAM pin, so the next step is to find which nets the global router sends down from TopMetal1 over the column, and to keep the crossing nets on TopMetal1 and Metal5 until they reach a channel.
+
+Run p5: TopMetal1 on its own pitch
+----------------------------------
+
+The shorts had a plain cause. The platform's track file puts TopMetal1 tracks 2.28 um apart, but the technology LEF gives TopMetal1 a pitch of 3.28 um (1.64 um width and 1.64 um space). The detailed router could use only every other track, while the global router, with its derate of 0.3, counted one track in 3.26 um. The nets across the SRAM column were therefore given about a third more TopMetal1 than the detailed router could draw. Two nets then shared one track in turns (``net7711``, SRAM 1's ``A_DIN[7]``, ran on TopMetal1 at x = 104.06 um in four pieces and on Metal4 in between), and the Metal4 pieces lay on the SRAM's 2.81 um supply pins.
+
+The tracks are now made on the LEF pitch (``tracks.tcl``: pitch 3.28 um, offset 1.64 um), and TopMetal1 has no derate, which leaves the global router's capacity as it was (52,289 against 52,261 edges). Run p5 took p2's global route, remade only its TopMetal1 tracks, and routed it again at six threads:
+
+.. list-table:: Router markers by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - p2
+     - p5
+   * - 1
+     - 1536
+     - 983
+   * - 3
+     - 836
+     - 40
+   * - 6
+     - 643
+     - 5
+   * - end of the first route
+     - 1170 (stopped after 8)
+     - 0 (32 iterations, 13 minutes)
+
+The antenna rounds that follow (27 diodes) also ended with no marker. The partition of the clean ``make signoff`` run (s1), which takes the new tracks from the floorplan on, routed globally with no overflow and reached zero markers as well.

@@ -1,4 +1,4 @@
-# Routed ECO of the top
+# Routed ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
@@ -15,7 +15,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_capacitance -max_slew -violators
 
-# Connect the supplies of the held trunk cells, which global_connect skips while they are dont_touch
+# Connect the supplies of held cells (the top's trunk), which global_connect skips while they are dont_touch
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "Supplies connected on [llength $held] held trunk cells"
+puts "Supplies connected on [llength $held] held cells"
 
 # Note every cell's master and place and every net's pins, so that changed nets can be rerouted
 proc net_pins {net} {
@@ -45,7 +45,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Put the clock ports where the flow now puts them
+# Put the top's clock ports where the flow now puts them
 proc port_boxes {} {
   set boxes {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -58,7 +58,9 @@ proc port_boxes {} {
   return $boxes
 }
 set ports_before [port_boxes]
-source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_pins.tcl
+if {$::env(RFI_LEVEL) eq "gastropod_rfi"} {
+  source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_pins.tcl
+}
 set ports_after [port_boxes]
 
 # Repair on the extracted parasitics
@@ -129,11 +131,12 @@ foreach net $changed {
 puts "Nets rerouted after the repair: [llength $changed]"
 global_route -end_incremental -allow_congestion
 
-# Keep the routed clock nets as they are. The incremental global route leaves guides on
-# every net, and the detailed router reroutes the design from them: in t2e, 25 clock nets
-# of the double-width rule came out partly routed. Without guides a net keeps its wires.
-# Signal nets keep their guides, so that the router can move them around the new cells
-# (t4e: with every unchanged net held, 137 markers stayed against held wires).
+# Keep the routed clock trunks (the nets with the double-width rule) as they are. The
+# incremental global route leaves guides on every net, and the detailed router
+# reroutes the design from them: in t2e, 25 trunk nets came out partly routed. Without
+# guides a net keeps its wires. Leaf clock nets and signal nets keep their guides, so
+# that the router can move them around the new cells (t4d: with the leaf nets held
+# too, a leaf net stayed shorted to a rerouted signal net).
 set changed_names [dict create]
 foreach net $changed {
   dict set changed_names [$net getName] 1
@@ -143,24 +146,39 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed_names [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net clearGuides
     incr kept
   }
 }
-puts "Routed clock nets kept with their wires: $kept"
+puts "Clock trunks kept with their wires: $kept"
 
-# Route the changes, with the flow's antenna repair
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# Route the changes, with the flow's antenna repair. A repair that changed nothing
+# leaves the routing as it is.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
 }
-detailed_route {*}$route_args
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-  repair_antennas
+puts "Nets to route: $unrouted"
+if {$unrouted > 0} {
+  # The router also marks the held trunks' own shapes, which it cannot change and which
+  # the sign-off routing check passed before the ECO (t4d: 93 of 95 markers after three
+  # iterations), so it stops after ten iterations unless told otherwise
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  } else {
+    lappend route_args -droute_end_iter 10
+  }
   detailed_route {*}$route_args
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas
 }
-check_antennas
 
 # Fill, connect and save as the fill stage of this variant
 filler_placement $::env(FILL_CELLS)
