@@ -10,7 +10,13 @@ if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {
 set trunks 0
 set restored 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  set port_net 0
+  foreach bterm [$net getBTerms] {
+    if {[lsearch -exact {clk_core clk_ctrl} [$bterm getName]] >= 0} {
+      set port_net 1
+    }
+  }
+  if {[$net getSigType] ne "CLOCK" && !$port_net} {
     continue
   }
   foreach pin [$net getITerms] {
