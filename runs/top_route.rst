@@ -216,3 +216,24 @@ The project's own checks ran on t4 over route-3 with the per-corner parasitics o
 
 Flat timing fails on the partition's SRAM 1 read path of route-3 (-0.125 ns), the top's setup path (-0.079 ns) and hold at -0.051 ns (slow, ``vin_data[14]``) and -0.070 ns (fast, the bridge's request address). The rule report fails on 3,768 pieces of clock trunk below Metal4 (9,478 um of Metal2 and 14,525 um of Metal3 beyond pin access) and on 4 flops that abut antenna diodes of the global-route repair.
 
+
+ECO on t4 (t4e, t4d)
+--------------------
+
+The ECO was taken up again on t4, with sign-off's parasitics of t4 (``make top-eco ECO_FROM=t4 VARIANT=t4e``), to find a form that can run unattended as the last stage of ``make signoff``. Four things had to change.
+
+* A global hold margin of 0.2 ns put 3,308 hold buffers into the repair. The margin is back at 0.06 ns, and the flow's SDC alone (``RFI_FLOW``) gives the crossing from ``clk_ctrl`` into ``clk_core`` 0.15 ns of hold uncertainty, because t4 lost 0.13 ns of hold there from the global-route repair to sign-off. Sign-off reads the specification's 0.05 ns.
+* Setup repair spent its rounds on ``scan_en``'s run to the partitions (-0.257 ns at ``u_partition1/scan_en``), a path that every sign-off mode holds constant. The flow's SDC now times no setup from ``scan_en`` and ``test_mode``, and their hold stays timed for the shift paths.
+* Legalization stopped on the placement check (``DPL-0033``), on four cells of t4 that already sat beside antenna diodes. The ECO now legalizes once with the unchanged cells locked and once more with every cell free, which moved cells by 10 um in total.
+* With every unchanged net held (guides cleared, so that the router keeps their wires), the router stayed at 137 markers. With every clock net held it stayed at 95 after three iterations: 93 were on the held clock nets' own shapes or against the supply rails, and two were a held leaf net shorted to a rerouted signal net (``u_control_bridge.req_addr[12]`` at 165.5, 1853.7 um on Metal2). Now only the double-width trunks are held, and the router stops after five iterations.
+
+.. code-block:: text
+
+   Before the ECO:
+   worst slack max -0.079
+   worst slack min -0.170
+   Nets rerouted after the repair: 129
+   Clock trunks kept with their wires: 708
+   Nets to route: 247
+
+The hold figure before the ECO includes the flow's extra 0.1 ns on the crossing.

@@ -166,13 +166,13 @@ if {$unrouted > 0} {
   # The router also marks the held trunks' own shapes, which it cannot change and which
   # the sign-off routing check passed before the ECO, and iterates on them for long
   # (s1e: 82 markers at the fourth iteration, 80 at the eighth, each later iteration
-  # 3 to 10 minutes), so it stops after five iterations unless told otherwise
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  } else {
-    lappend route_args -droute_end_iter 5
+  # 3 to 10 minutes), so it stops after five iterations unless RFI_ECO_ROUTE_ITERATIONS
+  # says otherwise. The flow's DETAILED_ROUTE_END_ITERATION always has a value (64).
+  set iterations 5
+  if {[env_var_exists_and_non_empty RFI_ECO_ROUTE_ITERATIONS]} {
+    set iterations $::env(RFI_ECO_ROUTE_ITERATIONS)
   }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter $iterations]
   detailed_route {*}$route_args
   for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
