@@ -63,7 +63,7 @@ if {$::env(RFI_LEVEL) eq "gastropod_rfi"} {
 }
 set ports_after [port_boxes]
 
-# Repair on the extracted parasitics
+# Free the fill sites and set the padding rules
 remove_fillers
 source $::env(RFI_FLOW_DIR)/common/rules.tcl
 
@@ -78,6 +78,33 @@ global_route -start_incremental
 foreach inst $held {
   $inst setDoNotTouch 1
 }
+
+# Buffer each SRAM input over its slew limit right at the pin, on the extracted nets
+# before the repair changes them. The repair cannot split the long nets across the
+# SRAM column, where no cell can be placed, and the SRAM's limit is a quarter of the
+# cells' (s1e: A_ADDR[8] of SRAM 1 at 1.357 ns against 0.595 ns after the repair).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set pin_buffers 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  incr pin_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name] -location [list $x $y] \
+    -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
+}
+puts "Buffers at macro pins over the slew limit: $pin_buffers"
+
+# Repair on the extracted parasitics
 repair_design_helper
 repair_timing_helper
 
