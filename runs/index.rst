@@ -210,3 +210,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 678,380
      - not recorded
      - :doc:`top_route`
+   * - p5
+     - partition, ``LANES`` = 1, p2's global route on TopMetal1 tracks of 3.28 um
+     - 514b97b
+     - detailed routing and antenna rounds
+     - not timed
+     - not timed
+     - not timed
+     - 0 (p2's global route)
+     - 0 router markers (32 iterations)
+     - not recorded
+     - not recorded
+     - :doc:`partition_route`
+   * - s1
+     - partition of ``make signoff`` (clean clone of 1ab1316), stopped in the top's detailed routing
+     - 56bc473
+     - partition GDS and whole sign-off
+     - -0.067
+     - -0.067
+     - -0.023 (fast)
+     - 0
+     - 0 (kit deck), 0 router markers
+     - 341,668
+     - 55.4%
+     - :doc:`make_signoff`

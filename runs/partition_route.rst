@@ -191,3 +191,66 @@ The tracks are now made on the LEF pitch (``tracks.tcl``: pitch 3.28 um, offset 
      - 0 (32 iterations, 13 minutes)
 
 The antenna rounds that follow (27 diodes) also ended with no marker. The partition of the clean ``make signoff`` run (s1), which takes the new tracks from the floorplan on, routed globally with no overflow and reached zero markers as well.
+
+Partition ECO (s1e, s1f)
+------------------------
+
+s1's partition missed setup by 0.067 ns, hold by 0.023 ns and the slew limit at three SRAM pins on sign-off's parasitics. The routed ECO that had been written for the top now serves both levels (``flow/common/eco.tcl``, ``make partition-eco-final``): it reads sign-off's extraction of each corner, repairs, legalizes the new cells, reroutes the changed nets and keeps the double-width clock trunks as they are. Run s1e applied it to a copy of s1's layout:
+
+.. code-block:: text
+
+   Before the ECO:
+   worst slack max -0.067
+   worst slack min -0.023
+   [INFO RSZ-0038] Inserted 13 buffers in 45 nets.
+   [INFO RSZ-0032] Inserted 29 hold buffers.
+   Nets rerouted after the repair: 40
+   Clock trunks kept with their wires: 239
+
+The router stopped with 80 markers, every one on a held trunk's own shapes or between a trunk and a supply rail. Sign-off judged the layout itself: routing, antenna, LVS, the kit's DRC deck and slack (39 of 39 items) passed. Electrical still failed, and worse than before, at ``u_sram1.u_macro/A_ADDR[8]`` (1.357 ns against 0.595 ns). The net runs from the logic across SRAM 0 and SRAM 1 to the north pin channel, where no cell can be placed on the way, and the repair had buffered it at the driver only.
+
+The ECO now first buffers every SRAM input over its slew limit with a ``sg13g2_buf_8`` placed at the pin, on the extracted nets, before the general repair. Run s1f, the same start with that step, inserted three such buffers and passed routing, antenna, LVS, electrical (19 of 19) and slack (39 of 39).
+
+.. list-table:: Sign-off of s1's partition before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - s1
+     - s1e
+     - s1f
+   * - Setup slack, slow
+     - -0.067 ns
+     - met
+     - met
+   * - Hold slack, fast
+     - -0.023 ns
+     - met
+     - met
+   * - Pins over the slew limit, slow
+     - 3 (1.149 ns worst)
+     - 3 (1.357 ns worst)
+     - 0
+   * - Routing, LVS, antenna
+     - pass
+     - pass
+     - pass
+   * - Kit DRC deck
+     - pass
+     - pass
+     - not run on its own (see the whole run below)
+
+The whole sign-off was then run on s1f and its figures recorded (``signoff run signoff/rfi_partition.toml -D variant=s1f --record``, which writes ``runs/signoff.csv``). Every check passed, the kit's DRC deck and the mutants among them:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 123 s
+   PASS  slack        39 of 39 items passed, 123 s
+   PASS  routing      6 of 6 items passed, 220 s
+   PASS  lvs          10 of 10 items passed, 267 s
+   PASS  gatesim      24 of 24 items passed, 677 s
+   PASS  mutants      2 of 2 items passed, 829 s
+   PASS  drc          3 of 3 items passed, 839 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rfi_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its recorded figures are setup slack +0.199 ns, hold slack +0.054 ns, 23.95 mW on the workload, 342,292 um2 of cells and 1,224,130 um of wire. s1f is s1's partition (flow of 1ab1316) with the ECO of 71d97c6 applied by hand, so it stands as the figures to compare against, and the partition of a whole ``make signoff`` run is judged against them.
