@@ -45,3 +45,8 @@ Routing, antenna, DRC, LVS and gatesim failed only on their pending rows, which 
      - 1,222,257 um, 134,728
 
 The remaining misses are electrical and timing on extracted parasitics, which the ECO stage is for, so s1 was stopped while the top was in detailed routing, and the ECO was made part of each level's build (``partition-eco-final``, ``top-eco-final``). s1's partition layout was kept as s1e to try the partition's ECO.
+
+Runs s2 to s4
+-------------
+
+Runs s2 (bf30c09), s3 (7358277) and s4 (a5c04cd) were stopped during the partition's build, each when a fault of the ECO stage was found on a trial layout: the router iteration limit that the flow's own ``DETAILED_ROUTE_END_ITERATION`` (64) overrode, the clock port net without the double-width rule, and the SRAM pins that the ECO's repair left over the slew limit (s1e). A level's build digest covers every flow script, so a fix made during a run would have rebuilt the level from synthesis at the next step, and each fix started a new run instead.
