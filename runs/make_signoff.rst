@@ -50,3 +50,46 @@ Runs s2 to s4
 -------------
 
 Runs s2 (bf30c09), s3 (7358277) and s4 (a5c04cd) were stopped during the partition's build, each when a fault of the ECO stage was found on a trial layout: the router iteration limit that the flow's own ``DETAILED_ROUTE_END_ITERATION`` (64) overrode, the clock port net without the double-width rule, and the SRAM pins that the ECO's repair left over the slew limit (s1e). A level's build digest covers every flow script, so a fix made during a run would have rebuilt the level from synthesis at the next step, and each fix started a new run instead.
+
+Run s5
+------
+
+Run s5 started from a clean clone of 71d97c6 (``make signoff VARIANT=s5``). Before the partition's sign-off began, the clone was moved to b925ed8, which adds ``runs/signoff.csv`` and run records and changes no input of either level's build. The partition was built to GDS, its ECO buffered three SRAM pins, inserted 29 hold buffers and rerouted 83 nets, and its sign-off passed whole, the comparison with the recorded figures included:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 57 s
+   PASS  slack        39 of 39 items passed, 58 s
+   PASS  routing      6 of 6 items passed, 170 s
+   PASS  lvs          10 of 10 items passed, 266 s
+   PASS  gatesim      24 of 24 items passed, 511 s
+   PASS  mutants      2 of 2 items passed, 631 s
+   PASS  drc          3 of 3 items passed, 652 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rfi_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+
+Its layout equals s1f's: every recorded figure is the same.
+
+.. list-table:: Partition figures of s5
+   :header-rows: 1
+
+   * - Figure
+     - s5
+   * - Placed cells, cell area, utilization of the core
+     - 21,476, 342,292 um2, 55.4%
+   * - Setup slack (slow corner)
+     - +0.199 ns
+   * - Hold slack (fast corner)
+     - +0.054 ns
+   * - Clock latency (mean), skew, port skew
+     - 1.872 ns, 0.474 ns, 0.178 ns
+   * - Power on the workload
+     - 23.95 mW
+   * - Static IR drop
+     - 0.096% (1.15 mV), against the partition's 1%
+   * - Kit DRC deck, router markers
+     - 0, 0
+   * - Coverage, mutants
+     - 100% lines and branches, 96.7%
+   * - Wire length, vias
+     - 1,224,128 um, 134,990
