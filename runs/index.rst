@@ -234,3 +234,39 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 341,668
      - 55.4%
      - :doc:`make_signoff`
+   * - s1e
+     - partition, ECO of s1's layout without the SRAM pin buffers
+     - 56bc473
+     - GDS, sign-off of routing, antenna, LVS, DRC, slack and electrical
+     - met
+     - 0.000
+     - met
+     - 0
+     - 0 (kit deck); 80 router markers, all on held clock trunks
+     - not recorded
+     - not recorded
+     - :doc:`partition_route`
+   * - s1f
+     - partition, ECO of s1's layout with the SRAM pin buffers
+     - 56bc473
+     - GDS, whole sign-off: SIGNOFF PASS, figures recorded
+     - +0.199
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - 0 (kit deck)
+     - 342,292
+     - 55.4%
+     - :doc:`partition_route`
+   * - s5 (partition)
+     - partition of ``make signoff`` (clean clone of 71d97c6)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF PASS
+     - +0.199
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - 0 (kit deck)
+     - 342,292
+     - 55.4%
+     - :doc:`make_signoff`

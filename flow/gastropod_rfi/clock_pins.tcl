@@ -10,7 +10,27 @@ foreach port {clk_core clk_ctrl} {
   while {$index % 5 != 0 && $index % 5 != 4} {
     incr index
   }
-  place_pin -pin_name $port -layer Metal5 -location [list 0.4 [expr {$index * 0.42}]] -pin_size {0.8 0.2}
-  puts [format "%s on Metal5 at y %.2f" $port [expr {$index * 0.42}]]
+  set y [expr {$index * 0.42}]
   incr index 5
+
+  # Leave a port that is already in place. Placed again on a routed database (the ECO),
+  # the port lost its route's start, and the extraction wrote clk_core with no
+  # connection, which stopped the final report (t4d, s5: STA-1670 in 6_final.spef).
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {[[$box getTechLayer] getName] eq "Metal5" && abs($centre - $y) < 0.01} {
+        set placed 1
+      }
+    }
+  }
+  if {$placed} {
+    puts [format "%s already on Metal5 at y %.2f" $port $y]
+    continue
+  }
+  place_pin -pin_name $port -layer Metal5 -location [list 0.4 $y] -pin_size {0.8 0.2}
+  puts [format "%s on Metal5 at y %.2f" $port $y]
 }
