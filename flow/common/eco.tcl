@@ -163,7 +163,9 @@ global_route -end_incremental -allow_congestion
 # reroutes the design from them: in t2e, 25 trunk nets came out partly routed. Without
 # guides a net keeps its wires. Leaf clock nets and signal nets keep their guides, so
 # that the router can move them around the new cells (t4d: with the leaf nets held
-# too, a leaf net stayed shorted to a rerouted signal net).
+# too, a leaf net stayed shorted to a rerouted signal net). A held port net lost the
+# piece of wire from its pin (t4d, s5: clk_core's Metal5 run from the west edge), so
+# the nets of ports are rerouted too.
 set changed_names [dict create]
 foreach net $changed {
   dict set changed_names [$net getName] 1
@@ -173,7 +175,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed_names [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] == 0} {
     $net clearGuides
     incr kept
   }

@@ -13,9 +13,7 @@ foreach port {clk_core clk_ctrl} {
   set y [expr {$index * 0.42}]
   incr index 5
 
-  # Leave a port that is already in place. Placed again on a routed database (the ECO),
-  # the port lost its route's start, and the extraction wrote clk_core with no
-  # connection, which stopped the final report (t4d, s5: STA-1670 in 6_final.spef).
+  # Leave a port that is already in place, as it is on a routed database in the ECO
   set bterm [[ord::get_db_block] findBTerm $port]
   set placed 0
   foreach bpin [$bterm getBPins] {
