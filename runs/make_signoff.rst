@@ -93,3 +93,12 @@ Its layout equals s1f's: every recorded figure is the same.
      - 100% lines and branches, 96.7%
    * - Wire length, vias
      - 1,224,128 um, 134,990
+
+The top of s5 was synthesized, placed, given its clock tree and routed with no global-route overflow and no router marker. Its ECO then read sign-off's extraction (setup -0.956 ns and hold -0.119 ns with the flow's constraints, which add 0.1 ns of hold uncertainty on the control-to-core crossing), inserted 60 repair and 39 hold buffers, rerouted 214 nets and ran one antenna round, but the final report stopped on the extraction it writes:
+
+.. code-block:: text
+
+   [WARNING RCX-0114] Net 35835 clk_core does not start from an iterm or a bterm.
+   [ERROR STA-1670] .../gastropod_rfi/s5/6_final.spef line 1361359, syntax error
+
+The ECO had held ``clk_core`` and ``clk_ctrl`` with the other double-width trunks, and ``clk_core`` lost its Metal5 piece from the pin at the west edge to x = 21.6 um, so its SPEF entry had no connection. The same had happened on t4d, whose end was not read before s5 reached that stage. A failed top build left no layout stamp, so ``make signoff`` went on to build the top a second time, and was stopped. 50dba1f (ports left in place) did not cure it. c317a6a reroutes the nets of ports instead of holding them, and since that changes a common script, s5 was started again on it, with the partition rebuilt from synthesis.
