@@ -57,8 +57,12 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-build-partition VARIANT=$(VARIANT) || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-partition signoff-build-top VARIANT=$(VARIANT) || status=1; \
-	$(MAKE) --no-print-directory signoff-top VARIANT=$(VARIANT) || status=1; \
-	$(MAKE) --no-print-directory signoff-own VARIANT=$(VARIANT) || status=1; \
+	if [ -s $(call LEVEL_STAMP,gastropod_rfi) ]; then \
+	  $(MAKE) --no-print-directory signoff-top VARIANT=$(VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory signoff-own VARIANT=$(VARIANT) || status=1; \
+	else \
+	  echo "gastropod_rfi: the top's build failed, so neither its sign-off nor the own checks ran"; status=1; \
+	fi; \
 	for level in rfi_partition gastropod_rfi; do \
 	  python3 -c "import json, sys; print('$$level: SIGNOFF', json.load(open(sys.argv[1]))['verdict'])" \
 	    $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || { echo "$$level: no sign-off verdict"; status=1; }; \
