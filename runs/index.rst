@@ -270,3 +270,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 342,292
      - 55.4%
      - :doc:`make_signoff`
+   * - s5 (top)
+     - top of ``make signoff`` on s5's partition views (c317a6a)
+     - 56bc473
+     - routed; the ECO stage stopped at the final report (STA-1670)
+     - -0.029 (before the ECO, flow constraints)
+     - not recorded
+     - -0.071 (before the ECO, flow constraints)
+     - 0
+     - 0 router markers before the ECO
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`

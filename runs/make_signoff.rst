@@ -102,3 +102,26 @@ The top of s5 was synthesized, placed, given its clock tree and routed with no g
    [ERROR STA-1670] .../gastropod_rfi/s5/6_final.spef line 1361359, syntax error
 
 The ECO had held ``clk_core`` and ``clk_ctrl`` with the other double-width trunks, and ``clk_core`` lost its Metal5 piece from the pin at the west edge to x = 21.6 um, so its SPEF entry had no connection. The same had happened on t4d, whose end was not read before s5 reached that stage. A failed top build left no layout stamp, so ``make signoff`` went on to build the top a second time, and was stopped. 50dba1f (ports left in place) did not cure it. c317a6a reroutes the nets of ports instead of holding them, and since that changes a common script, s5 was started again on it, with the partition rebuilt from synthesis.
+
+On c317a6a (the clone moved on with ``git pull``, so ``build/`` kept only what the digests allow), ``make signoff VARIANT=s5`` rebuilt the partition from synthesis, since a common script had changed. Its ECO held 238 trunks (the port net is now rerouted) and its sign-off passed whole again, with the recorded figures within 2% (setup +0.199 ns, hold +0.054 ns, 23.95 mW, 1,224,092 um of wire).
+
+The top was then built again on the new views. Before its ECO it missed setup by 0.029 ns and hold by 0.071 ns with the flow's constraints, and the ECO rerouted 204 nets with 664 trunks held and the port nets free. The final report stopped on the same fault:
+
+.. code-block:: text
+
+   [WARNING RCX-0114] Net 35835 clk_core does not start from an iterm or a bterm.
+   [ERROR STA-1670] .../gastropod_rfi/s5/6_final.spef line 1362855, syntax error
+
+Holding the port nets was therefore not the cause either. The ECO breaks the connection of both clock ports to their Metal5 pins at the west edge whether the nets are held or rerouted, and the cause is not yet found. The clone still had the older ``signoff`` target, which began the top's build a third time, and the run was stopped there. The top has no sign-off verdict from a ``make signoff`` run, and its layouts of s5 were removed by that restart.
+
+.. list-table:: What s5 gave
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - Partition (twice: on 71d97c6 and on c317a6a)
+     - GDS, ECO, SIGNOFF PASS, record within 2%
+   * - Top
+     - routed with no overflow and no router marker; the ECO stage stops at the final report (STA-1670), so no GDS after the ECO and no sign-off verdict
+   * - Own checks
+     - not run, since they need the top's final netlist and SPEF
