@@ -26,6 +26,82 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Supplies connected on [llength $held] held cells"
 
+# Ports whose routed wire reaches their pin: a segment of non-zero length on the pin's
+# layer with an end in the pin's box, or a via inside the box. Returns the names of the
+# ports that fail.
+proc unconnected_ports {block} {
+  set failed {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set connected 0
+    set layer ""
+    set last ""
+    while {!$connected} {
+      set op [$decoder next]
+      if {$op == 12} {
+        break
+      }
+      if {$op == 0 || $op == 1 || $op == 2 || $op == 3} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+        if {$op == 1} {
+          set last [lrange [$decoder getPoint] 0 1]
+        }
+        continue
+      }
+      if {$op == 4 || $op == 5} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set ends {}
+        if {$last ne "" && $last ne $point} {
+          set ends [list $last $point]
+        }
+        set last $point
+      } elseif {$op == 6 || $op == 7} {
+        set ends [list $last]
+        set via_layers [list $layer]
+        if {$op == 7} {
+          set via [$decoder getTechVia]
+          set via_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        }
+        set layer [[$decoder getLayer] getName]
+      } else {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box box_layer x0 y0 x1 y1
+        if {$op == 6 || $op == 7} {
+          if {$box_layer ni $via_layers} {
+            continue
+          }
+        } elseif {$box_layer ne $layer} {
+          continue
+        }
+        foreach end $ends {
+          lassign $end x y
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set connected 1
+          }
+        }
+      }
+    }
+    if {!$connected} {
+      lappend failed [$bterm getName]
+    }
+  }
+  return $failed
+}
+
 # Note every cell's master and place and every net's pins, so that changed nets can be rerouted
 proc net_pins {net} {
   set pins {}
@@ -136,6 +212,13 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  # The detailed router drops the pin's own segment from a port net with the
+  # double-width rule that it finds routed (t4d, s5, and d1 on t4: clk_core's Metal5 run
+  # from the west edge, with guides or without, and no marker there), so those nets are
+  # routed again from their guides, as in the first detailed route.
+  if {[llength [$net getBTerms]] > 0 && [$net getNonDefaultRule] ne "NULL"} {
+    set reroute 1
+  }
   foreach bterm [$net getBTerms] {
     if {[dict get $ports_before [$bterm getName]] ne [dict get $ports_after [$bterm getName]]} {
       set reroute 1
@@ -163,9 +246,8 @@ global_route -end_incremental -allow_congestion
 # reroutes the design from them: in t2e, 25 trunk nets came out partly routed. Without
 # guides a net keeps its wires. Leaf clock nets and signal nets keep their guides, so
 # that the router can move them around the new cells (t4d: with the leaf nets held
-# too, a leaf net stayed shorted to a rerouted signal net). A held port net lost the
-# piece of wire from its pin (t4d, s5: clk_core's Metal5 run from the west edge), so
-# the nets of ports are rerouted too.
+# too, a leaf net stayed shorted to a rerouted signal net). The trunk's port nets were
+# unrouted above.
 set changed_names [dict create]
 foreach net $changed {
   dict set changed_names [$net getName] 1
@@ -209,6 +291,13 @@ if {$unrouted > 0} {
   }
   check_antennas
 }
+
+# Every routed port must reach its pin, or the extraction of the final report stops
+set open_ports [unconnected_ports $block]
+if {[llength $open_ports] > 0} {
+  utl::error FLW 901 "Ports whose wire does not reach their pin after the ECO: $open_ports"
+}
+puts "Routed ports reaching their pins: [llength [$block getBTerms]] checked, none open"
 
 # Fill, connect and save as the fill stage of this variant
 filler_placement $::env(FILL_CELLS)
