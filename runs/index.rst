@@ -282,3 +282,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`make_signoff`
+   * - d1
+     - ECO of c317a6a on t4, with the port nets' wires printed after each step
+     - 56bc473
+     - the router dropped clk_core's and clk_ctrl's Metal5 run from the pin
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 186 router markers
+     - not recorded
+     - not recorded
+     - :doc:`top_route`
+   * - d2
+     - the same with the port nets routed anew (31eca2e)
+     - 56bc473
+     - ports whole, final report ran to its end
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 186 router markers (clock nets only)
+     - not recorded
+     - not recorded
+     - :doc:`top_route`

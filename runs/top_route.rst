@@ -237,3 +237,28 @@ The ECO was taken up again on t4, with sign-off's parasitics of t4 (``make top-e
    Nets to route: 247
 
 The hold figure before the ECO includes the flow's extra 0.1 ns on the crossing.
+
+ECO port nets (d1, d2)
+----------------------
+
+The ECO stage of s5 and the trial t4d stopped at the final report: its extraction warned ``RCX-0114 Net clk_core does not start from an iterm or a bterm`` (and the same for ``clk_ctrl``), after ``ODB-0395 cannot order clk_core``, and the SPEF that it wrote stopped the timing report with ``STA-1670``. In the DEF of t4 and of t4d the net reads:
+
+.. code-block:: text
+
+   t4   - clk_core ( PIN clk_core ) ( clk_core_root A ) + USE CLOCK + NONDEFAULTRULE clock_double_width
+          + ROUTED Metal5 ( 400 1704780 0 ) ( 21600 * 200 )
+          NEW Metal3 ( 21600 1767360 ) ( 22560 * )
+   t4d  - clk_core ( PIN clk_core ) ( clk_core_root A ) + USE CLOCK + NONDEFAULTRULE clock_double_width
+          + ROUTED Metal5 ( 400 1704780 0 )
+          NEW Metal3 ( 21600 1767360 ) ( 22560 * )
+
+The rest of the net was the same, so only the Metal5 run from the pin at the west edge was lost. Run d1 repeated the ECO of c317a6a on t4 (its database, sign-off's parasitics of t4, the views of base, 6 threads) with the net's first wire segments printed after each step. They were unchanged after the supply connection, the clock pins, the fill removal, the incremental global route, the pin buffers, the design and timing repair, both legalizations, the unrouting and the guide step, and lost after ``detailed_route``:
+
+.. code-block:: text
+
+   DUMP guides clk_core guides=6 ... {5:Metal5:400 1704780} {5:Metal5:21600 1704780} {0:Metal3:21600 1704780} ...
+   DUMP drt    clk_core guides=6 ... {5:Metal5:400 1704780} {0:Metal3:400 1704780} ...
+
+The router's 186 markers of d1 had none near the pin. The net kept its guides and its wire in d1 (c317a6a), and had no guides in t4d, with the same loss. Run d2 unrouted both port nets before the incremental global route's end, so that the router routed them from their guides as in the first detailed route: the Metal5 run came out whole (``{5:Metal5:400 1704780} {5:Metal5:21600 1704780}``), and the final report of d2 (``do-6_report``) ran to its end with no RCX-0114 or STA-1670. The ECO inserted 79 buffers in repair_design and 39 hold buffers, rerouted 131 nets, and the router stopped at 186 markers after the antenna round (93 before it), all of them spacing against a clock net: 86 on one trunk's own shapes, 58 between a trunk and a supply rail, the rest between two trunk or tap nets.
+
+``flow/common/eco.tcl`` now does as d2 did (31eca2e), and checks after routing that every port's wire reaches its pin, with a segment of non-zero length or a via inside the pin's box on its layer. The check was run on the routed databases: it failed on d1 and on t4d (``clk_core clk_ctrl``) and passed on t4 (898 ports), on d2, and on the partition's ECO of s5 (338 ports).
