@@ -35,7 +35,7 @@ name = "rfi_partition"
 lef = "build/flow/rfi_partition/views/$partition/rfi_partition.lef"
 gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$partition/6_final.gds"
 lib = { slow = "build/flow/rfi_partition/views/$partition/rfi_partition_slow.lib", typical = "build/flow/rfi_partition/views/$partition/rfi_partition_typ.lib", fast = "build/flow/rfi_partition/views/$partition/rfi_partition_fast.lib" }
-report = "build/flow/signoff/rfi_partition/report.json"
+report = "build/signoff/rfi_partition/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
