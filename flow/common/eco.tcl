@@ -184,6 +184,14 @@ puts "Buffers at macro pins over the slew limit: $pin_buffers"
 repair_design_helper
 repair_timing_helper
 
+# The repair times the nets that it makes by wire load (EST-0027), since sign-off's
+# extraction has none for them, and on s5's top it left 13 of its new buffers over the
+# capacitance limit once routed (wire20297/X 426.4 fF, limit 300). A second design
+# repair on placement estimates, which stand for every net from here on, buffers and
+# sizes those nets (on s5's top: 16 capacitance and 11 slew violations, 26 buffers).
+estimate_parasitics -placement
+repair_design_helper
+
 # Legalize with the padding rules, moving only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -235,6 +243,104 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
+
+# Boxes of a wire's segments on Metal1 and Metal2 and of its vias to them, without width
+proc low_wire_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    if {$op == 0 || $op == 1 || $op == 2 || $op == 3} {
+      set layer [[$decoder getLayer] getName]
+      set last [expr {$op == 1 ? [lrange [$decoder getPoint] 0 1] : ""}]
+    } elseif {$op == 4 || $op == 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $layer in {Metal1 Metal2}} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        lappend boxes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      }
+      set last $point
+    } elseif {$op == 6 || $op == 7} {
+      set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {$last ne "" && ([[$via getBottomLayer] getName] in {Metal1 Metal2})} {
+        lassign $last x y
+        lappend boxes [list $x $y $x $y]
+      }
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  return $boxes
+}
+
+# A held trunk whose wire runs on Metal1 or Metal2 over a new, resized or moved cell, or
+# has a via there, can block that cell's pins, and the router cannot move it: in s5 two
+# new buffers' nets stayed shorted on Metal2 to held leaf nets (net20262 to
+# clknet_leaf_53_clk_core_tap_3_net, net20278 to clknet_leaf_103_clk_core_tap_6_net).
+# Such trunks are routed anew as well, from their guides.
+set dbu [$block getDbUnitsPerMicron]
+set halo $dbu
+set bin [expr {20 * $dbu}]
+set cell_bins [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && \
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cell [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  for {set bx [expr {[lindex $cell 0] / $bin}]} {$bx <= [lindex $cell 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $cell 1] / $bin}]} {$by <= [lindex $cell 3] / $bin} {incr by} {
+      dict lappend cell_bins $bx,$by $cell
+    }
+  }
+}
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set trunks_over_cells 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL" || \
+      [dict exists $changed_names [$net getName]]} {
+    continue
+  }
+  set over 0
+  foreach box [low_wire_boxes [$net getWire]] {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$over} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$over} {incr by} {
+        if {![dict exists $cell_bins $bx,$by]} {
+          continue
+        }
+        foreach cell [dict get $cell_bins $bx,$by] {
+          lassign $cell cx0 cy0 cx1 cy1
+          if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} {
+            set over 1
+            break
+          }
+        }
+      }
+    }
+    if {$over} {
+      break
+    }
+  }
+  if {$over} {
+    lappend changed $net
+    incr trunks_over_cells
+  }
+}
+puts "Held trunks over new, resized or moved cells, routed anew: $trunks_over_cells"
+
 foreach net $changed {
   odb::dbWire_destroy [$net getWire]
 }
