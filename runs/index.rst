@@ -306,3 +306,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`top_route`
+   * - s5 (top, hand ECO)
+     - s5's top with the ECO of 31eca2e
+     - 56bc473
+     - ECO, GDS; sign-off on timing, layout and LVS
+     - +0.047 (sign-off)
+     - not recorded
+     - +0.062 (sign-off)
+     - 0
+     - 2 Metal2 shorts (sign-off routing)
+     - not recorded
+     - not recorded
+     - :doc:`top_route`
+   * - s5f
+     - the same start with the ECO of 5185ec1
+     - 56bc473
+     - ECO, GDS; sign-off routing, slack and electrical pass
+     - +0.028 (sign-off)
+     - not recorded
+     - +0.062 (sign-off)
+     - 0
+     - 0 shorts (sign-off routing), 146 router markers
+     - not recorded
+     - not recorded
+     - :doc:`top_route`

@@ -262,3 +262,31 @@ The rest of the net was the same, so only the Metal5 run from the pin at the wes
 The router's 186 markers of d1 had none near the pin. The net kept its guides and its wire in d1 (c317a6a), and had no guides in t4d, with the same loss. Run d2 unrouted both port nets before the incremental global route's end, so that the router routed them from their guides as in the first detailed route: the Metal5 run came out whole (``{5:Metal5:400 1704780} {5:Metal5:21600 1704780}``), and the final report of d2 (``do-6_report``) ran to its end with no RCX-0114 or STA-1670. The ECO inserted 79 buffers in repair_design and 39 hold buffers, rerouted 131 nets, and the router stopped at 186 markers after the antenna round (93 before it), all of them spacing against a clock net: 86 on one trunk's own shapes, 58 between a trunk and a supply rail, the rest between two trunk or tap nets.
 
 ``flow/common/eco.tcl`` now does as d2 did (31eca2e), and checks after routing that every port's wire reaches its pin, with a segment of non-zero length or a via inside the pin's box on its layer. The check was run on the routed databases: it failed on d1 and on t4d (``clk_core clk_ctrl``) and passed on t4 (898 ports), on d2, and on the partition's ECO of s5 (338 ports).
+
+ECO on s5's top (s5f)
+---------------------
+
+s5's top was routed again in its clone on c317a6a, and its ECO stage run by hand with the ECO of 31eca2e (``make top-eco-final VARIANT=s5``, 6 threads). The ports stayed whole (``Routed ports reaching their pins: 898 checked, none open``), the final report and GDS were written, and sign-off on the timing, layout and LVS groups (``signoff run ... --only timing,layout,lvs``) gave setup +0.047 ns and hold +0.062 ns. Two kinds of miss were left:
+
+.. code-block:: text
+
+   fail shorts: 2 shorts: clknet_leaf_53_clk_core_tap_3_net to net20262 on Metal2 at 1894.560 1904.280 um,
+                clknet_leaf_103_clk_core_tap_6_net to net20278 on Metal2 at 3430.080 1796.760 um
+   fail capacitance/func/slow_1p08V_125C: 13 pins over; worst wire20297/X 426.4 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst partition_diode_1315/A 2.721 ns (at most 2.507)
+
+Both leaf nets carry the double-width rule and were held with their wires; net20262 and net20278 are outputs of buffers that the ECO placed under them (``fanout20263``, ``load_slew20279``). Every pin over its limit was on a net that the ECO's repair had made, and its log shows ``EST-0027 no estimated parasitics. Using wire load models`` ahead of both repairs: sign-off's SPEF has no entry for a new net. Estimating on placement before reading the SPEF stopped the repair with ``EST-0104 inconsistent parasitics state``; a second ``repair_design`` after ``estimate_parasitics -placement`` found 16 capacitance and 11 slew violations and inserted 26 buffers.
+
+Run s5f took the same start database and parasitics with both changes (5185ec1): 10 held trunks that ran on Metal1 or Metal2 over changed cells were routed anew, 127 nets in all, and the router stopped at 146 markers after the antenna round (73 before it). Sign-off on the routing and timing groups:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   FAIL  slack        39 of 41 items passed
+         fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+         fail pending/hold/*: nothing fails under the pending row ...: remove the row
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row gastropod_rfi:electrical:*: remove the row
+   figures: ... setup_slack_ns=0.028485 hold_slack_ns=0.061688 ...
+
+The only failures are the pending rows, which the clone still carried from t4; nothing fails under them.
