@@ -52,8 +52,13 @@ top-eco:
 	test -s $(call RESULTS,gastropod_rfi)/6_1_fill.odb
 	$(call ORFS,gastropod_rfi) do-6_report do-gds
 
-# The ECO in place, the top's last stage in make signoff
+# The ECO in place, the top's last stage in make signoff, in two rounds. The repair
+# times each net that it changes or makes by wire load, since sign-off's extraction no
+# longer holds for it, so one round can leave misses behind its own changes (s6: a
+# fanout buffer of the ECO, sg13g2_buf_1, drove 165 fF once routed, and setup missed
+# by 0.248 ns behind it). The second round repairs on the extraction of the first.
 top-eco-final:
+	$(call ECO_FINAL,gastropod_rfi,-D partition=$(VARIANT))
 	$(call ECO_FINAL,gastropod_rfi,-D partition=$(VARIANT))
 
 # Restart from a stage: make top-clean STAGE=cts (synth, floorplan, place, cts, route, finish)
