@@ -330,3 +330,39 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`top_route`
+   * - s6 (partition)
+     - partition of ``make signoff`` (clean clone of 31eca2e)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF PASS
+     - +0.199
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - 0 (kit deck)
+     - 342,292
+     - 55.4%
+     - :doc:`make_signoff`
+   * - s6 (top)
+     - top of ``make signoff`` on s6's partition views
+     - 56bc473
+     - GDS, one ECO round, whole sign-off: SIGNOFF FAIL (setup; open: electrical, mutants, record)
+     - -0.248
+     - -1.814
+     - +0.057 (fast)
+     - 0
+     - 0 (kit deck)
+     - 677,472
+     - 87.0% (SRAM and partitions included)
+     - :doc:`make_signoff`
+   * - s6r2
+     - s6's final top with a second ECO round (5185ec1)
+     - 56bc473
+     - ECO, GDS; sign-off routing, slack and electrical pass
+     - +0.314 (sign-off)
+     - not recorded
+     - +0.057 (sign-off)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_route`

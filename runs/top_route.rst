@@ -290,3 +290,19 @@ Run s5f took the same start database and parasitics with both changes (5185ec1):
    figures: ... setup_slack_ns=0.028485 hold_slack_ns=0.061688 ...
 
 The only failures are the pending rows, which the clone still carried from t4; nothing fails under them.
+
+Second ECO round on s6's top (s6r2)
+-----------------------------------
+
+Run s6r2 took s6's final top, after its one ECO round, and ran the ECO of 5185ec1 on it once more, on sign-off's extraction of that final top (the parasitics of s6's sign-off run), with s6's partition views and 6 threads. Before it, the flow's constraints read setup -0.248 ns and hold +0.061 ns. The design repair resized 16 cells and inserted 7 buffers, the timing repair resized 2 cells, the repair on placement estimates inserted 4 buffers, 50 nets were rerouted and no trunk had to be. Sign-off on the routing and timing groups:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row gastropod_rfi:electrical:*: remove the row
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row gastropod_rfi:routing:*: remove the row
+   figures: wire_length_um=3.0247e+06 ... setup_slack_ns=0.31409 hold_slack_ns=0.057415 ...
+
+Nothing failed but the pending rows that the clone carried from s5. The top's ECO stage in ``make signoff`` therefore runs two rounds (66c0322), the second on the extraction of the first.
