@@ -358,17 +358,41 @@ set changed_names [dict create]
 foreach net $changed {
   dict set changed_names [$net getName] 1
 }
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_names [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
+# The geometry of a wire: its paths' layers and points and its vias, without flags
+proc wire_geometry {wire} {
+  set geometry {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    if {$op <= 8} {
+      set point ""
+      catch {set point [$decoder getPoint]}
+      lappend geometry [list $op [[$decoder getLayer] getName] $point]
+    }
   }
-  if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] == 0} {
-    $net clearGuides
-    incr kept
-  }
+  return $geometry
 }
-puts "Clock trunks kept with their wires: $kept"
+
+# Clear the guides of the held trunks, and note their wires
+proc hold_trunks {block changed_names} {
+  set held_wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_names [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] == 0} {
+      $net clearGuides
+      dict set held_wires [$net getName] [wire_geometry [$net getWire]]
+    }
+  }
+  return $held_wires
+}
+set held_wires [hold_trunks $block $changed_names]
+puts "Clock trunks kept with their wires: [dict size $held_wires]"
 
 # Route the changes, with the flow's antenna repair. A repair that changed nothing
 # leaves the routing as it is.
@@ -379,17 +403,17 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets to route: $unrouted"
-if {$unrouted > 0} {
-  # The router also marks the held trunks' own shapes, which it cannot change and which
-  # the sign-off routing check passed before the ECO, and iterates on them for long
-  # (s1e: 82 markers at the fourth iteration, 80 at the eighth, each later iteration
-  # 3 to 10 minutes), so it stops after five iterations unless RFI_ECO_ROUTE_ITERATIONS
-  # says otherwise. The flow's DETAILED_ROUTE_END_ITERATION always has a value (64).
-  set iterations 5
-  if {[env_var_exists_and_non_empty RFI_ECO_ROUTE_ITERATIONS]} {
-    set iterations $::env(RFI_ECO_ROUTE_ITERATIONS)
-  }
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter $iterations]
+# The router also marks the held trunks' own shapes, which it cannot change and which
+# the sign-off routing check passed before the ECO, and iterates on them for long
+# (s1e: 82 markers at the fourth iteration, 80 at the eighth, each later iteration
+# 3 to 10 minutes), so it stops after five iterations unless RFI_ECO_ROUTE_ITERATIONS
+# says otherwise. The flow's DETAILED_ROUTE_END_ITERATION always has a value (64).
+set iterations 5
+if {[env_var_exists_and_non_empty RFI_ECO_ROUTE_ITERATIONS]} {
+  set iterations $::env(RFI_ECO_ROUTE_ITERATIONS)
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter $iterations]
+proc route_with_antennas {route_args} {
   detailed_route {*}$route_args
   for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
@@ -397,6 +421,23 @@ if {$unrouted > 0} {
   }
   check_antennas
 }
+if {$unrouted > 0} {
+  route_with_antennas $route_args
+}
+
+# The router does not always leave a held trunk alone: in s7's partition it left two
+# of them open (delaynet_1_clk_core and delaynet_4_clk_core, next to antenna diodes
+# of its own repair), and routed anew from a new global route (s7p) they stayed open.
+# The log names every held trunk whose wire the router changed, for sign-off's
+# routing and LVS checks to judge.
+set touched {}
+dict for {name geometry} $held_wires {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [wire_geometry [$net getWire]] ne $geometry} {
+    lappend touched $name
+  }
+}
+puts "Held trunks whose wire the router changed: [llength $touched] $touched"
 
 # Every routed port must reach its pin, or the extraction of the final report stops
 set open_ports [unconnected_ports $block]
