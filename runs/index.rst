@@ -366,3 +366,51 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`top_route`
+   * - s7 (partition)
+     - partition of ``make signoff`` (clean clone of 98792ba)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF FAIL (two clock trunks open after the ECO)
+     - +0.203
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - 2 opens (sign-off routing and LVS)
+     - 342,480
+     - not recorded
+     - :doc:`make_signoff`
+   * - s7 (top)
+     - top of ``make signoff`` on s7's partition views, two ECO rounds (66c0322)
+     - 56bc473
+     - GDS; slack, electrical and routing pass, LVS of the partition inside errs, mutants open, DRC not finished at this record
+     - +0.228
+     - 0.000
+     - +0.067 (fast)
+     - 0
+     - 0 router markers in sign-off routing
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`
+   * - s7p
+     - s7's partition ECO with the held trunks that the router changed routed anew
+     - 56bc473
+     - the same two trunks open (sign-off routing, LVS, parasitics)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 2 opens
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`
+   * - s7q
+     - s7's partition ECO with the check of held trunks' wires (35fda33)
+     - 56bc473
+     - names the two trunks (``delaynet_1_clk_core``, ``delaynet_4_clk_core``)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`

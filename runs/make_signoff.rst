@@ -187,3 +187,69 @@ Flat timing fails only on the top's setup path above; every path across the part
      - GDS after the ECO; SIGNOFF FAIL on setup (-0.248 ns) and, open, on electrical, mutants and the record; DRC, LVS, IR drop and power pass
    * - Own checks
      - all ran; flat timing (func slow setup) and the rule report fail, the rest pass
+
+s7: two ECO rounds at the top
+-----------------------------
+
+Run s7 started from a clean clone of 98792ba (``make signoff VARIANT=s7 NUM_CORES=8 SIGNOFF_JOBS=6``, 21:33), which has the ECO of 5185ec1 (held trunks over changed cells routed anew, a second design repair on placement estimates). While the partition was being built, the clone was moved to 66c0322 (two ECO rounds at the top; ``mk/top.mk`` only, which the partition's digest does not read, so its digest stayed ``b89ef72e...``) and then to 28c419f (``signoff/pending``). The top's build began after both.
+
+The partition's ECO inserted 11 buffers and 29 hold buffers, and the second repair 6 buffers; no held trunk ran over a changed cell, 45 nets were rerouted, and the antenna round inserted 8 diodes. Its sign-off failed on two clock trunks that the router had left open:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail opens: 2 of 21668 signal nets open: delaynet_1_clk_core (delaybuf_2_clk_core/A on Metal1 at 479.330 682.085 um
+              does not reach delaybuf_1_clk_core/X), delaynet_4_clk_core (delaybuf_1_clk_core/A on Metal1 at 426.530 689.645 um
+              does not reach delaybuf_4_clk_core/X)
+   FAIL  lvs          9 of 10 items passed   (the same two nets in 2 and 3 pieces)
+   FAIL  parasitics   0 of 3 items passed    (the same two nets)
+   SIGNOFF FAIL rfi_partition (not signed off): 25 passed; failed: routing, lvs, parasitics
+   figures: ... setup_slack_ns=0.20325 hold_slack_ns=0.053699 power_mw=23.944 ...
+
+Both nets were held trunks, with no guides, and their pins did not change. Four antenna diodes of the ECO's own repair (``ANTENNA_285`` to ``ANTENNA_288``) were placed on the row of ``delaybuf_1_clk_core``, 4 to 10 um west of it; no other cell within that area changed. The ECO run again by hand on s7's start with a check of the held trunks' wires (s7q, 35fda33) named exactly these two. Routed anew from a new global route (s7p), they stayed open with the same two breaks, so the ECO now names such trunks in its log and leaves the verdict to sign-off. s6, whose partition ECO had no second repair and put its diodes elsewhere, passed.
+
+The top was built on s7's partition views. Before its ECO it met setup by 0.142 ns and missed hold by 0.044 ns with the flow's constraints. Round one inserted 67 buffers and 44 hold buffers, and its second repair 20; seven held trunks over changed cells were routed anew with 135 other nets, and the ports reached their pins. Round two, on sign-off's extraction of round one, began at +0.228 ns and +0.055 ns, inserted 3 buffers and 1 hold buffer, and rerouted 6 nets. Sign-off of the top:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  parasitics, clocks, sdc, constrained, exceptions, power, ir, gatesim, rtl, equiv, structure, crossings ...
+   ERROR lvs          11 of 12 items passed
+         error inside/rfi_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds
+               and sign that off first
+   OPEN  mutants      80 % (at least 85), 24 of 30 caught
+
+The kit's DRC deck was still running on the top's GDS an hour and a half into the top's sign-off, when this record was written, so the top's DRC result and its overall verdict of s7 are not in this record; with the LVS error and the open mutants above it cannot be a pass. The project's own checks were run on s7's layouts from a copy of the clone's files, beside the running sign-off (``make -k own-checks VARIANT=s7`` with its own ``CHECKS`` folder):
+
+.. code-block:: text
+
+   SUMMARY func slow: setup WNS 0.136 TNS 0.000 (0 endpoints), hold WNS 0.198 TNS 0.000 (0 endpoints)
+   SUMMARY func fast: setup WNS 2.587 ..., hold WNS 0.065 ...
+   SUMMARY shift slow: setup WNS 5.194 ..., hold WNS 0.198 ...
+   SUMMARY shift fast: setup WNS 7.043 ..., hold WNS 0.065 ...
+   FAIL: 8 driven nets without parasitics, 0 partly annotated        (each corner and mode)
+   BOTH slow: sinks 13464, insertion 3.056 to 3.576 ns, skew 0.521 ns
+   BOTH fast: sinks 13464, insertion 1.340 to 1.767 ns, skew 0.427 ns
+   FAIL: 8 driven nets without parasitics, 0 partly annotated        (clock report, both corners)
+   rfi_partition: clock trunks 641 violations (Metal2 424.7 um, Metal3 1882.0 um, TopMetal1 406.6 um), padding 0
+   gastropod_rfi: clock trunks 3957 violations (Metal2 10576.6 um, Metal3 15075.2 um), padding 0
+   PASS: TopMetal2 (both levels)
+   PASS: scan shift through 4 chains of rfi_partition
+   PASS: scan shift through 25 chains of gastropod_rfi
+   XCHECK PASS
+
+Flat timing and the clock report fail because the two open trunks of each of the four partitions (8 nets) have no parasitics; with those nets unannotated, every path met setup and hold, and insertion and skew were within 5.1 ns and 0.7 ns.
+
+.. list-table:: What s7 gave
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - Partition
+     - GDS, ECO; SIGNOFF FAIL on two clock trunks left open by the ECO's router (routing, LVS, parasitics)
+   * - Top
+     - GDS after two ECO rounds; slack, electrical, routing, parasitics, power, IR drop, clocks and LVS of its own wiring pass; LVS errs on the partition inside, mutants open; DRC not finished at this record
+   * - Own checks
+     - all ran; flat timing, clock report and rule report fail, the rest pass
