@@ -191,7 +191,7 @@ Flat timing fails only on the top's setup path above; every path across the part
 s7: two ECO rounds at the top
 -----------------------------
 
-Run s7 started from a clean clone of 98792ba (``make signoff VARIANT=s7 NUM_CORES=8 SIGNOFF_JOBS=6``, 21:33), which has the ECO of 5185ec1 (held trunks over changed cells routed anew, a second design repair on placement estimates). While the partition was being built, the clone was moved to 66c0322 (two ECO rounds at the top; ``mk/top.mk`` only, which the partition's digest does not read, so its digest stayed ``b89ef72e...``) and then to 28c419f (``signoff/pending``). The top's build began after both.
+Run s7 started from a clean clone of 98792ba (``make signoff VARIANT=s7 NUM_CORES=8 SIGNOFF_JOBS=6``, 21:33), which has the ECO of 5185ec1 (held trunks over changed cells routed anew, a second design repair on placement estimates). While the partition was being built, the clone was moved to 66c0322 (two ECO rounds at the top; ``mk/top.mk`` only, which the partition's digest does not read, so its digest stayed ``b89ef72e...``) and then to 28c419f (``signoff/pending`` only). The top's build began at 22:10, after the first move and before the second; its sign-off began at 23:18, after both.
 
 The partition's ECO inserted 11 buffers and 29 hold buffers, and the second repair 6 buffers; no held trunk ran over a changed cell, 45 nets were rerouted, and the antenna round inserted 8 diodes. Its sign-off failed on two clock trunks that the router had left open:
 
