@@ -305,6 +305,60 @@ Clock insertion estimate
 
 ``clk_core`` enters at the west end of the strip. A trunk on Metal4 and Metal5 at double width runs to the middle of the die and splits into a balanced H to the four partitions' clock pins and the top's register groups. The estimate is about 2.2 ns to a partition's clock pin and about 2.4 ns inside the partition, about 4.6 ns in all against the limit of 5.1 ns. The near partitions are padded to the far one within the 0.7 ns skew limit, and the ``clk_ctrl`` tree is padded to the insertion of ``clk_core`` so that the bridge and the AXI4-Lite ports see aligned edges.
 
+Partition clock pin
+~~~~~~~~~~~~~~~~~~~
+
+The top drives each partition's clock pin alone, from a buffer in the strip just above the partition row and straight above the pin, and the net runs down the channel beside the partition. That net is a clock net above the leaf level, so it runs on Metal4 down the channel and enters the pin on Metal5. Because Metal5 runs east-west, the pin lies on the east or the west edge. From y = 692.4 um up, the west edge runs along the SRAM column, which blocks Metal1 to Metal4 and takes no buffer. The east edge faces the side channel, through which every sink is reached inside the partition. The pin is therefore on the east edge, and the top's driver for each partition sits over the channel east of it (for partition 3, over the 12 um margin).
+
+The height along the east edge is set by the partition's own tree. More than half of the clock sinks lie in the logic region, and the first clock trees followed the mean Manhattan distance from the pin to the sinks, not the longest one. The table gives the first trees of one netlist with the pin at four heights (latency of the register clock pins from the pin, estimated parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin height (um)
+     - Mean distance (um)
+     - Longest distance (um)
+     - Slow mean latency (ns)
+     - Slow spread (ns)
+     - Fast spread (ns)
+   * - 650.58
+     - 861
+     - 1979
+     - 1.876
+     - 0.592
+     - 0.445
+   * - 755.58
+     - 877
+     - 1874
+     - 1.871
+     - 0.595
+     - 0.437
+   * - 852.18
+     - 896
+     - 1777
+     - 1.880
+     - 0.658
+     - 0.471
+   * - 947.10
+     - 918
+     - 1692
+     - 2.006
+     - 0.763
+     - 0.558
+
+The mean distance is least at the sinks' median height (about 609 um). The trees within 2% of that least came out alike, and those 4% and more over it came out wider, so the check allows 3%. The pin is at y = 755.58 um, the first Metal5 track at or above ``RFI_CLOCK_AT`` (755 um) whose index is 0 or 4 modulo 5. That track lies two tracks or more from a reserved track, so that the double-width port net keeps its 0.42 um spacing to the reserved track's obstruction. The top's trunk runs about 930 um down the channel to this pin.
+
+The floorplan check holds the pin to these rules at global placement:
+
+* it lies on the east edge on Metal5, on a track whose index is 0 or 4 modulo 5;
+* no Metal5 supply shape lies within 0.42 um of it;
+* its mean Manhattan distance to the clock sinks is at most 3% over the least along the east edge.
+
+Pin order
+~~~~~~~~~
+
+The pins of each level are placed from a written list that gives every group of ports its edge, layers, range along the edge and reason. The Gastropod-RFI pin order document is generated from the same lists and gives every pin's edge, layer, order along the edge and position. The floorplan check requires every placed pin to match it in edge, layer and order, and in position within 0.005 um.
+
 Power
 ~~~~~
 

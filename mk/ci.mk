@@ -26,11 +26,6 @@ picture:
 	  build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(or $(VARIANT),base)/$(or $(PICTURE_STAGE),3_place).odb \
 	  doc/images/top_placed.png 1200
 
-# The east clock pin is kept while SRAM 1's read flops sit in the north pin channel,
-# which global routing needs; it is listed in signoff/pending with its figures
-CLOCK_PIN_WAIVER = SRAM 1's read flops sit in the north pin channel so that global routing closes, which moves the farthest sink; \
-  the pin stays on the east edge, where the top's trunk reaches all four partitions, and the tree of run p2 met the clock checks
-
 # CI: partition through global placement with its checks, views from there for the top's
 # synthesis, early sign-off of both levels, every stage from an empty variant
 ci-flow: VARIANT = ci
@@ -39,8 +34,7 @@ ci-flow:
 	  $(BUILD)/$(level)/$(kind)/ihp-sg13g2/$(level)/ci)) $(BUILD)/rfi_partition/views/ci
 	$(MAKE) partition-synth partition-global VARIANT=ci
 	$(MAKE) partition-ci-check VARIANT=ci
-	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_3_place_gp.odb --stage global \
-	  --waive "clock pin=$(CLOCK_PIN_WAIVER)"
+	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_3_place_gp.odb --stage global
 	$(MAKE) partition-views VARIANT=ci VIEW_STAGE=3_3_place_gp
 	$(MAKE) top-synth VARIANT=ci
 	$(MAKE) partition-early VARIANT=ci

@@ -13,6 +13,8 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import pin_order  # noqa: E402
 SRAM_ORIENT = {0: "R0", 1: "MX", 2: "MX", 3: "R0"}
 SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TOP_SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -242,6 +244,9 @@ def check_pin(design, bterm, sides, x_range, check, what):
         if layer == "Metal4":
             track = ((x0 + x1) / 2 - M4_FIRST) / GROUP_X
             check.require(abs(track - round(track)) > 1e-3, f"{bterm.getName()} sits on a reserved Metal4 track")
+        if layer == "Metal5":
+            track = ((y0 + y1) / 2 - M5_FIRST) / GROUP_Y
+            check.require(abs(track - round(track)) > 1e-3, f"{bterm.getName()} sits on a reserved Metal5 track")
 
 
 def check_partition_pins(design, boxes, config, check):
@@ -272,29 +277,59 @@ def clock_sinks(design):
     return sinks
 
 
-def check_clock_pin(design, port, check, margin=0.05):
-    """The clock pin lies where the longest Manhattan path to a sink, the insertion estimate, is near its least."""
-    sinks = clock_sinks(design)
-    if not check.require(sinks, "no placed clock sinks to estimate the insertion"):
-        return
+def check_clock_pin(design, port, check, margin=0.03):
+    """The clock pin faces the channel that the top's driver runs down: east edge, Metal5, a clock track clear of
+    the supply, and near the least mean Manhattan distance to the clock sinks along that edge."""
     bterm = design.block.findBTerm(port)
-    box = next(pin_boxes(bterm))
-    px, py = (box.xMin() + box.xMax()) / 2 / design.dbu, (box.yMin() + box.yMax()) / 2 / design.dbu
+    boxes = list(pin_boxes(bterm)) if bterm is not None else []
+    if not check.require(len(boxes) == 1, f"{port} has {len(boxes)} pin shapes, not one"):
+        return
+    box = boxes[0]
+    x0, y0, x1, y1 = design.box_um(box)
+    layer = box.getTechLayer().getName()
+    px, py = (x0 + x1) / 2, (y0 + y1) / 2
+    check.require("east" in edge_of(design, box), f"{port} is on {edge_of(design, box) or 'no edge'}, not the east edge")
+    check.require(layer == "Metal5", f"{port} is on {layer}, not Metal5")
+    track = py / M5_PITCH
+    check.require(abs(track - round(track)) < 1e-3 and round(track) % 5 in (0, 4),
+                  f"{port} at y {py:.3f} is not on a Metal5 track two or more from a reserved one (index 0 or 4 modulo 5)")
 
-    def reach(x, y):
+    # Clear of the supply on Metal5 by the double-width rule's spacing
+    near = []
+    for net, wire_layer, wire in wire_boxes(design, {"Metal5"}):
+        dx = max(design.um(wire.xMin()) - x1, x0 - design.um(wire.xMax()), 0.0)
+        dy = max(design.um(wire.yMin()) - y1, y0 - design.um(wire.yMax()), 0.0)
+        if (dx * dx + dy * dy) ** 0.5 < 0.42 - 1e-4:
+            near.append(f"{net.getName()} {design.box_um(wire)}")
+    check.require(not near, f"{port} lies within 0.42 um of {len(near)} Metal5 supply shapes, first {near[:2]}")
+
+    sinks = clock_sinks(design)
+    if not check.require(sinks, "no placed clock sinks to measure the pin against"):
+        return
+
+    # The first clock trees followed the mean distance to the sinks, not the longest one
+    def mean(x, y):
+        return sum(abs(x - sx) + abs(y - sy) for sx, sy in sinks) / len(sinks)
+
+    def longest(x, y):
         return max(abs(x - sx) + abs(y - sy) for sx, sy in sinks)
 
-    x0, y0, x1, y1 = design.box_um(design.die)
-    candidates = []
-    for step in range(0, 101):
-        t = step / 100
-        candidates += [(x0 + t * (x1 - x0), y0), (x0 + t * (x1 - x0), y1), (x0, y0 + t * (y1 - y0)), (x1, y0 + t * (y1 - y0))]
-    best = min(candidates, key=lambda point: reach(*point))
-    chosen, least = reach(px, py), reach(*best)
-    check.notes.append(f"{port} at ({px:.0f}, {py:.0f}) reaches every sink within {chosen:.0f} um; "
-                       f"the best edge point ({best[0]:.0f}, {best[1]:.0f}) within {least:.0f} um")
-    check.require(chosen <= least * (1 + margin) + 20.0,
-                  f"{port} reaches its sinks within {chosen:.0f} um, over {100 * margin:.0f}% more than {least:.0f} um at the best edge point")
+    die = design.box_um(design.die)
+    east = [(die[2], die[1] + step * GROUP_Y) for step in range(int((die[3] - die[1]) / GROUP_Y) + 1)]
+    best = min(east, key=lambda point: mean(*point))
+    chosen, least = mean(px, py), mean(*best)
+    check.notes.append(f"{port} on {layer} at ({px:.2f}, {py:.2f}): mean distance to {len(sinks)} sinks {chosen:.0f} um, "
+                       f"least along the east edge {least:.0f} um (y {best[1]:.1f}); longest {longest(px, py):.0f} um")
+    check.require(chosen <= least * (1 + margin),
+                  f"{port} lies a mean {chosen:.0f} um from its sinks, over {100 * margin:.0f}% more than {least:.0f} um "
+                  f"at y {best[1]:.1f} on the east edge")
+
+
+def check_pin_order(design, level, check, table):
+    """Every placed pin where the level's written pin order puts it."""
+    problems = pin_order.compare(table, pin_order.placed_pins(design.block, design.dbu))
+    check.notes.append(f"{len(table)} pins compared with the written order")
+    check.require(not problems, f"{len(problems)} pins differ from the written order, first {problems[:3]}")
 
 
 def check_supply(design, check):
@@ -516,7 +551,7 @@ def check_top(design, config, check):
     return boxes
 
 
-def run_checks(design, level, config, stage):
+def run_checks(design, level, config, stage, table):
     checks = []
 
     def new(name):
@@ -524,6 +559,7 @@ def run_checks(design, level, config, stage):
         return checks[-1]
 
     check_outline(design, config, new("outline"))
+    check_pin_order(design, level, new("pin order"), table)
     if level == "rfi_partition":
         check_utilization(design, config, new("utilization"))
         boxes = check_partition_macros(design, config, new("macros and keep-outs"), stage)
@@ -575,15 +611,78 @@ def flip_sram(design):
 
 
 def move_sample_pin(design):
-    bterm = next(b for b in design.block.getBTerms() if b.getName().startswith("smp_"))
+    bterm = next(b for b in design.block.getBTerms() if re.match(r"smp\d?_", b.getName()))
     box = next(pin_boxes(bterm))
     height = box.yMax() - box.yMin()
-    bpin = bterm.getBPins()[0]
-    layer = box.getTechLayer()
-    odb.dbBPin.destroy(bpin)
+    replace_pin(design, bterm, box.getTechLayer(), box.xMin(), design.die.yMax() - height, box.xMax(), design.die.yMax())
+
+
+def replace_pin(design, bterm, layer, x0, y0, x1, y1):
+    for bpin in list(bterm.getBPins()):
+        odb.dbBPin.destroy(bpin)
     bpin = odb.dbBPin.create(bterm)
-    odb.dbBox.create(bpin, layer, box.xMin(), design.die.yMax() - height, box.xMax(), design.die.yMax())
+    odb.dbBox.create(bpin, layer, x0, y0, x1, y1)
     bpin.setPlacementStatus("FIRM")
+
+
+def swap_sample_pins(design):
+    bterms = sorted((b for b in design.block.getBTerms() if re.match(r"smp\d?_", b.getName())),
+                    key=lambda b: next(pin_boxes(b)).xMin())
+    first, second = bterms[0], bterms[1]
+    a, b = next(pin_boxes(first)), next(pin_boxes(second))
+    layer_a, layer_b = a.getTechLayer(), b.getTechLayer()
+    box_a, box_b = (a.xMin(), a.yMin(), a.xMax(), a.yMax()), (b.xMin(), b.yMin(), b.xMax(), b.yMax())
+    replace_pin(design, first, layer_b, *box_b)
+    replace_pin(design, second, layer_a, *box_a)
+
+
+def table_layer_changed(design, table):
+    table = {name: dict(row) for name, row in table.items()}
+    name = sorted(table)[0]
+    table[name]["layer"] = "Metal3" if table[name]["layer"] != "Metal3" else "Metal2"
+    return table
+
+
+def move_clock_pin(design, edge=None, y=None, layer=None):
+    bterm = design.block.findBTerm("clk_core")
+    box = next(pin_boxes(bterm))
+    y = int(round(y * design.dbu)) if y is not None else (box.yMin() + box.yMax()) // 2
+    layer = design.db.getTech().findLayer(layer) if layer else box.getTechLayer()
+    if edge == "west":
+        replace_pin(design, bterm, layer, design.die.xMin(), y - 100, design.die.xMin() + 800, y + 100)
+    else:
+        replace_pin(design, bterm, layer, design.die.xMax() - 800, y - 100, design.die.xMax(), y + 100)
+
+
+def clock_pin_west(design):
+    move_clock_pin(design, edge="west")
+
+
+def clock_pin_low(design):
+    move_clock_pin(design, y=239 * M5_PITCH)
+
+
+def clock_pin_high(design):
+    move_clock_pin(design, y=2255 * M5_PITCH)
+
+
+def clock_pin_metal3(design):
+    move_clock_pin(design, layer="Metal3")
+
+
+def clock_pin_beside_reserved(design):
+    bterm = design.block.findBTerm("clk_core")
+    box = next(pin_boxes(bterm))
+    index = int(round((box.yMin() + box.yMax()) / 2 / design.dbu / M5_PITCH))
+    move_clock_pin(design, y=(index - index % 5 + 3) * M5_PITCH)
+
+
+def strap_by_clock_pin(design):
+    box = next(pin_boxes(design.block.findBTerm("clk_core")))
+    swire = odb.dbSWire.create(design.block.findNet("VSS"), "ROUTED")
+    layer = design.db.getTech().findLayer("Metal5")
+    top = box.yMax() + int(round(0.3 * design.dbu))
+    odb.dbSBox.create(swire, layer, design.core.xMax() - 40000, top, design.die.xMax() - int(round(design.dbu)), top + 1400, "STRIPE")
 
 
 def strap_on_track(design):
@@ -609,10 +708,20 @@ def cell_in_halo(design):
 DEFECTS = [
     (flip_sram, "macros and keep-outs"),
     (move_sample_pin, "pin sides"),
+    (swap_sample_pins, "pin order"),
+    (table_layer_changed, "pin order"),
     (strap_on_track, "layers and reserved tracks"),
     (break_chain, "scan"),
     (cell_in_halo, "macros and keep-outs"),
+    (clock_pin_west, "clock pin"),
+    (clock_pin_low, "clock pin"),
+    (clock_pin_high, "clock pin"),
+    (clock_pin_metal3, "clock pin"),
+    (clock_pin_beside_reserved, "clock pin"),
+    (strap_by_clock_pin, "clock pin"),
 ]
+PARTITION_ONLY = {flip_sram, cell_in_halo, clock_pin_west, clock_pin_low, clock_pin_high, clock_pin_metal3,
+                  clock_pin_beside_reserved, strap_by_clock_pin}
 
 
 def main():
@@ -625,7 +734,9 @@ def main():
                         help="also plant each known defect in a fresh copy and require its check to fail")
     parser.add_argument("--waive", action="append", default=[], metavar="CHECK=REASON",
                         help="report a failing check as waived with its written reason")
+    parser.add_argument("--pin-order", help="per-pin table of the written pin order (default doc/pin_order_LEVEL.csv)")
     args = parser.parse_args()
+    args.pin_order = args.pin_order or pin_order.table_path(args.level)
     waivers = {}
     for entry in args.waive:
         name, _, reason = entry.partition("=")
@@ -638,16 +749,31 @@ def main():
         print(f"FAIL: {args.odb} does not exist")
         sys.exit(1)
 
-    print(f"Checking {args.odb} as {args.level} after {args.stage}")
-    failed = report(run_checks(Design(args.odb), args.level, config, args.stage), waivers)
+    if not os.path.isfile(args.pin_order):
+        print(f"FAIL: the written pin order {args.pin_order} does not exist")
+        sys.exit(1)
+    table = pin_order.read_table(args.level, args.pin_order)
+
+    print(f"Checking {args.odb} as {args.level} after {args.stage} against {os.path.relpath(args.pin_order, ROOT)}")
+    failed = report(run_checks(Design(args.odb), args.level, config, args.stage, table), waivers)
 
     if args.self_test:
         for defect, name in DEFECTS:
-            if args.level != "rfi_partition" and defect in (flip_sram, cell_in_halo):
+            if args.level != "rfi_partition":
+                if defect in PARTITION_ONLY:
+                    continue
+                name = {"pin sides": "partitions, macros and pins"}.get(name, name)
+            # Chains are stitched and clock sinks placed only after the floorplan, cells legal only after placement
+            if args.stage == "floorplan" and (name == "clock pin" or defect is break_chain):
+                continue
+            if defect is cell_in_halo and args.stage != "place":
                 continue
             design = Design(args.odb)
-            defect(design)
-            checks = run_checks(design, args.level, config, args.stage)
+            if defect is table_layer_changed:
+                checks = run_checks(design, args.level, config, args.stage, defect(design, table))
+            else:
+                defect(design)
+                checks = run_checks(design, args.level, config, args.stage, table)
             caught = any(check.name == name and check.failures for check in checks)
             print(f"{'caught' if caught else 'MISSED':6}  planted {defect.__name__}, expected in '{name}'")
             if caught:

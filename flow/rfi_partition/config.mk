@@ -53,7 +53,7 @@ export RFI_SRAM_GAP ?= 4.2
 export RFI_SRAM_HALO ?= 4.8
 export TAPCELL_TCL = $(RFI_FLOW_DIR)/common/tapcell.tcl
 
-# Clock pin edge and position, where the insertion estimate is lowest
+# Clock pin edge and height, near the sinks' least mean distance on the east edge
 export RFI_CLOCK_EDGE ?= east
 export RFI_CLOCK_AT ?= 755.0
 
