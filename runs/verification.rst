@@ -55,7 +55,7 @@ The surviving mutants of the first measurement (top 23 of 30) were answered by n
 Survivors
 ---------
 
-No input within the reset rules of the interface reaches these, so no test can kill them. The top's bar of 85% is therefore not met on this draw, and the item stands in ``signoff/pending``.
+Each of the top's survivors needs an input that the interface's rules exclude, and mutants 11 and 17 change no output under any input, so no test can kill them. The top's bar of 85% is therefore not met on this draw, and the item stands in ``signoff/pending``. The draw was run again on the testbench of this round. A mutants run alone gave 24 of 30 with survivors 9 to 14, and the run of CI's groups gave 23 of 30, because the sign-off command's analysis that sets mutant 17 aside ran into its CPU limit of 23 s on a loaded machine (it had finished in 14.4 s in the first run). Every survivor passed all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -63,21 +63,29 @@ No input within the reset rules of the interface reaches these, so no test can k
    * - Mutant
      - Reason
    * - top 9
-     - a started partition always has a good block, because a framing error while started aborts it, so ``block_good`` stuck at 1 never reaches a commit
+     - The extra block end needs a discarded block (``block_good`` low) that reaches its 256th sample while the partition is started. A partition starts only on a first sample without a framing error, which makes its block good, and a framing error while started aborts it in the same cycle. This holds for every input of the input stage, not only legal ones, and ``tb/rfi_input_props.sby`` proves it by k-induction (below). The runs ``errors``, ``framing`` and ``missed`` do bring discarded blocks to their 256th sample, always while idle or armed.
    * - top 10
-     - bit 6 of ``reports_pending`` needs 64 waiting reports, and at most 63 can wait because the 64th sits in the output register
+     - Bit 6 needs 64 waiting reports in one partition, or 63 and another written in the same cycle. A last frame writes 64 reports, and the first goes straight into the empty output register, so at most 63 wait. The register is empty then, because an integration that follows a normal end holds each block until that channel's gains of the previous integration are written, so every report of the previous one has been taken before the next last frame begins (``FRAMES`` is at least 2). An integration that follows an abort or a core reset starts with no report left, because both drop them. The late dumps of ``late_dump`` and ``queues`` hold all 63.
    * - top 11
-     - the SRAM holds its read data between reads, so a read flop clocked on every edge captures the same word
+     - No input reaches it. The SRAM changes its read data only at a read, which the wrapper never combines with a write, and every read sets ``read_pending`` for the next edge. A read flop clocked on every edge therefore loads the word that it already holds, and before the SRAM's first read no output uses the flop.
    * - top 12
-     - the AXI4-Lite engine keeps its write data until the response, so reloading the bridge payload on every edge gives the same word
+     - It needs the AXI4-Lite engine to change its request word between a write's handover and the core side acting on it 4 core cycles later. The engine loads the word only when it starts an access, and it starts one only after the previous response has been taken or after a control reset. A control reset lasts at least 8 control cycles and the core side drops the request when it sees the reset, so every write that the registers act on carries the same word with and without the mutant. ``ctrl_reset`` and ``resets`` sweep minimum control resets across every cycle of writes over the bridge.
    * - top 13
-     - the input of ``frame_error_q`` is low throughout a core reset of the minimum length, so the clock clears it without the reset
+     - It needs a core reset that ends before ``clk_core`` has ticked, with ``frame_error_q`` set. The interface requires at least 16 core cycles with both clocks running, and the same reset clears the partitions' ``stat_frame_error`` at once, so the first edge of the reset clears ``frame_error_q`` long before the registers leave reset. ``resets`` applies a minimum core reset in each of the eight cycles after a framing error and reads ``STATUS`` clear each time.
    * - top 14
-     - it acts only on ``scan_en``, which is 0 in functional mode
+     - It needs ``scan_en`` at 1 with ``test_mode`` at 0. The specification defines two modes, functional (both 0) and shift (both 1), and in shift mode ``test_mode`` opens every clock gate by itself. With ``scan_en`` at 1 alone the unmutated RTL misses the specification too, because every gated register loads on every edge: the ``workload`` run with ``scan_en`` tied to 1 fails on a visibility of its first dump. No specified outcome exists for a test to check.
+   * - top 17
+     - It needs ``scan_en`` or ``test_mode`` at 1, since it holds the test pin of partition 2's SRAM 2 read gate at 0, and even then it changes no output. The gate then follows ``read_pending`` as in functional mode, which loads the same words as a gate held open (see top 11).
    * - partition 6
      - a test enable stuck at 1 on the SRAM read clock gate loads the read flop on every edge, and the SRAM holds its read data
    * - partition 97
      - ``intg_report_bank`` is loaded before ``intg_report_valid`` rises, and the top reads it only while valid is high
+
+The proof for top 9 binds two assertions into the input stage, that a started partition has a good block and is never armed, with every input of the stage free. You run it from the repository's root with Yosys's ``read_slang`` and SymbiYosys::
+
+   sby -f -d build/rfi_input_props tb/rfi_input_props.sby
+
+It ends in ``DONE (PASS)`` after k-induction at depth 12, in under a second. With the framing error removed from the started partition's abort condition it fails in the base case on the first assertion.
 
 Weaknesses
 ----------
