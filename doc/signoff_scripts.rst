@@ -136,7 +136,7 @@ Manufacturability rules
    * - Rule
      - What is checked
    * - Clock trunks
-     - Every clock net above the leaf level carries a non-default rule of at least 0.4 um on Metal4 and Metal5 and is routed, its wires on those layers are at least 0.4 um wide, and it has no wire on another layer except pin access, which is wire that lies within 2 um of one of the net's pins (``--access``). A net is above the leaf level when it feeds a clock buffer, inverter, clock gate or a partition's clock pin. The tree is traced from the clock ports (``--clocks``).
+     - Every clock net above the leaf level carries a non-default rule of at least 0.4 um on Metal4 and Metal5 and is routed, its wires on those layers are at least 0.4 um wide, and it has no wire on another layer except the via stack that reaches a pin, which is wire that lies within 1 um of one of the net's pins (``--access``). The stack's cuts land on the offset track grids of Metal2, Metal3 and Metal4, and the trunk's Metal4 track can lie two tracks from the pin's access point, so the stack can step by up to 0.96 um below Metal4. Any piece reaching farther from the pin is routing and a violation. A net is above the leaf level when it feeds a clock buffer, inverter, clock gate or a partition's clock pin. The tree is traced from the clock ports (``--clocks``).
    * - Padding
      - Every scan flop, clock gate and cell with five or more signal pins has at least one site (0.48 um) to the next cell on each side in its row. Fill, decap and tap cells, which have no signal pin, count as free space.
    * - Reserved tracks

@@ -322,8 +322,13 @@ def main():
     parser.add_argument("layout", help="final database (.odb) or DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF, technology first")
     parser.add_argument("--clocks", default="clk_core clk_ctrl", help="clock ports")
-    parser.add_argument("--access", type=float, default=2.0,
-                        help="distance from a pin within which clock trunk wire below Metal4 counts as pin access, um")
+    # The via stack from a cell pin to Metal4 lands its cuts on the track grids of Metal2,
+    # Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from
+    # the pin's access point, and a trunk's Metal4 track can lie two tracks over, past a
+    # reserved track or its own spacing. So a piece below Metal4 within 1 um of the pin is
+    # the stack; anything reaching farther is routing.
+    parser.add_argument("--access", type=float, default=1.0,
+                        help="distance from a pin within which clock trunk wire below Metal4 is its via stack, um")
     parser.add_argument("--clock-report", action="append", default=[], help="log of clock_report.tcl, per corner")
     parser.add_argument("--report", help="file for the report")
     parser.add_argument("--examples", type=int, default=5, help="violations listed for each rule")

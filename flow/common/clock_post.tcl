@@ -40,6 +40,8 @@ proc clock_arrival {pin} {
   return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 
+source $::env(RFI_FLOW_DIR)/common/leaf_buffers.tcl
+
 # Take flops off the trunks. Where the tree builder left one far from the driver it
 # is hung on a copy of a leaf buffer below: one in the north pin channel hung on a
 # trunk in the shared channel, 1.2 mm of wire across the SRAM column, with a clock
@@ -88,35 +90,7 @@ foreach net [$block getNets] {
     }
   }
 
-  # Give the flops left on the trunk a leaf buffer of their own, eight at most,
-  # since the global router treats a net with a register clock pin as a leaf and
-  # ignores the clock layer range on it
-  set group 0
-  for {set first 0} {$first < [llength $near]} {incr first 8} {
-    set pins [lrange $near $first [expr {$first + 7}]]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $pins {
-      lassign $entry pin x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set name [string map {. _ / _ \\ {} [ _ ] _} [$net getName]]_$group
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_leaf_$name]
-    set leaf_net [odb::dbNet_create $block clknet_leaf_$name]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf_net
-    foreach entry $pins {
-      set pin [lindex $entry 0]
-      $pin disconnect
-      $pin connect $leaf_net
-    }
-    $buffer setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
-    $buffer setPlacementStatus PLACED
-    incr group
-    incr trunk_leaves
-  }
+  incr trunk_leaves [leaf_buffers $net $near]
 }
 puts "Leaf buffers for flops left on trunks: $trunk_leaves"
 

@@ -8,6 +8,33 @@ set ::clock_tree_built 1
 read_sdc $::env(RFI_SDC)
 set_propagated_clock [all_clocks]
 
+# Take flops off the trunks that the tree builder left them on
+source $::env(RFI_FLOW_DIR)/common/leaf_buffers.tcl
+set trunk_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set trunk 0
+  set flops {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set master [[$pin getInst] getMaster]
+    if {[$master getName] eq "rfi_partition" || [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [$master getName]]} {
+      set trunk 1
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lassign [$pin getAvgXY] found x y
+      lappend flops [list $pin $x $y]
+    }
+  }
+  if {$trunk && [llength $flops]} {
+    incr trunk_leaves [leaf_buffers $net $flops]
+  }
+}
+puts "Leaf buffers for flops left on trunks: $trunk_leaves"
+
 # Estimate clock wires as the double-width Metal4 and Metal5 that they are routed on
 # (0.103 ohm per square at 0.4 um). With the platform's clock wire, ten times as
 # resistive, the 700 um trunk runs read 0.6 ns slower than extracted, and the taps
@@ -153,7 +180,7 @@ foreach head $heads {
 puts "Clock padding cells: [llength $padded_cells]"
 
 # Give clock nets above the leaf level double width on Metal4 and Metal5
-source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_rule.tcl
+source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
 
 # Legalize with the padding rules, hold the trunk, then repair with the tree's latencies.
 # Connect the supplies first: global_connect skips dont_touch cells.

@@ -191,6 +191,8 @@ puts [format "clk_ctrl tap at %.0f %.0f: %d flops" [expr {$tap_x / double($dbu)}
   [llength $ctrl_sinks]]
 puts "Trunk cells: [llength $::rfi_trunk_cells], tap nets: [llength $::rfi_tap_nets]"
 
-# Build the leaf trees under the taps only; the stock flags repeated, since CTS_ARGS replaces them
+# Build the leaf trees under the taps only; the stock flags repeated, since CTS_ARGS replaces them.
+# No dummy loads: an inverter hung on a leaf net to balance it made that net a trunk
+# by the rule (370 such nets in s7, with Metal2 and Metal3 on them).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets $::rfi_tap_nets]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -dont_use_dummy_load -clk_nets $::rfi_tap_nets]

@@ -10,4 +10,4 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Restore the clock rule where the global router dropped it
-source $::env(RFI_FLOW_DIR)/gastropod_rfi/clock_rule.tcl
+source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl

@@ -55,3 +55,4 @@ foreach inst [$block getInsts] {
 puts "Antenna diodes at the partition edge: $diodes"
 global_connect
 detailed_placement
+source $::env(RFI_FLOW_DIR)/common/hold_tree.tcl

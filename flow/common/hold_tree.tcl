@@ -1,0 +1,40 @@
+# Hold the clock tree's cells
+
+# Fix every buffer, inverter, delay cell and clock gate of the clock tree in place
+# (FIRM) before the global-route stage's repairs. The legalizer otherwise moves a
+# few of them beside new cells, and the incremental global route that follows
+# reroutes their trunks without the clock layer range: in s7 a trunk whose leaf
+# buffer moved 4 um came back with 417 um of Metal3 (clknet_6_35_0_clk_core_regs).
+set block [ord::get_db_block]
+set queue {}
+foreach port {clk_core clk_ctrl} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+set seen [dict create]
+set held 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "Clock tree cells held in place: $held"
