@@ -76,3 +76,4 @@ include mk/top.mk
 include mk/ci.mk
 include mk/signoff_scripts.mk
 include mk/signoff.mk
+include mk/handoff.mk

@@ -1,0 +1,160 @@
+# Hand-off timing model at one corner
+
+set level $::env(RFI_HANDOFF_LEVEL)
+set corner $::env(RFI_HANDOFF_CORNER)
+foreach lib $::env(RFI_HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RFI_HANDOFF_ODB)
+
+# Read the functional constraints as the flow's views do
+# RFI_FLOW leaves the scan paths timed, so the model keeps their arcs. The port
+# driver would count into every arc, and write_timing_model applies no derate, so
+# both are left out here and the clock figures below come out underated like the arcs.
+set ::env(RFI_FLOW) 1
+set ::env(RFI_VIEWS) 1
+set ::clock_tree_built 1
+rename ::set_driving_cell ::handoff_set_driving_cell
+proc ::set_driving_cell {args} {}
+rename ::set_timing_derate ::handoff_set_timing_derate
+proc ::set_timing_derate {args} {}
+read_sdc $::env(RFI_HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RFI_HANDOFF_SPEF)
+
+# Read the partition model's own clock insertion at this corner
+set partition_tree {}
+foreach lib $::env(RFI_HANDOFF_LIBS) {
+  if {![string match */rfi_partition_$corner.lib $lib]} {
+    continue
+  }
+  set file [open $lib]
+  set type ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {timing_type\s*:\s*(\w+)} $line -> type
+    regexp {^\s*(cell_rise|cell_fall)} $line -> edge
+    if {$pin eq "clk_core" && [string match *_clock_tree_path $type]
+        && [regexp {values\("([-0-9.eE+]+)"\)} $line -> value]} {
+      dict set partition_tree [string range $type 0 2] [string range $edge 5 end] $value
+    }
+  }
+  close $file
+  if {[dict size $partition_tree] != 2} {
+    error "$lib has no min and max clock tree path at clk_core"
+  }
+  puts "Partition clock insertion at $corner: $partition_tree"
+}
+
+# Measure clock insertion at every register and macro clock pin
+# At the top a partition's clock pin stands for the partition's registers, so its
+# arrival is extended by the partition model's own insertion. write_timing_model
+# stops at that pin and would give the partitions' pin arrival as the minimum.
+set insertion {}
+foreach clock [all_clocks] {
+  set name [get_full_name [lindex [get_property $clock sources] 0]]
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  array unset arrivals
+  set sinks 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inside {min {rise 0 fall 0} max {rise 0 fall 0}}
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] eq "rfi_partition"} {
+      set inside $partition_tree
+    }
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {$edge eq "fall"} {
+          set arrival [expr {$arrival - $fall_edge}]
+        }
+        lappend arrivals($side,$edge) [expr {$arrival + [dict get $inside $side $edge]}]
+      }
+    }
+    incr sinks
+  }
+  if {!$sinks} {
+    error "[get_name $clock] reaches no register"
+  }
+  foreach edge {rise fall} {
+    dict set insertion $name min $edge [tcl::mathfunc::min {*}$arrivals(min,$edge)]
+    dict set insertion $name max $edge [tcl::mathfunc::max {*}$arrivals(max,$edge)]
+  }
+  dict set insertion $name mean [mean_clock_arrival [get_name $clock]]
+  puts [format "Clock insertion at %s %s: %d sinks, rise min %.3f max %.3f, registers' mean %.3f ns" $name $corner \
+    $sinks [dict get $insertion $name min rise] [dict get $insertion $name max rise] [dict get $insertion $name mean]]
+}
+
+# Write the model
+set model $::env(RFI_HANDOFF_WORK)/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $model
+
+# Find the supply ports, which write_timing_model gives as signal inputs
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  switch [$bterm getSigType] {
+    POWER {dict set supplies [$bterm getName] primary_power}
+    GROUND {dict set supplies [$bterm getName] primary_ground}
+  }
+}
+
+# Put the clock insertion into the model's clock pins, and the supplies into pg pins
+set input [open $model]
+set output [open $::env(RFI_HANDOFF_DIR)/${level}_$corner.lib w]
+set pin ""
+set type ""
+set replaced 0
+set supply ""
+while {[gets $input line] >= 0} {
+  if {$supply ne ""} {
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      set supply ""
+    }
+    continue
+  }
+  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent name] && [dict exists $supplies $name]} {
+    puts $output "${indent}pg_pin(\"$name\") \{"
+    puts $output "$indent  voltage_name : $name;"
+    puts $output "$indent  pg_type : [dict get $supplies $name];"
+    puts $output "$indent\}"
+    set supply $name
+    set depth 1
+    continue
+  }
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(cell_rise|cell_fall)} $line -> edge
+  if {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+    set line "${indent}comment                        : \"$level at $corner, generated by\
+      scripts/handoff/write_liberty.tcl from the routed database and sign-off's extraction\";"
+  }
+  if {[dict exists $insertion $pin] && [string match *_clock_tree_path $type]
+      && [regexp {^(\s*)values\(} $line -> indent]} {
+    set value [dict get $insertion $pin [string range $type 0 2] [string range $edge 5 end]]
+    set line [format {%svalues("%.5f");} $indent $value]
+    incr replaced
+  }
+  puts $output $line
+  if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage]} {
+    puts $output ""
+    dict for {name kind} $supplies {
+      puts $output "  voltage_map ($name, [expr {$kind eq "primary_power" ? $voltage : 0.0}]);"
+    }
+    puts $output "  /* Mean clock arrival at the level's own registers, from which the port budgets count */"
+    puts $output "  define (rfi_mean_clock_insertion, pin, float);"
+  }
+  if {[dict exists $insertion $pin] && [regexp {^(\s*)clock\s*:\s*true} $line -> indent]} {
+    puts $output "$indent/* Clock insertion at $corner, underated, in ns: the min and max clock tree path"
+    puts $output "$indent   are the earliest and latest arrival at any register or macro clock pin,"
+    puts $output "$indent   through the partitions' own trees at the top. The port budgets count from"
+    puts $output "$indent   the mean arrival at the level's own registers. */"
+    puts $output [format {%srfi_mean_clock_insertion : %.5f;} $indent [dict get $insertion $pin mean]]
+  }
+}
+close $input
+close $output
+if {$replaced != 4 * [dict size $insertion]} {
+  error "replaced $replaced clock tree path values, expected [expr {4 * [dict size $insertion]}]"
+}
+puts "Wrote $::env(RFI_HANDOFF_DIR)/${level}_$corner.lib"
