@@ -367,7 +367,7 @@ Each partition has a grid of Metal5 and TopMetal1, with Metal5 stripes across th
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The setup scripts of every level apply three rules from the installed kit. Clock nets above the leaf level get a double-width rule on Metal4 and Metal5. Scan flops, clock gates and every cell with five or more signal pins get one site of padding on each side. One Metal4 and one Metal5 track in five is blocked across the whole die, so each partition's origin lies on a multiple of five track pitches and its blocked tracks continue the top's. No power strap lies on a reserved track.
+The setup scripts of every level apply three rules from the installed kit. Clock nets above the leaf level get a double-width rule on Metal4 and Metal5. Scan flops, clock gates and every cell with five or more signal pins get one site of padding on each side. One Metal4 and one Metal5 track in five is blocked across the whole die, so each partition's origin lies on a multiple of five track pitches and its blocked tracks continue the top's. No power strap lies on a reserved track. Over an SRAM the reserved Metal4 tracks are the macro's own, because its Metal4 covers them and the macro blocks Metal1 to Metal4, so the chip's Metal4 routes cross a partition's SRAM column only in its side channel. The reserved Metal5 tracks are free across the die.
 
 A clock net above the leaf level is one that feeds a clock buffer, inverter, delay cell or clock gate, or a partition's clock pin, traced from the clock ports. Such a trunk, the clock port nets included, runs on Metal4 and Metal5 at 0.4 um. Below Metal4 it has only the via stack that reaches a cell pin or a port: pieces of Metal1, Metal2 and Metal3 that lie within 1 um of the pin. The stack's cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing, so the stack steps by at most 0.96 um. Any piece reaching farther is routing and breaks the rule. TopMetal1 is not a trunk layer: a trunk crosses the SRAM column on Metal5 between the grid's straps.
 

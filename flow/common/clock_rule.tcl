@@ -14,22 +14,22 @@ if {[$block findNonDefaultRule clock_double_width] eq "NULL"} {
 set rule [$block findNonDefaultRule clock_double_width]
 
 # Walk the tree from the clock ports
-set queue {}
+set tree_queue {}
 foreach port {clk_core clk_ctrl} {
   set bterm [$block findBTerm $port]
   if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    lappend queue [$bterm getNet]
+    lappend tree_queue [$bterm getNet]
   }
 }
-set seen [dict create]
+set tree_seen [dict create]
 set trunks 0
 set restored 0
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen [$net getName]]} {
+while {[llength $tree_queue]} {
+  set tree_queue [lassign $tree_queue net]
+  if {[dict exists $tree_seen [$net getName]]} {
     continue
   }
-  dict set seen [$net getName] 1
+  dict set tree_seen [$net getName] 1
   set trunk 0
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
@@ -45,7 +45,7 @@ while {[llength $queue]} {
       set trunk 1
       foreach output [[$pin getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
+          lappend tree_queue [$output getNet]
         }
       }
     }

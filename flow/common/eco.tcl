@@ -413,10 +413,48 @@ if {[env_var_exists_and_non_empty RFI_ECO_ROUTE_ITERATIONS]} {
   set iterations $::env(RFI_ECO_ROUTE_ITERATIONS)
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter $iterations]
+
+# Held trunks whose wire is gone or differs from the one noted
+proc changed_trunks {block held_wires} {
+  set changed {}
+  dict for {name geometry} $held_wires {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [wire_geometry [$net getWire]] ne $geometry} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# The antenna repair removes the wires of some held trunks beside its diodes: in s7's
+# partition those of delaynet_1_clk_core and delaynet_4_clk_core (x2c: gone right after
+# repair_antennas). The incremental global route gives such a trunk no guide (x2f, x2h:
+# none, whether its pin is connected again, its type is signal or its rule removed), so
+# the detailed router left both open. Their wires are kept as wire graphs across the
+# repair and put back.
 proc route_with_antennas {route_args} {
+  upvar held_wires held_wires
+  set block [ord::get_db_block]
   detailed_route {*}$route_args
   for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    set graphs [dict create]
+    foreach name [dict keys $held_wires] {
+      set graph [odb::dbWireGraph]
+      $graph decode [[$block findNet $name] getWire]
+      dict set graphs $name $graph
+    }
     repair_antennas
+    set restored [changed_trunks $block $held_wires]
+    foreach name $restored {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      [dict get $graphs $name] encode [odb::dbWire_create $net]
+      $net clearGuides
+      dict set held_wires $name [wire_geometry [$net getWire]]
+    }
+    puts "Held trunks whose wire the antenna repair removed or changed, put back: [llength $restored] $restored"
     detailed_route {*}$route_args
   }
   check_antennas
@@ -425,18 +463,9 @@ if {$unrouted > 0} {
   route_with_antennas $route_args
 }
 
-# The router does not always leave a held trunk alone: in s7's partition it left two
-# of them open (delaynet_1_clk_core and delaynet_4_clk_core, next to antenna diodes
-# of its own repair), and routed anew from a new global route (s7p) they stayed open.
-# The log names every held trunk whose wire the router changed, for sign-off's
-# routing and LVS checks to judge.
-set touched {}
-dict for {name geometry} $held_wires {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" || [wire_geometry [$net getWire]] ne $geometry} {
-    lappend touched $name
-  }
-}
+# The log names every held trunk whose wire the router changed, for sign-off's routing
+# and LVS checks to judge
+set touched [changed_trunks $block $held_wires]
 puts "Held trunks whose wire the router changed: [llength $touched] $touched"
 
 # Every routed port must reach its pin, or the extraction of the final report stops
