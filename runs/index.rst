@@ -414,3 +414,123 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`make_signoff`
+   * - grt_exp
+     - s7's partition tree, global route from scratch, then one leaf buffer moved and its trunk rerouted incrementally
+     - 56bc473
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x3
+     - s7's placed partition: clock rule from the ports, then a second global route from scratch after the repairs
+     - 56bc473
+     - stopped at global route (GRT-0116)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 105
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x3b
+     - s7's placed partition: clock rule from the ports, tree cells held in place
+     - 56bc473
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x2a
+     - s7's partition ECO repeated, held trunks beside new diodes routed anew
+     - 56bc473
+     - GDS; the same two trunks open
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`
+   * - x2c
+     - s7's partition ECO with the trunks' wires printed at each antenna step
+     - 56bc473
+     - GDS; wires gone after repair_antennas
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`
+   * - x2d
+     - antenna repair and detailed route on x2c's first routed database, in a new session
+     - 56bc473
+     - detailed route; no held trunk changed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`
+   * - x2e
+     - s7's partition ECO, trunks changed by the antenna repair routed anew
+     - 56bc473
+     - GDS; the same two trunks open (no guides)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`
+   * - x2f, x2h
+     - incremental global route of the two trunks on x2c's first routed database
+     - 56bc473
+     - no guides for either net
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`
+   * - x2g
+     - s7's partition ECO with the tree cells held in place
+     - 56bc473
+     - stopped after the antenna repair: the same two wires removed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`
+   * - x2i
+     - s7's partition ECO with the trunks' wires put back after the antenna repair (e83305e)
+     - 56bc473
+     - GDS; sign-off routing, LVS and parasitics pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_opens`

@@ -1,0 +1,57 @@
+Clock trunk layers
+==================
+
+The specification keeps every clock net above the leaf level, and the clock port nets, on Metal4 and Metal5 at double width, with lower layers only in the via stack that reaches a pin. Run s7 broke that rule on 641 trunk pieces in the partition and 3,957 at the top (``scripts/rule_report.py`` on the final layouts). The partition's figures below are from s7's ``5_route.odb`` before its ECO (639 violations there), read with ``--examples 5000`` so that every piece is listed.
+
+.. code-block:: text
+
+   clock trunks on Metal4/Metal5 at 0.4 um          239         639
+     Metal2 beyond pin access: 427.7 um
+     Metal3 beyond pin access: 1890.7 um
+     TopMetal1 beyond pin access: 406.6 um
+     violation: clk_core: no rule of 0.4 um on Metal4 and Metal5
+
+Causes
+------
+
+Five causes were found, from the nets' rules, their global-route guides in the databases and the routed wire.
+
+* **The tree builder's own rules.** 34 trunks had no double-width rule. 33 of them carried ``CTS_NDR_0`` to ``CTS_NDR_6``, which the tree builder gives its root nets without the width, and the clock rule script gave its rule only to nets that had none. ``clk_core_regs`` ran 81 um on Metal2 under such a rule.
+* **Incremental global routes.** The global-route stage repairs and legalizes, then reroutes the changed nets incrementally, and those reroutes ignore the clock layer range. Run grt_exp routed s7's ``4_cts.odb`` from scratch: ``clknet_6_35_0_clk_core_regs`` got guides on Metal4 and Metal5 only, with Metal1 to Metal3 in its five pin cells. After one of its leaf buffers was moved by four rows and the net rerouted incrementally, it had 19 Metal3 guides. In s7 the legalizer had moved that buffer 4 um, and the routed net carried 417 um of Metal3.
+* **Rules dropped under congestion.** Where the side channel is crowded, the global router drops the rule from a few trunks (``GRT-0273``) and then routes them off the clock layers. In s7, ``clknet_1_0_1_clk_core`` crossed the SRAM column on 392 um of TopMetal1.
+* **The detailed router off its guides.** ``clknet_4_10_0_clk_core_regs`` had guides on Metal4 and Metal5 only, away from its pins, yet its wire ran 30 um of Metal3 one gcell row beside its Metal5 guide, and it stepped between Metal4 tracks over 4 um pieces of Metal3.
+* **The top's tree.** The tree builder hung dummy-load inverters on leaf nets, which makes them trunks by the rule, and left flops on trunk nets, which the global router treats as leaves (370 such nets in s7's ``4_cts.odb``). The partitions' clock pins were on Metal3, so the four nets that drive them ran down the channels on Metal2 (928 um each for partitions 0 and 1).
+
+Fixes
+-----
+
+* ``flow/common/clock_rule.tcl`` finds the trunks from the clock ports through buffers, inverters, delay cells and clock gates at both levels, and gives every one of them the double-width rule, replacing the tree builder's.
+* ``flow/common/hold_tree.tcl`` fixes the tree's cells in place (FIRM) before the global-route stage's repairs, so that no trunk is rerouted incrementally.
+* The top's tree is built without dummy loads, and flops left on trunks get leaf buffers, as in the partition.
+* The partition's clock pin is on Metal5 (the pin order document).
+* The rule report's pin access is the via stack, within 1 um of the pin (the specification, section Manufacturability rules), where it was any wire within 2 um.
+
+A full second global route after the repairs was tried first (run x3) and dropped. It ended with 105 overflows (81 on Metal4, 22 on Metal5) and stopped the stage with ``GRT-0116``.
+
+At global route of s7's own tree (runs on ``4_cts.odb``, guides that leave Metal4 and Metal5 away from the net's pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Trunks with such guides
+     - Metal3 guides
+     - TopMetal1 guides
+   * - s7
+     - as in s7
+     - 2
+     - 17 (389 um)
+     - 1 (396 um)
+   * - x3b
+     - clock rule from the ports, tree held in place
+     - 2
+     - 0
+     - 2 (799 um, ``clk_core_regs`` and ``clknet_1_0_1_clk_core``, both with their rule dropped)
+
+The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes. The figures of the release run are in :doc:`make_signoff`.
