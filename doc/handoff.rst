@@ -1,5 +1,5 @@
-Hand-off views
-==============
+Gastropod-RFI hand-off views
+============================
 
 The chip places Gastropod-RFI as a hard macro, the top level ``gastropod_rfi`` with its four partitions inside. ``make handoff`` builds the views that chip integration reads, from the final routed database of each level and from sign-off's extraction of it, and then reads them back as integration does. The partition's views (``rfi_partition``) are built first, because the top's abstract and timing models contain them, and they are handed over with the top's for reference. The views are never committed, since each describes one layout.
 

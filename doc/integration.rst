@@ -6,7 +6,7 @@ Gastropod-RFI is the reference-antenna RFI canceller of the correlator-beamforme
 Views
 -----
 
-``make handoff`` writes the views of each level into ``build/handoff/LEVEL/`` from the level's routed database and sign-off's extraction, the partition first. Each level has its routed GDS (with its SRAMs, and at the top the four partitions), a LEF abstract, Liberty timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), a Verilog netlist without and with supply pins, SPEF at slow (maximum RC) and fast (minimum RC), and SDC for the modes ``func`` and ``shift``. The Gastropod-RFI hand-off document gives the file names and how each view is made.
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/`` from the level's routed database and sign-off's extraction, the partition first. Each level has its routed GDS (with its SRAMs, and at the top the four partitions), a LEF abstract, Liberty timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), a Verilog netlist without and with supply pins, SPEF at slow (maximum RC) and fast (minimum RC), and SDC for the modes ``func`` and ``shift``. The Gastropod-RFI hand-off views document gives the file names and how each view is made.
 
 Outline and keep-outs
 ---------------------

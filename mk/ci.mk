@@ -19,12 +19,11 @@ ci-verif:
 ci: ci-model ci-verif ci-flow
 	@echo "ci: all checks passed"
 
-# Layout picture of the placed top, committed for the README
-.PHONY: picture
-picture:
-	openroad -python -exit scripts/layout_picture.py \
-	  build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(or $(VARIANT),base)/$(or $(PICTURE_STAGE),3_place).odb \
-	  doc/images/top_placed.png 1200
+# Layout pictures of both routed levels, committed for the README
+.PHONY: pictures
+pictures:
+	openroad -python -exit scripts/layout_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/top_routed.png 1200
+	openroad -python -exit scripts/layout_picture.py $(call RESULTS,rfi_partition)/6_final.odb doc/images/partition_routed.png 400
 
 # CI: partition through global placement with its checks, views from there for the top's
 # synthesis, early sign-off of both levels, every stage from an empty variant
