@@ -534,3 +534,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`eco_opens`
+   * - x4
+     - x3b's global route, trunks' rule also 1.0 um wide on Metal2 and Metal3, detailed route
+     - 56bc473
+     - detailed route, 0 violations; 687 trunk violations in the rule report
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`

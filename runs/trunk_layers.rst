@@ -54,4 +54,13 @@ At global route of s7's own tree (runs on ``4_cts.odb``, guides that leave Metal
      - 0
      - 2 (799 um, ``clk_core_regs`` and ``clknet_1_0_1_clk_core``, both with their rule dropped)
 
-The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes. The figures of the release run are in :doc:`make_signoff`.
+Run x4 then tried to keep the detailed router off the lower layers: it gave the trunks' rule 1.0 um width and 0.5 um spacing on Metal2 and Metal3 as well, on x3b's global route, and routed the partition in full. The router converged to 0 violations, but it still ran the trunks on those layers, now 1 um wide, so the rule report barely moved (``--access 1``):
+
+.. code-block:: text
+
+   clock trunks on Metal4/Metal5 at 0.4 um          239         687
+     Metal2 beyond pin access: 394.3 um
+     Metal3 beyond pin access: 1515.8 um
+     TopMetal1 beyond pin access: 1307.0 um
+
+That rule was not kept. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. The figures of the release run are in :doc:`make_signoff`.
