@@ -546,3 +546,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - x5
+     - x3b's global route, trunks detail-routed alone with every other net's guides removed
+     - 56bc473
+     - detailed route of the trunks, 0 violations; 594 trunk violations in the rule report
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`

@@ -63,4 +63,15 @@ Run x4 then tried to keep the detailed router off the lower layers: it gave the 
      Metal3 beyond pin access: 1515.8 um
      TopMetal1 beyond pin access: 1307.0 um
 
-That rule was not kept. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. The figures of the release run are in :doc:`make_signoff`.
+That rule was not kept.
+
+Run x5 routed the trunks alone, with every other net's guides removed, on x3b's global route, so that Metal4 and Metal5 were empty. The router converged (798 violations, then 1, then 0) and still left 594 trunk violations:
+
+.. code-block:: text
+
+   clock trunks on Metal4/Metal5 at 0.4 um          239         594
+     Metal2 beyond pin access: 583.1 um
+     Metal3 beyond pin access: 1337.7 um
+     TopMetal1 beyond pin access: 1270.5 um
+
+So the detours are the detailed router's own choice and not a result of congestion: within a pin's gcell, where the guides hold Metal1 to Metal3, it runs a few um of Metal2 or Metal3 rather than climbing to Metal5, and it follows the TopMetal1 guides of the two trunks whose rule the global router dropped. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. The figures of the release run are in :doc:`make_signoff`.
