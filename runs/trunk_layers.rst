@@ -74,4 +74,4 @@ Run x5 routed the trunks alone, with every other net's guides removed, on x3b's 
      Metal3 beyond pin access: 1337.7 um
      TopMetal1 beyond pin access: 1270.5 um
 
-So the detours are the detailed router's own choice and not a result of congestion: within a pin's gcell, where the guides hold Metal1 to Metal3, it runs a few um of Metal2 or Metal3 rather than climbing to Metal5, and it follows the TopMetal1 guides of the two trunks whose rule the global router dropped. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. The figures of the release run are in :doc:`make_signoff`.
+So the detours are the detailed router's own choice and not a result of congestion: within a pin's gcell, where the guides hold Metal1 to Metal3, it runs a few um of Metal2 or Metal3 rather than climbing to Metal5, and it follows the TopMetal1 guides of the two trunks whose rule the global router dropped. Holding those trunks (guides removed, wires kept) while the other nets were routed did not converge either: the markers fell from 6,551 to 59 by the fourth iteration and stayed there, the held trunks' own spacing marks that the ECO also meets, and the run was stopped after the sixth. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. The figures of the release run are in :doc:`make_signoff`.
