@@ -43,8 +43,8 @@ Findings
    * - 6
      - The side channel beside the SRAM column could not carry the 460 to 590 north-south nets with the updater placed by the correlator, and the clock detour raised the insertion estimate to about 4.6 ns.
      - serious
-     - The updater and memory port sit in the SRAM pin channels, the correlator feeds the updater one shadow word per cycle, the north pins sit above the side channel, and the floorplan gives the channel's track budget.
-     - first global route of the partition (overflow per layer), first clock tree (insertion and skew)
+     - The updater and memory port sit in the SRAM pin channels, the correlator feeds the updater one shadow word per cycle, the north pins sit above the side channel, and the floorplan gives the channel's track budget. The clock pin faces the side channel on the east edge, where its mean distance to the clock sinks is within 3% of the least.
+     - first global route of the partition (overflow per layer), first clock tree (insertion and skew at four pin heights), the floorplan check's clock pin rule in CI, flat clock report of the release run
    * - 7
      - With a registered ready and a skid entry, a sample transferred just before a bank hold waited for the release, so its latency grew by the length of the hold.
      - serious
