@@ -28,16 +28,16 @@ proc edge_pitch {edge} {
 }
 
 # Put a pin on the die edge with its centre at the given distance along it
-proc place_edge_pin {name edge position layer} {
+proc place_edge_pin {name edge position layer {width 0.2}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set length 0.8
   switch $edge {
-    north { set location [list $position [expr {[$die yMax] / double($dbu) - $length / 2}]]; set size [list 0.2 $length] }
-    south { set location [list $position [expr {[$die yMin] / double($dbu) + $length / 2}]]; set size [list 0.2 $length] }
-    east  { set location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $position]; set size [list $length 0.2] }
-    west  { set location [list [expr {[$die xMin] / double($dbu) + $length / 2}] $position]; set size [list $length 0.2] }
+    north { set location [list $position [expr {[$die yMax] / double($dbu) - $length / 2}]]; set size [list $width $length] }
+    south { set location [list $position [expr {[$die yMin] / double($dbu) + $length / 2}]]; set size [list $width $length] }
+    east  { set location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $position]; set size [list $length $width] }
+    west  { set location [list [expr {[$die xMin] / double($dbu) + $length / 2}] $position]; set size [list $length $width] }
     default { error "No die edge $edge" }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size
@@ -115,7 +115,9 @@ proc place_clock_pins {edge names from to layer} {
       puts [format "%s already on %s at %.2f on the %s edge" $name $layer $position $edge]
       continue
     }
-    place_edge_pin $name $edge $position $layer
+    # As wide as the double-width trunk that enters the pin: in s8 the top's 0.4 um
+    # Metal5 beside a 0.2 um partition pin met the abstract's blockage (8 shorts)
+    place_edge_pin $name $edge $position $layer 0.4
     puts [format "%s on %s at %.2f on the %s edge" $name $layer $position $edge]
   }
 }
