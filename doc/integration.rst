@@ -161,7 +161,7 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 Measured figures
 ----------------
 
-The figures come from the last two whole sign-off runs, s6 and s7 (the run record Whole sign-off runs). Run s6 (31eca2e) signed off the partition, and its top missed setup. Run s7 (98792ba, the top on 66c0322) met timing at the top with two ECO rounds, but its partition ECO left two clock trunks open, so the partition failed sign-off and the flat checks of s7 ran with those 8 nets (two in each partition) unannotated. Replace these tables with the figures of a later run.
+The figures come from the release run s8 (``make signoff`` from a clean checkout of e83305e, the run record Whole sign-off runs). The partition gave SIGNOFF PASS. The top met setup, hold, DRC, LVS and IR drop, and its sign-off failed only on eight routing markers at the partitions' clock pins, with its mutant score and record open (the README lists each open item).
 
 .. list-table:: Clock and timing figures (ns, no derates for the clock rows)
    :header-rows: 1
@@ -173,56 +173,48 @@ The figures come from the last two whole sign-off runs, s6 and s7 (the run recor
      - Run
    * - both, flat
      - ``clk_core`` port to every flop and SRAM: min / mean / max, skew
-     - 3.056 / 3.384 / 3.576, 0.521
-     - 1.426 / 1.585 / 1.767, 0.341
-     - s7, clock report
+     - 3.051 / 3.332 / 3.728, 0.677
+     - 1.423 / 1.554 / 1.867, 0.444
+     - s8, clock report
    * - both, flat
      - ``clk_ctrl`` port to every flop: min / mean / max, skew
-     - 3.126 / 3.245 / 3.256, 0.130
-     - 1.340 / 1.393 / 1.401, 0.061
-     - s7, clock report
+     - 3.218 / 3.233 / 3.239, 0.021
+     - 1.401 / 1.408 / 1.411, 0.010
+     - s8, clock report
    * - both, flat
      - insertion over both clocks, skew
-     - 3.056 to 3.576, 0.521
-     - 1.340 to 1.767, 0.427
-     - s7, clock report
-   * - both, flat
-     - the same with every net annotated
-     - 2.967 to 3.476, 0.509
-     - 1.371 to 1.707, 0.337
-     - s6, clock report
+     - 3.051 to 3.728, 0.677
+     - 1.401 to 1.867, 0.466
+     - s8, clock report
    * - top
-     - ``clk_core`` port to the partitions' clock pins
-     - 1.576 to 1.614
-     - 0.751 to 0.773
-     - s7, computed (below)
+     - ``clk_core`` port to the partitions' clock pins (partitions 0 to 3)
+     - 1.574, 1.758, 1.555, 1.541
+     - 0.748, 0.931, 0.739, 0.732
+     - s8, computed (below)
    * - partition
-     - clock pin to its flops and SRAMs in the chip: min / mean / max, skew
-     - 1.479 / 1.74 / 1.960, 0.475
-     - 0.674 / 0.83 / 0.993, 0.316
-     - s6, computed (below)
+     - clock pin to its flops and SRAMs in the chip: min to max over the four
+     - 1.510 to 1.970
+     - 0.691 to 0.936
+     - s8, computed (below)
    * - partition
-     - alone, mean at its registers, pin driven by ``sg13g2_buf_4``
-     - 1.874
-     - 0.865
-     - s6, sign-off
+     - alone, mean at its registers, pin driven by ``sg13g2_buf_4``; skew
+     - 1.790, 0.329
+     - 0.804
+     - s8, sign-off
    * - top
      - worst setup and hold slack at sign-off
-     - setup +0.228
-     - hold +0.067
-     - s7, sign-off
+     - setup +0.200
+     - hold +0.063
+     - s8, sign-off
    * - partition
      - worst setup and hold slack at sign-off
-     - setup +0.199
-     - hold +0.054
-     - s6, sign-off
-   * - both, flat
-     - worst setup and hold slack, ``func``
-     - +0.136 and +0.198
-     - +2.587 and +0.065
-     - s7, flat timing
+     - setup +0.0045
+     - hold +0.062
+     - s8, sign-off
 
-No report gives the arrival at a partition's clock pin, so it was computed in OpenROAD on the top's routed database of the run with the Liberty of that corner (cells, the reciprocal SRAM and the partition's view), sign-off's extraction of the top and the functional SDC, with propagated clocks and no derates, as ``get_property [get_pins u_partition0/clk_core] arrival_max_rise`` for each partition. The partition's figures in the chip are the clock report's arrivals at each partition's sinks less that arrival.
+Partition 1's clock pin is reached 0.2 ns after the other three, because the Metal4 run of its driver net steps aside to a second track and back about every 50 um down the channel. The skew over both levels stays within the specification's 0.7 ns, with 0.023 ns to spare at the slow corner.
+
+No report gives the arrival at a partition's clock pin, so it was computed in OpenROAD on the top's routed database of the run with the Liberty of that corner (cells, the reciprocal SRAM and the partition's view), sign-off's extraction of the top and the functional SDC, with propagated clocks and no derates, as the latest rising arrival at ``u_partitionN/clk_core``. The partition's figures in the chip are the clock report's arrivals at each partition's sinks less that arrival.
 
 .. list-table:: Other figures
    :header-rows: 1
@@ -232,33 +224,29 @@ No report gives the arrival at a partition's clock pin, so it was computed in Op
      - Top
      - Run
    * - static IR drop, worst rail
-     - 0.096% (1.15 mV)
-     - 0.195% (2.33 mV)
-     - s6, sign-off
-   * - static IR drop, worst rail
-     - 0.10% (1.15 mV)
-     - 0.19% (2.33 mV)
-     - s7, sign-off
+     - 0.086% (1.03 mV)
+     - 0.194% (2.33 mV)
+     - s8, sign-off
    * - power on the workload
-     - 23.95 mW
-     - 145.81 mW, partitions included
-     - s6, sign-off
+     - 23.91 mW
+     - 143.51 mW, partitions included
+     - s8, sign-off
    * - TopMetal1 supply pin shapes, ``VDD`` and ``VSS``
      - 19 and 19
      - 155 and 161
-     - s7, sign-off IR drop
+     - s8, sign-off IR drop
    * - scan chains, flops
-     - 563, 560, 561, 561 (2,245)
-     - chains 0 to 15 as the partitions', 16 to 23 of 531, 530, 531, 530, 530, 531, 530, 530, chain 24 of 224 (13,447 over both levels)
-     - s7, scan shift check
+     - 562, 561, 563, 559 (2,245)
+     - chains 0 to 15 as the partitions', 16 to 23 of 535, 526, 531, 532, 528, 531, 530, 530, chain 24 of 224 (13,447 over both levels)
+     - s8, scan stitching and the scan shift check
    * - shapes on reserved tracks
      - 0
      - 0
-     - s6 and s7, rule report
+     - s8, rule report
    * - TopMetal2 and TopVia2 shapes
      - 0
      - 0
-     - s6 and s7, TopMetal2 check
+     - s8, TopMetal2 check
 
 What you must not change
 ------------------------

@@ -74,4 +74,40 @@ Run x5 routed the trunks alone, with every other net's guides removed, on x3b's 
      Metal3 beyond pin access: 1337.7 um
      TopMetal1 beyond pin access: 1270.5 um
 
-So the detours are the detailed router's own choice and not a result of congestion: within a pin's gcell, where the guides hold Metal1 to Metal3, it runs a few um of Metal2 or Metal3 rather than climbing to Metal5, and it follows the TopMetal1 guides of the two trunks whose rule the global router dropped. Holding those trunks (guides removed, wires kept) while the other nets were routed did not converge either: the markers fell from 6,551 to 59 by the fourth iteration and stayed there, the held trunks' own spacing marks that the ECO also meets, and the run was stopped after the sixth. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. The figures of the release run are in :doc:`make_signoff`.
+So the detours are the detailed router's own choice and not a result of congestion: within a pin's gcell, where the guides hold Metal1 to Metal3, it runs a few um of Metal2 or Metal3 rather than climbing to Metal5, and it follows the TopMetal1 guides of the two trunks whose rule the global router dropped. Holding those trunks (guides removed, wires kept) while the other nets were routed did not converge either: the markers fell from 6,551 to 59 by the fourth iteration and stayed there, the held trunks' own spacing marks that the ECO also meets, and the run was stopped after the sixth. The two TopMetal1 trunks and the detailed router's own detours are not fixed by these changes: the router has no layer range of its own for a net, and it takes Metal3 for short horizontal runs and track changes beside its guides. Release run s8 built both levels with these fixes. Its final layouts, read with the old 2 um pin access and with the via-stack definition of 1 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Trunks
+     - Violations, 2 um
+     - Violations, 1 um
+     - Metal2, Metal3, TopMetal1 beyond 1 um (um)
+   * - partition
+     - s7
+     - 239
+     - 641
+     - not read
+     - 424.7, 1,882.0, 406.6 (beyond 2 um)
+   * - partition
+     - s8
+     - 239
+     - 435
+     - 648
+     - 522.2, 2,171.9, 446.9
+   * - top
+     - s7
+     - 727
+     - 3,957
+     - not read
+     - 10,576.6, 15,075.2, 0 (beyond 2 um)
+   * - top
+     - s8
+     - 327
+     - 633
+     - 987
+     - 848.0, 2,537.6, 0
+
+Every trunk now has the double-width rule, the top's trunks are fewer by the dummy loads that are gone, and the top's lower-layer wire fell by about a factor of ten, mostly because the partition drivers' nets now run down the channels on Metal4 to a Metal5 pin instead of on Metal2. The partition kept its detours: the rule at zero needs a router that keeps a net's wire to its layers, or trunks drawn on Metal4 and Metal5 by script with their pin stacks, which the next round takes up. In s8 the Metal4 run of partition 1's driver net also stepped aside to a second track and back about every 50 um down the channel, over 19 short loops through Metal3 and Metal5 of four vias each, which made its pin 0.2 ns later than the other three (1.758 ns against 1.541 to 1.574 ns at the slow corner, slew 0.555 ns against 0.17 ns). No wire or via of another net lies at those points in the final database, and the cause was not found.
