@@ -558,3 +558,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - s8 (partition)
+     - partition of ``make signoff`` (clean clone of e83305e)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF FAIL on the record alone (setup moved), then SIGNOFF PASS with the slack figures renewed
+     - +0.0045
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 343,283
+     - 55.5%
+     - :doc:`make_signoff`
+   * - s8 (top)
+     - top of ``make signoff`` on s8's partition views, two ECO rounds
+     - 56bc473
+     - GDS, whole sign-off: SIGNOFF FAIL on 8 routing markers at the partitions' clock pins; mutants and record open; DRC, LVS, slack, IR drop pass
+     - +0.200
+     - 0.000
+     - +0.063 (fast)
+     - 0
+     - 8 (sign-off routing), 0 (the kit's DRC deck)
+     - 666,460
+     - 86.9% (partitions counted as macros)
+     - :doc:`make_signoff`

@@ -1,0 +1,90 @@
+Gastropod-RFI manufacturability rule report
+===========================================
+
+The fab's yield review adds three rules to the kit's own (the Gastropod-RFI specification, section Manufacturability rules). The flow applies them from its setup scripts at both levels, and ``scripts/rule_report.py`` measures them on the final layout of each level. This report gives the figures of the release run s8 (``make signoff`` from a clean checkout of e83305e, ``make rule-report``), with the clock insertion delay and skew measured through both levels in the same run.
+
+The rules and how they are measured
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How the flow applies it
+     - How the report measures it
+   * - Clock trunks above the leaf level run on Metal4 or Metal5 only, at double width
+     - A non-default rule of 0.4 um width and 0.42 um spacing on Metal4 and Metal5 for every trunk, the clock port nets included, and the global router's clock layer range of Metal4 to Metal5
+     - The tree is traced from ``clk_core`` and ``clk_ctrl`` through buffers, inverters, delay cells and clock gates. A net that feeds one of them, or a partition's clock pin, is a trunk. Each trunk must carry the rule, be routed, have every Metal4 and Metal5 wire at least 0.4 um wide, and have no wire on another layer except its via stack at a pin: pieces that lie within 1 um of one of the net's pins
+   * - Scan flops, clock gates and cells with five or more signal pins get one site of padding on each side
+     - Placement padding of one site on those masters before every legalization
+     - Every such cell has at least one site (0.48 um) to the next cell on each side in its row. Fill, decap and tap cells count as free space
+   * - One track in five on Metal4 and Metal5 is reserved across the block for the chip's test and reset routing
+     - Routing obstructions 0.2 um wide on Metal4 at x = 0.96 + 2.4k um and on Metal5 at y = 0.84 + 2.1k um, and no supply strap on those tracks
+     - No signal wire, via, supply wire or block pin on Metal4 or Metal5 overlaps a reserved track. Over an SRAM, Metal4 is the macro's own and is counted apart
+
+The via stack is limited to 1 um because its cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing. Any piece below Metal4 that reaches farther from the pin is routing.
+
+Results of run s8
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Partition: checked, violations
+     - Top: checked, violations
+   * - Clock trunks
+     - 239 trunks, 648
+     - 327 trunks, 987
+   * - Padding
+     - 2,571 cells, 0
+     - 6,509 cells, 0
+   * - Reserved tracks
+     - 51,425 shapes, 0
+     - 58,085 shapes, 0
+
+The clock trunk rule is not met at either level. Every trunk carries the double-width rule and every Metal4 and Metal5 wire of a trunk is 0.4 um wide, but the detailed router runs pieces of trunks on lower layers beside their pins and their guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Via stack within 1 um of pins (um)
+     - Metal2 beyond it (um)
+     - Metal3 beyond it (um)
+     - TopMetal1 (um)
+   * - Partition
+     - 307.4
+     - 522.2
+     - 2,171.9
+     - 446.9
+   * - Top
+     - 462.6
+     - 848.0
+     - 2,537.6
+     - 0
+
+Most pieces are short: after the partition's detailed route, 282 of the 644 pieces beyond the stack were under 2 um and 353 from 2 to 20 um, and two trunks whose rule the global router dropped to clear congestion (``clknet_1_0_1_clk_core`` and ``clknet_1_1_1_clk_core``, 653 um and 428 um) carry a third of the partition's length. The causes, the fixes made and the attempts that did not close the rule are in the run record on clock trunk layers (``runs/trunk_layers.rst``). The rule stands open in ``signoff/pending``.
+
+Clock insertion delay and skew
+------------------------------
+
+Measured from each clock port to every flop and SRAM clock pin of both levels, flat, with sign-off's extraction of each level (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: insertion, skew (ns)
+     - Fast: insertion, skew (ns)
+   * - ``clk_core`` (13,240 sinks)
+     - 3.051 to 3.728, 0.677
+     - 1.423 to 1.867, 0.444
+   * - ``clk_ctrl`` (224 sinks)
+     - 3.218 to 3.239, 0.021
+     - 1.401 to 1.411, 0.010
+   * - both clocks
+     - 3.051 to 3.728, 0.677
+     - 1.401 to 1.867, 0.466
+
+Both are within the specification's limits of 5.1 ns of insertion and 0.7 ns of skew. The latest sinks are those of partition 1, whose clock pin is reached 0.2 ns after the other partitions' in this run.
