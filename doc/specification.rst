@@ -291,7 +291,7 @@ A partition's area is its standard-cell area at the first placement plus its fou
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze (commit 56bc473). At ``LANES`` = 1 the partition's standard cells take about 300,000 um2 at the first placement, so its area is (300,000 + 4 x 150,102) / 0.52 = 1,731,500 um2. It is 1032 um wide, which leaves a side channel of 233 um beside the 784.48 um SRAM column, and 1677.9 um tall (1,731,593 um2). The first placement of the partition came out at 52.3% utilization.
+The outline is fixed at RTL freeze (commit 56bc473). At ``LANES`` = 1 the partition's standard cells take about 300,000 um2 at the first placement, so its area is (300,000 + 4 x 150,102) / 0.52 = 1,731,500 um2. It is 1032 um wide, which leaves a side channel of 233 um beside the 784.48 um SRAM column, and 1677.9 um tall (1,731,593 um2). The first placement of the partition came out at 52.3% utilization. The partition was planned at about 16,000 cells and synthesizes to 16,103 at ``LANES`` = 1. The top was planned at about 14,000 cells of its own; at RTL freeze its plan was corrected to about 41,000 (40,717 synthesized), most of them in the visibility corrector's multipliers and pipeline, which its place in the north strip holds.
 
 Four partitions with 24 um channels between them and 12 um margins need 4 x 1032 + 3 x 24 + 2 x 12 = 4224 um of width. The 2:1 rule then gives a height of 2112 um, so the die is 4224 x 2112 um, and ``die_area_um2`` is 8,921,088. The partitions' origins lie at y = 21 um, which leaves a north strip of 413.1 um for the top's logic and its SRAM. Both sides of the partition and its origins are multiples of five track pitches (2.4 um across, 2.1 um up), so the reserved Metal4 and Metal5 tracks of the two levels line up.
 

@@ -309,3 +309,41 @@ The top's sign-off (04:47 to 05:39, the kit's DRC deck taking 2935 s) failed on 
             wire_length_um=3.024e+06 drc_violations=0
 
 The eight markers lie two at each partition's clock pin, 0.1 um above and below it. The partition's clock pin is 0.2 um wide, and the top's driver net enters it with the double-width Metal5 of the clock rule (0.4 um), which overlaps the Metal5 blockage that the partition's abstract draws beside the pin. The top's DRC and LVS take the partition as a black box that its own sign-off passed, so they did not judge that overlap. In the partition's own database the clock net's wire at the pin is itself 0.4 um of Metal5 (y 755.38 to 755.78 um, up to x = 1031.6 um), and no other Metal5 lies within 2 um of the pin, so in the assembled layout the two wires of the one net coincide. The flow now draws clock pins 0.4 um wide (9ce7dff), which no whole run has built yet, and the markers stand in ``signoff/pending``.
+
+The project's own checks ran on s8's layouts as the last part of ``make signoff``:
+
+.. code-block:: text
+
+   SUMMARY func slow: setup WNS 0.005 TNS 0.000 (0 endpoints), hold WNS 0.156 TNS 0.000 (0 endpoints)
+   SUMMARY func fast: setup WNS 2.716 TNS 0.000 (0 endpoints), hold WNS 0.050 TNS 0.000 (0 endpoints)
+   SUMMARY shift slow: setup WNS 4.568 ..., hold WNS 0.156 ...
+   SUMMARY shift fast: setup WNS 7.037 ..., hold WNS 0.050 ...
+   BOTH slow: sinks 13464, insertion 3.051 to 3.728 ns, skew 0.677 ns
+   BOTH fast: sinks 13464, insertion 1.401 to 1.867 ns, skew 0.466 ns
+   rfi_partition: clock trunks 648 violations, padding 0, reserved tracks 0
+   gastropod_rfi: clock trunks 987 violations, padding 0, reserved tracks 0
+   PASS: TopMetal2 (both levels)
+   PASS: scan shift through 4 chains of rfi_partition
+   PASS: scan shift through 25 chains of gastropod_rfi
+   XCHECK PASS
+
+The whole run took 2 h 23 min. Its last lines read the partition's report as it stood then, which was that of the second sign-off:
+
+.. code-block:: text
+
+   rfi_partition: SIGNOFF PASS
+   gastropod_rfi: SIGNOFF FAIL
+
+``make handoff`` on the same build then wrote every view of both levels and passed its check ("PASS: hand-off views of both levels").
+
+.. list-table:: What s8 gave
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - Partition
+     - GDS, ECO; SIGNOFF FAIL on the record alone, then SIGNOFF PASS on the same layout with the slack figures renewed
+   * - Top
+     - GDS after two ECO rounds; SIGNOFF FAIL on 8 routing markers at the partitions' clock pins; slack, electrical, DRC, LVS, IR drop, power, clocks and levels pass; mutants and record open
+   * - Own checks
+     - all ran; flat timing, clock report, TopMetal2, scan shift and the four-state simulation pass; the rule report fails on the clock trunk rule at both levels
