@@ -320,8 +320,14 @@ The project's own checks ran on s8's layouts as the last part of ``make signoff`
    SUMMARY shift fast: setup WNS 7.037 ..., hold WNS 0.050 ...
    BOTH slow: sinks 13464, insertion 3.051 to 3.728 ns, skew 0.677 ns
    BOTH fast: sinks 13464, insertion 1.401 to 1.867 ns, skew 0.466 ns
-   rfi_partition: clock trunks 648 violations, padding 0, reserved tracks 0
-   gastropod_rfi: clock trunks 987 violations, padding 0, reserved tracks 0
+   Manufacturability rules of rfi_partition
+   clock trunks on Metal4/Metal5 at 0.4 um          239         648
+   one free site beside padded cells               2571           0
+   reserved Metal4/Metal5 tracks free             51425           0
+   Manufacturability rules of gastropod_rfi
+   clock trunks on Metal4/Metal5 at 0.4 um          327         987
+   one free site beside padded cells               6509           0
+   reserved Metal4/Metal5 tracks free             58085           0
    PASS: TopMetal2 (both levels)
    PASS: scan shift through 4 chains of rfi_partition
    PASS: scan shift through 25 chains of gastropod_rfi
