@@ -110,4 +110,4 @@ So the detours are the detailed router's own choice and not a result of congesti
      - 987
      - 848.0, 2,537.6, 0
 
-Every trunk now has the double-width rule, the top's trunks are fewer by the dummy loads that are gone, and the top's lower-layer wire fell by about a factor of ten, mostly because the partition drivers' nets now run down the channels on Metal4 to a Metal5 pin instead of on Metal2. The partition kept its detours: the rule at zero needs a router that keeps a net's wire to its layers, or trunks drawn on Metal4 and Metal5 by script with their pin stacks, which the next round takes up. In s8 the Metal4 run of partition 1's driver net also stepped aside to a second track and back about every 50 um down the channel, over 19 short loops through Metal3 and Metal5 of four vias each, which made its pin 0.2 ns later than the other three (1.758 ns against 1.541 to 1.574 ns at the slow corner, slew 0.555 ns against 0.17 ns). No wire or via of another net lies at those points in the final database, and the cause was not found.
+Every trunk now has the double-width rule, the top's trunks are fewer by the dummy loads that are gone, and the top's lower-layer wire fell by about a factor of ten, mostly because the partition drivers' nets now run down the channels on Metal4 to a Metal5 pin instead of on Metal2. The partition kept its detours: the rule at zero needs a router that keeps a net's wire to its layers, or trunks drawn on Metal4 and Metal5 by script with their pin stacks, which the next round takes up. In s8 the Metal4 run of partition 1's driver net also stepped aside to a second track and back about every 50 um down the channel, over 19 short loops through Metal3 and Metal5 of four vias each, which made its pin 0.2 ns later than the other three (1.758 ns against 1.541 to 1.574 ns at the slow corner, slew 0.555 ns against 0.17 ns). No wire or via of another net lies at those points in the final database. The steps fall every seven gcells (50.4 um, at y = 792.0 + 50.4k um within a few tenths of a um), which points at the detailed router's own partitioning of the die rather than at the layout, but the cause was not found.
