@@ -353,3 +353,16 @@ The whole run took 2 h 23 min. Its last lines read the partition's report as it 
      - GDS after two ECO rounds; SIGNOFF FAIL on 8 routing markers at the partitions' clock pins; slack, electrical, DRC, LVS, IR drop, power, clocks and levels pass; mutants and record open
    * - Own checks
      - all ran; flat timing, clock report, TopMetal2, scan shift and the four-state simulation pass; the rule report fails on the clock trunk rule at both levels
+
+Run s9
+------
+
+Run s9 started from a clean clone of 1ca4509 (``make signoff VARIANT=s9 NUM_CORES=8 SIGNOFF_JOBS=6``, 05:47), which adds the 0.4 um clock pins of 9ce7dff to s8's flow, so that the top's double-width clock wire meets a pin of its own width at each partition. The partition's layout came out the same as s8's but for its clock pin (the same figures to the last digit, 1,211,235.73 um of wire), and its sign-off in ``make signoff`` passed whole, the record included:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rfi_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   figures: setup_slack_ns=0.004518 hold_slack_ns=0.061683 power_mw=23.91 ir_drop_pct=0.086
+
+The top's build began at 06:23 and had not reached its sign-off when this record was written.
