@@ -365,4 +365,13 @@ Run s9 started from a clean clone of 1ca4509 (``make signoff VARIANT=s9 NUM_CORE
    SIGNOFF PASS rfi_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    figures: setup_slack_ns=0.004518 hold_slack_ns=0.061683 power_mw=23.91 ir_drop_pct=0.086
 
-The top's build began at 06:23 and had not reached its sign-off when this record was written.
+The top was built by 07:18, and both ECO rounds changed no held trunk. Its sign-off found no routing marker: the only failing item of the routing check was the pending row of s8's eight markers, which the clone still carried.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 132 s
+   PASS  electrical   19 of 19 items passed, 131 s
+   FAIL  routing      6 of 7 items passed, 384 s
+         fail pending/rules/Short/Metal5: nothing fails under the pending row gastropod_rfi:routing:rules/Short/Metal5: remove the row
+
+The row was removed. The top's DRC, LVS, mutants and the own checks of s9 were still running when this record was written, so s9's top verdict is not in it.
