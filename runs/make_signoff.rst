@@ -374,4 +374,28 @@ The top was built by 07:18, and both ECO rounds changed no held trunk. Its sign-
    FAIL  routing      6 of 7 items passed, 384 s
          fail pending/rules/Short/Metal5: nothing fails under the pending row gastropod_rfi:routing:rules/Short/Metal5: remove the row
 
-The row was removed. The top's DRC, LVS, mutants and the own checks of s9 were still running when this record was written, so s9's top verdict is not in it.
+The row was removed (0a4a470). The session that ran s9 ended before the top's DRC, LVS, mutants and the own checks finished, and those runs stopped with it. In the next session the same clone, moved to 0a4a470 (which changes no input of either level: run records, README and the removed pending row), ran ``make signoff-top signoff-own VARIANT=s9`` on s9's layouts, which the input digests kept (07:49 to 08:48):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1393 s
+   PASS  drc          3 of 3 items passed, 2937 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN gastropod_rfi (not signed off): 28 passed; open: mutants, record; not applicable: lock, frozen, rebuilt, faults
+
+Every other check passed (routing, LVS, slack, electrical, clocks, IR drop, power among them), with setup +0.200 ns, hold +0.063 ns at the fast corner, 143.51 mW, IR drop 0.194% and 3,024,184.73 um of wire, as in s8. The own checks on the same layouts:
+
+.. code-block:: text
+
+   SUMMARY func slow: setup WNS 0.005 TNS 0.000 (0 endpoints), hold WNS 0.156 TNS 0.000 (0 endpoints)
+   SUMMARY func fast: setup WNS 2.716 TNS 0.000 (0 endpoints), hold WNS 0.050 TNS 0.000 (0 endpoints)
+   BOTH slow: sinks 13464, insertion 3.051 to 3.728 ns, skew 0.677 ns
+   BOTH fast: sinks 13464, insertion 1.401 to 1.867 ns, skew 0.466 ns
+   clock trunks on Metal4/Metal5 at 0.4 um          239         648   (partition)
+   clock trunks on Metal4/Metal5 at 0.4 um          327         987   (top)
+   PASS: scan shift through 25 chains of gastropod_rfi
+   xcheck: passed
+
+Flat timing, clock insertion and skew, TopMetal2, scan shift and the four-state check passed; the rule report failed on the trunks alone (padding and reserved tracks 0 at both levels), as in s8. s9 is the top's first run in which no check failed, so its row was recorded from it: ``signoff run signoff/gastropod_rfi.toml -D variant=s9 -D partition=s9 --record --only bench,structure,design,size,placement,exceptions,constrained,parasitics,slack,power,routing`` wrote 17 figures to ``runs/signoff.csv`` (9abc007), and the pending record row was removed. The same checks run again with the record check (``--only ...,record``, own ``--out``) then gave ``PASS  record  18 of 18 items passed``. So on s9's layouts the top's only open item is the mutant row; no whole sign-off run of the top has been made since the row was recorded.
