@@ -25,7 +25,7 @@ partition-grt:
 	$(call ORFS,rfi_partition) grt
 
 partition-route:
-	$(call ORFS,rfi_partition) route
+	$(call ROUTE,rfi_partition)
 
 partition-final:
 	$(call ORFS,rfi_partition) finish
