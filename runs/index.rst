@@ -558,6 +558,78 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - x6
+     - s9's partition global route, trunks alone, lower-layer guides only at the pins on a 1.44 um gcell grid
+     - 56bc473
+     - detailed route of the trunks, 0 violations; 745 trunk violations in the rule report
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x7b
+     - s9's partition global route, trunks alone, Metal2/Metal3 obstructed but at 1 um windows round the trunk pins, TopMetal obstructed
+     - 56bc473
+     - detailed route of the trunks, 101 violations after 10 iterations; 86 trunk violations
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x8, x8b, x8c
+     - as x7, in two phases by tree depth in one session (window 1 um, then 1.2 um; x8c with holes for the first phase's wires)
+     - 56bc473
+     - first phase 48 (x8, 12 iterations), 30 (x8b, 12) and 32 (x8c, 10) router violations; second phase did not converge (about 1,500): the router kept the first phase's obstructions
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x10
+     - as x8c, each phase a session of its own, the other nets routed round held trunks
+     - 56bc473
+     - detailed route stopped at 152 violations (held trunks' own)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x11
+     - x10's two phases, then every trunk's guides given back before the other nets were routed
+     - 56bc473
+     - detailed route, 0 violations; 225 trunk violations in the rule report (Metal2 455.0 um, Metal3 1,212.5 um)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - x12
+     - s9's partition global route, ``flow/common/trunk_route.tcl`` (78d8985) and the flow's route step
+     - 56bc473
+     - detailed route with an antenna round, 0 violations; 235 trunk violations in the rule report (Metal2 487.7 um, Metal3 1,538.9 um)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
      - 56bc473

@@ -111,3 +111,23 @@ So the detours are the detailed router's own choice and not a result of congesti
      - 848.0, 2,537.6, 0
 
 Every trunk now has the double-width rule, the top's trunks are fewer by the dummy loads that are gone, and the top's lower-layer wire fell by about a factor of ten, mostly because the partition drivers' nets now run down the channels on Metal4 to a Metal5 pin instead of on Metal2. The partition kept its detours: the rule at zero needs a router that keeps a net's wire to its layers, or trunks drawn on Metal4 and Metal5 by script with their pin stacks, which the next round takes up. In s8 the Metal4 run of partition 1's driver net also stepped aside to a second track and back about every 50 um down the channel, over 19 short loops through Metal3 and Metal5 of four vias each, which made its pin 0.2 ns later than the other three (1.758 ns against 1.541 to 1.574 ns at the slow corner, slew 0.555 ns against 0.17 ns). No wire or via of another net lies at those points in the final database. The steps fall every seven gcells (50.4 um, at y = 792.0 + 50.4k um within a few tenths of a um), which points at the detailed router's own partitioning of the die rather than at the layout, but the cause was not found.
+
+Trunks routed first, with the lower layers blocked
+--------------------------------------------------
+
+Runs x6 to x11 started from the partition's global route of run s9 (``5_1_grt.odb``, the flow of s8 and s9) and looked for a way to keep the detailed router on Metal4 and Metal5. The rule report was read on each result with ``--examples 3000``.
+
+* **x6, guides only at the pins on a fine gcell grid.** The trunks alone, every lower-layer guide replaced by Metal4 and Metal5 except a box round each pin, on a gcell grid of 1.44 um so that those boxes stay small. The router ignored the guides where it liked: 745 violations (Metal2 838.7 um, Metal3 2,718.9 um), ``clk_core`` running 30 um at a time on Metal3 with no Metal3 guide near it. Guides do not bind the router's layer.
+* **x7, obstructions.** The trunks alone, with Metal2 and Metal3 covered by routing obstructions everywhere but in a window of 1 um round each trunk pin, and TopMetal1 and TopMetal2 covered whole. After ten iterations (x7b) the rule report fell to 86 violations (Metal2 67.3 um, Metal3 83.5 um). Most of what was left ran inside two joined windows: the input pin of a tree buffer and its own output pin, a few tenths of a um apart, belong to a net and its child, and the parent net ran from one window into the other. The net whose rule the global router had dropped tried to cross the SRAM column upward on Metal4 over the macros and the straps (27 shorts), since its TopMetal1 guide had become a Metal4 and Metal5 guide of the same box.
+* **x8, two phases by depth.** The trunks of even depth from the clock port first, then those of odd depth, each phase with only its own nets' windows open, and a TopMetal1 guide that runs up across the SRAMs led round their column on the first gcell column east of them. The first phase ended at 48 markers after 12 iterations (30 with a window of 1.2 um, x8b; 32 after 10 iterations, x8c and x10), most of them a via's Metal4 pad beside a reserved track. The second phase did not converge (1,500 markers), because the router reads the database once a session and did not see the second phase's obstructions, only the first phase's (x8c, where the first phase's wires also kept holes in the second phase's obstructions). Each phase then became a session of its own (x9, x10).
+* **x10, the other nets around held trunks.** With both phases in their own sessions and every trunk held (no guides) while the stage's detailed route ran, the router stopped at 152 markers: trunks' Metal4 pads beside reserved tracks and trunk-to-trunk spacing left by the phases, which a held net cannot mend, and a few signal nets beside them. The stage script's check that global routes exist also fails when a routed net has no guides.
+* **x11, the guides given back.** The same phases, then every trunk given its global-route guides back (lower-layer and TopMetal boxes also on Metal4 and Metal5) before the other nets were routed. The router kept most of the trunk wire, mended what the phases had left, and ended with 0 violations after four iterations:
+
+.. code-block:: text
+
+   clock trunks on Metal4/Metal5 at 0.4 um          239         225
+     pin access below Metal4: 492.1 um, each piece within 1.0 um of a pin
+     Metal2 beyond pin access: 455.0 um
+     Metal3 beyond pin access: 1212.5 um
+
+73 of the 239 trunks keep some lower-layer wire, and none has TopMetal1. x11's flow went into ``flow/common/trunk_route.tcl`` (78d8985), run between global and detailed route at both levels. x12 ran that script and then the flow's own route step on the same global route: the router reached 0 violations after 21 iterations, its antenna round (12 antennas) routed clean again, and the rule report on ``5_2_route.odb`` read 235 violations (Metal2 487.7 um, Metal3 1,538.9 um) on 76 trunks. 48 of those 76 are nets that the phases had left with a marker the router could only mend on the lower layers (a via's Metal4 pad beside a reserved track, or two trunks' pads side by side at a buffer's input and output); the other 28 were moved by the router while it routed the other nets. Run s10 builds both levels with this flow.
