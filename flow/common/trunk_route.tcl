@@ -187,17 +187,27 @@ if {$trunk_phase == 0} {
   error "Trunk phase 1 needs the database of phase 0"
 }
 
+# The clock port nets are left to the stage's detailed route: given a port net
+# routed, the router wrote the top's clk_ctrl from its west-edge pin back in pieces
+# and stopped with DRT-0206 (t12), as it did in the ECO (flow README)
 set trunk_depth [trunk_depths $trunk_block]
 set trunk_names {}
+set trunk_ports 0
 foreach net [$trunk_block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] eq "clock_double_width"} {
     if {![dict exists $trunk_depth [$net getName]]} {
       error "Trunk [$net getName] is not reached from a clock port"
     }
+    if {[llength [$net getBTerms]]} {
+      dict unset trunk_depth [$net getName]
+      incr trunk_ports
+      continue
+    }
     lappend trunk_names [$net getName]
   }
 }
+puts "Trunks: [llength $trunk_names], and $trunk_ports clock port nets left to the detailed route"
 
 # The trunks' own global-route guides, kept in a file by phase 0 for both phases
 set trunk_file $::env(RESULTS_DIR)/5_1_trunk_guides.txt
