@@ -630,6 +630,30 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - t12
+     - s9's top global route, ``flow/common/trunk_route.tcl`` of 78d8985 and the flow's route step
+     - 56bc473
+     - stopped with DRT-0206: the pre-routed port net ``clk_ctrl`` written back in pieces
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - t13
+     - as t12 with the port nets left to the detailed route (0913a28)
+     - 56bc473
+     - detailed route with an antenna round, 0 violations; 420 trunk violations in the rule report (Metal2 819.6 um, Metal3 1,888.1 um), against 991 on s9's route stage
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
      - 56bc473

@@ -130,4 +130,4 @@ Runs x6 to x11 started from the partition's global route of run s9 (``5_1_grt.od
      Metal2 beyond pin access: 455.0 um
      Metal3 beyond pin access: 1212.5 um
 
-73 of the 239 trunks keep some lower-layer wire, and none has TopMetal1. x11's flow went into ``flow/common/trunk_route.tcl`` (78d8985), run between global and detailed route at both levels. x12 ran that script and then the flow's own route step on the same global route: the router reached 0 violations after 21 iterations, its antenna round (12 antennas) routed clean again, and the rule report on ``5_2_route.odb`` read 235 violations (Metal2 487.7 um, Metal3 1,538.9 um) on 76 trunks. 48 of those 76 are nets that the phases had left with a marker the router could only mend on the lower layers (a via's Metal4 pad beside a reserved track, or two trunks' pads side by side at a buffer's input and output); the other 28 were moved by the router while it routed the other nets. Run s10 builds both levels with this flow.
+73 of the 239 trunks keep some lower-layer wire, and none has TopMetal1. x11's flow went into ``flow/common/trunk_route.tcl`` (78d8985), run between global and detailed route at both levels. x12 ran that script and then the flow's own route step on the same global route: the router reached 0 violations after 21 iterations, its antenna round (12 antennas) routed clean again, and the rule report on ``5_2_route.odb`` read 235 violations (Metal2 487.7 um, Metal3 1,538.9 um) on 76 trunks. 48 of those 76 are nets that the phases had left with a marker the router could only mend on the lower layers (a via's Metal4 pad beside a reserved track, or two trunks' pads side by side at a buffer's input and output); the other 28 were moved by the router while it routed the other nets. At the top (s9's global route), the same script and route step stopped with ``DRT-0206`` (t12): the router had written the pre-routed port net ``clk_ctrl`` from its west-edge pin back in pieces, as it did to the port nets in the ECO, so the port nets were left out of the phases and are routed by the stage's detailed route from their own guides (0913a28). With that, the top's route step (t13) reached 0 violations after four iterations and its antenna round routed clean again; the rule report on its ``5_2_route.odb`` read 420 violations (Metal2 819.6 um, Metal3 1,888.1 um) on 118 of 327 trunks, against 991 on s9's ``5_2_route.odb``. Run s10 builds both levels with this flow.
