@@ -13,17 +13,6 @@ LOGS = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(VARIANT)
 VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
 VIEW_STAGE ?= 3_place
 
-# Detailed route: global route, the clock trunks first in two sessions of their own
-# (flow/common/trunk_route.tcl), then the stage's detailed route and fill
-define ROUTE
-	$(call ORFS,$(1)) grt
-	for phase in 0 1; do \
-	  RFI_TRUNK_PHASE=$$phase $(call ORFS,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/trunk_route.tcl \
-	    RUN_LOG_NAME_STEM=5_1_trunks_$$phase || exit 1; \
-	done
-	$(call ORFS,$(1)) route
-endef
-
 # Unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies
 STAGE_ODB ?= 3_3_place_gp
 define CI_CHECK

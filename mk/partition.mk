@@ -25,7 +25,7 @@ partition-grt:
 	$(call ORFS,rfi_partition) grt
 
 partition-route:
-	$(call ROUTE,rfi_partition)
+	$(call ORFS,rfi_partition) route
 
 partition-final:
 	$(call ORFS,rfi_partition) finish

@@ -28,7 +28,7 @@ top-grt:
 	$(call ORFS,gastropod_rfi) grt
 
 top-route:
-	$(call ROUTE,gastropod_rfi)
+	$(call ORFS,gastropod_rfi) route
 
 top-final:
 	$(call ORFS,gastropod_rfi) finish
