@@ -609,7 +609,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - x11
      - x10's two phases, then every trunk's guides given back before the other nets were routed
      - 56bc473
-     - detailed route, 0 violations; 225 trunk violations in the rule report (Metal2 455.0 um, Metal3 1,212.5 um)
+     - detailed route, 0 router violations (connectivity not checked); 225 trunk violations in the rule report (Metal2 455.0 um, Metal3 1,212.5 um)
      - not recorded
      - not recorded
      - not recorded
@@ -621,7 +621,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - x12
      - s9's partition global route, ``flow/common/trunk_route.tcl`` (78d8985) and the flow's route step
      - 56bc473
-     - detailed route with an antenna round, 0 violations; 235 trunk violations in the rule report (Metal2 487.7 um, Metal3 1,538.9 um)
+     - detailed route with an antenna round, 0 router violations (connectivity not checked); 235 trunk violations in the rule report (Metal2 487.7 um, Metal3 1,538.9 um)
      - not recorded
      - not recorded
      - not recorded
@@ -645,7 +645,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - t13
      - as t12 with the port nets left to the detailed route (0913a28)
      - 56bc473
-     - detailed route with an antenna round, 0 violations; 420 trunk violations in the rule report (Metal2 819.6 um, Metal3 1,888.1 um), against 991 on s9's route stage
+     - detailed route with an antenna round, 0 router violations (connectivity not checked); 420 trunk violations in the rule report (Metal2 819.6 um, Metal3 1,888.1 um), against 991 on s9's route stage
      - not recorded
      - not recorded
      - not recorded
@@ -653,6 +653,18 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - not recorded
+     - :doc:`trunk_layers`
+   * - s10 (partition)
+     - partition of ``make signoff`` (clean clone of 0913a28, with the trunk stage)
+     - 56bc473
+     - GDS, ECO, sign-off: SIGNOFF FAIL on routing (35 trunks open, 71 Metal4/Metal5 pieces under the minimum area), LVS (the same opens) and DRC; 263 trunk violations in the rule report; the run stopped before the top's detailed route and the stage was taken out
+     - +0.129
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 71 (sign-off routing and the kit's DRC deck, minimum area)
+     - 346,901
+     - 55.7%
      - :doc:`trunk_layers`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
@@ -675,6 +687,30 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - +0.063 (fast)
      - 0
      - 8 (sign-off routing), 0 (the kit's DRC deck)
+     - 666,460
+     - 86.9% (partitions counted as macros)
+     - :doc:`make_signoff`
+   * - s9 (partition)
+     - partition of ``make signoff`` (clean clone of 1ca4509, 0.4 um clock pins)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF PASS, the record included; s8's figures to the last digit
+     - +0.0045
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 343,283
+     - 55.5%
+     - :doc:`make_signoff`
+   * - s9 (top)
+     - top of ``make signoff`` on s9's partition views, two ECO rounds; its sign-off finished in the next session on the same clone at 0a4a470 (no input changed)
+     - 56bc473
+     - GDS, whole sign-off: SIGNOFF OPEN on mutants and record, then the top's row recorded; no routing marker; DRC 0 in 2937 s; LVS, slack, IR drop pass
+     - +0.200
+     - 0.000
+     - +0.063 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
      - 666,460
      - 86.9% (partitions counted as macros)
      - :doc:`make_signoff`

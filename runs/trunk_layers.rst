@@ -121,7 +121,7 @@ Runs x6 to x11 started from the partition's global route of run s9 (``5_1_grt.od
 * **x7, obstructions.** The trunks alone, with Metal2 and Metal3 covered by routing obstructions everywhere but in a window of 1 um round each trunk pin, and TopMetal1 and TopMetal2 covered whole. After ten iterations (x7b) the rule report fell to 86 violations (Metal2 67.3 um, Metal3 83.5 um). Most of what was left ran inside two joined windows: the input pin of a tree buffer and its own output pin, a few tenths of a um apart, belong to a net and its child, and the parent net ran from one window into the other. The net whose rule the global router had dropped tried to cross the SRAM column upward on Metal4 over the macros and the straps (27 shorts), since its TopMetal1 guide had become a Metal4 and Metal5 guide of the same box.
 * **x8, two phases by depth.** The trunks of even depth from the clock port first, then those of odd depth, each phase with only its own nets' windows open, and a TopMetal1 guide that runs up across the SRAMs led round their column on the first gcell column east of them. The first phase ended at 48 markers after 12 iterations (30 with a window of 1.2 um, x8b; 32 after 10 iterations, x8c and x10), most of them a via's Metal4 pad beside a reserved track. The second phase did not converge (1,500 markers), because the router reads the database once a session and did not see the second phase's obstructions, only the first phase's (x8c, where the first phase's wires also kept holes in the second phase's obstructions). Each phase then became a session of its own (x9, x10).
 * **x10, the other nets around held trunks.** With both phases in their own sessions and every trunk held (no guides) while the stage's detailed route ran, the router stopped at 152 markers: trunks' Metal4 pads beside reserved tracks and trunk-to-trunk spacing left by the phases, which a held net cannot mend, and a few signal nets beside them. The stage script's check that global routes exist also fails when a routed net has no guides.
-* **x11, the guides given back.** The same phases, then every trunk given its global-route guides back (lower-layer and TopMetal boxes also on Metal4 and Metal5) before the other nets were routed. The router kept most of the trunk wire, mended what the phases had left, and ended with 0 violations after four iterations:
+* **x11, the guides given back.** The same phases, then every trunk given its global-route guides back (lower-layer and TopMetal boxes also on Metal4 and Metal5) before the other nets were routed. The router kept most of the trunk wire, mended what the phases had left, and ended with 0 violations of its own after four iterations (whether every trunk was still connected was not checked on x11, nor on x12 and t13 below):
 
 .. code-block:: text
 
@@ -130,4 +130,20 @@ Runs x6 to x11 started from the partition's global route of run s9 (``5_1_grt.od
      Metal2 beyond pin access: 455.0 um
      Metal3 beyond pin access: 1212.5 um
 
-73 of the 239 trunks keep some lower-layer wire, and none has TopMetal1. x11's flow went into ``flow/common/trunk_route.tcl`` (78d8985), run between global and detailed route at both levels. x12 ran that script and then the flow's own route step on the same global route: the router reached 0 violations after 21 iterations, its antenna round (12 antennas) routed clean again, and the rule report on ``5_2_route.odb`` read 235 violations (Metal2 487.7 um, Metal3 1,538.9 um) on 76 trunks. 48 of those 76 are nets that the phases had left with a marker the router could only mend on the lower layers (a via's Metal4 pad beside a reserved track, or two trunks' pads side by side at a buffer's input and output); the other 28 were moved by the router while it routed the other nets. At the top (s9's global route), the same script and route step stopped with ``DRT-0206`` (t12): the router had written the pre-routed port net ``clk_ctrl`` from its west-edge pin back in pieces, as it did to the port nets in the ECO, so the port nets were left out of the phases and are routed by the stage's detailed route from their own guides (0913a28). With that, the top's route step (t13) reached 0 violations after four iterations and its antenna round routed clean again; the rule report on its ``5_2_route.odb`` read 420 violations (Metal2 819.6 um, Metal3 1,888.1 um) on 118 of 327 trunks, against 991 on s9's ``5_2_route.odb``. Run s10 builds both levels with this flow.
+73 of the 239 trunks keep some lower-layer wire, and none has TopMetal1. x11's flow went into ``flow/common/trunk_route.tcl`` (78d8985), run between global and detailed route at both levels. x12 ran that script and then the flow's own route step on the same global route: the router reached 0 violations after 21 iterations, its antenna round (12 antennas) routed clean again, and the rule report on ``5_2_route.odb`` read 235 violations (Metal2 487.7 um, Metal3 1,538.9 um) on 76 trunks. 48 of those 76 are nets that the phases had left with a marker the router could only mend on the lower layers (a via's Metal4 pad beside a reserved track, or two trunks' pads side by side at a buffer's input and output); the other 28 were moved by the router while it routed the other nets. At the top (s9's global route), the same script and route step stopped with ``DRT-0206`` (t12): the router had written the pre-routed port net ``clk_ctrl`` from its west-edge pin back in pieces, as it did to the port nets in the ECO, so the port nets were left out of the phases and are routed by the stage's detailed route from their own guides (0913a28). With that, the top's route step (t13) reached 0 violations after four iterations and its antenna round routed clean again; the rule report on its ``5_2_route.odb`` read 420 violations (Metal2 819.6 um, Metal3 1,888.1 um) on 118 of 327 trunks, against 991 on s9's ``5_2_route.odb``. Run s10 built both levels with this flow (``make signoff`` from a clean clone of 0913a28; a first start from 78d8985 was stopped during the partition's ECO once t12 had shown the top's failure).
+
+s10's partition, after its ECO, read 263 trunk violations in the rule report (Metal2 532.9 um, Metal3 1,300.3 um; s9: 648), and its setup slack at sign-off rose to +0.129 ns. But its sign-off failed, on what the router's own markers had not shown:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 7 items passed, 181 s
+         fail opens: 35 of 21967 signal nets open: clknet_1_0_1_clk_core (clkbuf_1_0_1_clk_core/X on Metal1 at 389.220 1098.085 um does not reach delaybuf_4_clk_core/A), ...
+         fail rules/Min_Area/Metal4: 21 in build/signoff/rfi_partition/routing/violations.txt: ...
+         fail rules/Min_Area/Metal5: 50 in build/signoff/rfi_partition/routing/violations.txt: ...
+   FAIL  lvs          9 of 10 items passed, 319 s
+         fail opens: 35 opens: clknet_6_59_0_clk_core_regs is in 2 pieces, the smallest with clkbuf_leaf_61_clk_core_regs/A (832.56, 1581.93), ...
+   FAIL  drc          3 of 5 items passed, 687 s
+         fail rule/M4.d: 21 of 'Min. Metal4 area (µm²) = 0.144' ...
+         fail rule/M5.d: 50 of 'Min. Metal5 area (µm²) = 0.144' ...
+
+The ECO's extraction before its repair already found 37 nets with partial parasitics, so the opens come from the route stage: where the router mended a pre-routed trunk it left pieces of the old wire behind, some of them short stubs on Metal4 and Metal5 under the minimum area, and parts of the net unjoined, and its final connectivity check did not stop on them. The padding rule also read one violation (a flop beside a diode of the ECO's last antenna round; s9: 0). s10 was stopped before the top's detailed route, and the stage was taken out of the flow again (cc2aaca), so the flow is that of s8 and s9. This is the fifth attempt at the rule, and the best that held up is still s9's (partition 648, top 987). What would be needed next: the phases' leftover markers mended inside the phases, so that the trunks can stay held through the detailed route of the other nets (x10 stopped at 152 markers that held trunks could not mend), or the trunks drawn on Metal4 and Metal5 by script.
