@@ -161,7 +161,7 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 Measured figures
 ----------------
 
-The figures come from the release run s8 (``make signoff`` from a clean checkout of e83305e, the run record Whole sign-off runs). The partition gave SIGNOFF PASS. The top met setup, hold, DRC, LVS and IR drop, and its sign-off failed only on eight routing markers at the partitions' clock pins, with its mutant score and record open (the README lists each open item).
+The figures come from run s8, release 1.0 (``make signoff`` from a clean checkout of e83305e, the run record Whole sign-off runs). Release 1.1 is run s9, whose layouts differ from s8's in the partition's clock pin, now 0.4 um wide; its flat clock report gave the same insertion and skew at both corners, and its sign-off figures equal s8's, but the per-partition figures computed below were not computed again on s9. The partition gave SIGNOFF PASS. The top met setup, hold, DRC, LVS and IR drop, and its sign-off failed only on eight routing markers at the partitions' clock pins, with its mutant score and record open (the README lists each open item).
 
 .. list-table:: Clock and timing figures (ns, no derates for the clock rows)
    :header-rows: 1

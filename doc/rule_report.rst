@@ -1,7 +1,7 @@
 Gastropod-RFI manufacturability rule report
 ===========================================
 
-The fab's yield review adds three rules to the kit's own (the Gastropod-RFI specification, section Manufacturability rules). The flow applies them from its setup scripts at both levels, and ``scripts/rule_report.py`` measures them on the final layout of each level. This report gives the figures of the release run s8 (``make signoff`` from a clean checkout of e83305e, ``make rule-report``), with the clock insertion delay and skew measured through both levels in the same run.
+The fab's yield review adds three rules to the kit's own (the Gastropod-RFI specification, section Manufacturability rules). The flow applies them from its setup scripts at both levels, and ``scripts/rule_report.py`` measures them on the final layout of each level. This report gives the figures of run s8 (``make signoff`` from a clean checkout of e83305e, ``make rule-report``), with the clock insertion delay and skew measured through both levels in the same run. Run s9 (release 1.1, from 1ca4509, the partition's clock pin 0.4 um wide) gave the same figures for every rule at both levels and the same insertion and skew (``runs/make_signoff.rst``).
 
 The rules and how they are measured
 -----------------------------------
@@ -43,7 +43,7 @@ Results of run s8
      - 51,425 shapes, 0
      - 58,085 shapes, 0
 
-The clock trunk rule is not met at either level. Every trunk carries the double-width rule and every Metal4 and Metal5 wire of a trunk is 0.4 um wide, but the detailed router runs pieces of trunks on lower layers beside their pins and their guides:
+The clock trunk rule is not met at either level (the attempts at it are in ``runs/trunk_layers.rst``; the best, trunks routed first with the lower layers blocked, left trunks open and is not in the flow). Every trunk carries the double-width rule and every Metal4 and Metal5 wire of a trunk is 0.4 um wide, but the detailed router runs pieces of trunks on lower layers beside their pins and their guides:
 
 .. list-table::
    :header-rows: 1
