@@ -666,6 +666,18 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 346,901
      - 55.7%
      - :doc:`trunk_layers`
+   * - x13
+     - x12's second-phase database, the 49 trunks with phase markers and the port net unrouted, the other trunks held, the rest routed
+     - 56bc473
+     - detailed route, 0 router violations; sign-off routing: 30 open nets and 66 Metal4/Metal5 pieces under the minimum area; 393 trunk violations in the rule report
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 66 (sign-off routing, minimum area)
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
      - 56bc473

@@ -398,4 +398,28 @@ Every other check passed (routing, LVS, slack, electrical, clocks, IR drop, powe
    PASS: scan shift through 25 chains of gastropod_rfi
    xcheck: passed
 
-Flat timing, clock insertion and skew, TopMetal2, scan shift and the four-state check passed; the rule report failed on the trunks alone (padding and reserved tracks 0 at both levels), as in s8. s9 is the top's first run in which no check failed, so its row was recorded from it: ``signoff run signoff/gastropod_rfi.toml -D variant=s9 -D partition=s9 --record --only bench,structure,design,size,placement,exceptions,constrained,parasitics,slack,power,routing`` wrote 17 figures to ``runs/signoff.csv`` (9abc007), and the pending record row was removed. The same checks run again with the record check (``--only ...,record``, own ``--out``) then gave ``PASS  record  18 of 18 items passed``. So on s9's layouts the top's only open item is the mutant row; no whole sign-off run of the top has been made since the row was recorded.
+Flat timing, clock insertion and skew, TopMetal2, scan shift and the four-state check passed; the rule report failed on the trunks alone (padding and reserved tracks 0 at both levels), as in s8. s9 is the top's first run in which no check failed, so its row was recorded from it: ``signoff run signoff/gastropod_rfi.toml -D variant=s9 -D partition=s9 --record --only bench,structure,design,size,placement,exceptions,constrained,parasitics,slack,power,routing`` wrote 17 figures to ``runs/signoff.csv`` (9abc007), and the pending record row was removed. The same checks run again with the record check (``--only ...,record``, own ``--out``) then gave ``PASS  record  18 of 18 items passed``.
+
+Whole sign-off at ca62210 on s9's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the trunk stage of s10 was taken out of the flow again (cc2aaca), the build inputs of the commit equal 1ca4509's: ``scripts/stage_inputs.py`` gives both levels the digests stamped on s9's build. The s9 clone was moved to ca62210 and both sign-offs were run whole on s9's layouts, each with its own ``--out`` (11:14 to 12:06):
+
+.. code-block:: text
+
+   SIGNOFF PASS rfi_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   OPEN  mutants      1 of 2 items passed, 1484 s
+   PASS  drc          3 of 3 items passed, 3104 s
+   FAIL  record       18 of 19 items passed, 0 s
+         fail listed: 2 figures are not in runs/signoff.csv (--record writes them): beam_latency_spread, die_aspect
+   SIGNOFF FAIL gastropod_rfi (not signed off): 28 passed; failed: record; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+The top's row had been recorded from the figure checks alone, without the goals check that computes the beam latency spread and the die's aspect, so the whole run's record check missed those two. They were recorded from s9 with ``--record --only size,bench,goals,levels`` and ``--only size,placement,goals`` (beam latency spread 0, aspect 2; the other figures unchanged). The figure checks with the record check then gave ``PASS  goals  7 of 7`` and ``PASS  record  20 of 20 items passed`` (``--only bench,structure,design,size,placement,exceptions,constrained,parasitics,slack,power,routing,goals,record``, own ``--out``). So every check of the top passed in the whole run but the record, which now passes on the same figures, and the mutants, which stay open; no whole run of the top has been made since those two figures were recorded.
+
+``make handoff VARIANT=s9`` on the same build wrote the views of both levels and its check passed (``PASS: hand-off views of both levels``; clock insertion at the partition's ``clk_core`` at the slow corner 1.418 to 1.746 ns, registers' mean 1.545 ns).
+
+Run s10
+-------
+
+Run s10 built the partition with the trunk stage of 0913a28 (``make signoff`` from a clean clone, 10:14) and its sign-off failed on routing, LVS and DRC: 35 trunks open and 71 Metal4 and Metal5 pieces under the minimum area (the run record Clock trunk layers). The run was stopped before the top's detailed route, and the stage was taken out of the flow (cc2aaca).

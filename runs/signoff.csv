@@ -1,4 +1,5 @@
 name,figure,value
+gastropod_rfi,beam_latency_spread,0
 gastropod_rfi,bench_band_mhz,472
 gastropod_rfi,bench_beam_latency_max,5
 gastropod_rfi,bench_beam_latency_min,5
@@ -6,6 +7,7 @@ gastropod_rfi,bench_vis_mhz,118
 gastropod_rfi,cell_area_um2,666460
 gastropod_rfi,core_area_um2,8.7953e+06
 gastropod_rfi,die_area_um2,8.92109e+06
+gastropod_rfi,die_aspect,2
 gastropod_rfi,excepted_endpoints,68
 gastropod_rfi,exceptions,6
 gastropod_rfi,hold_slack_ns,0.06325

@@ -146,4 +146,4 @@ s10's partition, after its ECO, read 263 trunk violations in the rule report (Me
          fail rule/M4.d: 21 of 'Min. Metal4 area (µm²) = 0.144' ...
          fail rule/M5.d: 50 of 'Min. Metal5 area (µm²) = 0.144' ...
 
-The ECO's extraction before its repair already found 37 nets with partial parasitics, so the opens come from the route stage: where the router mended a pre-routed trunk it left pieces of the old wire behind, some of them short stubs on Metal4 and Metal5 under the minimum area, and parts of the net unjoined, and its final connectivity check did not stop on them. The padding rule also read one violation (a flop beside a diode of the ECO's last antenna round; s9: 0). s10 was stopped before the top's detailed route, and the stage was taken out of the flow again (cc2aaca), so the flow is that of s8 and s9. This is the fifth attempt at the rule, and the best that held up is still s9's (partition 648, top 987). What would be needed next: the phases' leftover markers mended inside the phases, so that the trunks can stay held through the detailed route of the other nets (x10 stopped at 152 markers that held trunks could not mend), or the trunks drawn on Metal4 and Metal5 by script.
+The ECO's extraction before its repair already found 37 nets with partial parasitics, so the opens come from the route stage: where the router mended a pre-routed trunk it left pieces of the old wire behind, some of them short stubs on Metal4 and Metal5 under the minimum area, and parts of the net unjoined, and its final connectivity check did not stop on them. The padding rule also read one violation (a flop beside a diode of the ECO's last antenna round; s9: 0). s10 was stopped before the top's detailed route, and the stage was taken out of the flow again (cc2aaca), so the flow is that of s8 and s9. This is the fifth attempt at the rule, and the best that held up is still s9's (partition 648, top 987). Run x13 then asked where the opens come from. On x12's second-phase database it unrouted the 49 trunks that the phases had left with a marker of their own (and the port net), held the other 190 without guides, and routed the rest: the router reached 0 markers in its sixteenth iteration, the rule report read 393 violations (Metal2 914.9 um, Metal3 1,524.2 um, TopMetal1 64.7 um), and sign-off's routing check (``--only routing,lvs`` on that database) still found 30 open nets and 66 Metal4 and Metal5 pieces under the minimum area. Of the five open nets that the check names, three are trunks of the first phase that the last route held and did not touch, so the opens are made in the phases themselves, where the router works with the temporary obstructions, and not only where it mends. What would be needed next: a connectivity check of each phase's own result, to find how the router leaves a trunk open among the obstructions, then the phases' leftover markers mended inside the phases so that the trunks can stay held; or the trunks drawn on Metal4 and Metal5 by script.
