@@ -717,7 +717,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - s9 (top)
      - top of ``make signoff`` on s9's partition views, two ECO rounds; its sign-off finished in the next session on the same clone at 0a4a470 (no input changed)
      - 56bc473
-     - GDS, whole sign-off: SIGNOFF OPEN on mutants and record, then the top's row recorded; no routing marker; DRC 0 in 2937 s; LVS, slack, IR drop pass
+     - GDS, whole sign-off: SIGNOFF OPEN on mutants and record; the top's row recorded; a whole sign-off at 9cd6a9d then SIGNOFF OPEN on mutants alone; no routing marker; DRC 0 (2937 s, 3074 s); LVS, slack, IR drop pass
      - +0.200
      - 0.000
      - +0.063 (fast)

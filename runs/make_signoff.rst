@@ -415,7 +415,18 @@ After the trunk stage of s10 was taken out of the flow again (cc2aaca), the buil
          fail listed: 2 figures are not in runs/signoff.csv (--record writes them): beam_latency_spread, die_aspect
    SIGNOFF FAIL gastropod_rfi (not signed off): 28 passed; failed: record; open: mutants; not applicable: lock, frozen, rebuilt, faults
 
-The top's row had been recorded from the figure checks alone, without the goals check that computes the beam latency spread and the die's aspect, so the whole run's record check missed those two. They were recorded from s9 with ``--record --only size,bench,goals,levels`` and ``--only size,placement,goals`` (beam latency spread 0, aspect 2; the other figures unchanged). The figure checks with the record check then gave ``PASS  goals  7 of 7`` and ``PASS  record  20 of 20 items passed`` (``--only bench,structure,design,size,placement,exceptions,constrained,parasitics,slack,power,routing,goals,record``, own ``--out``). So every check of the top passed in the whole run but the record, which now passes on the same figures, and the mutants, which stay open; no whole run of the top has been made since those two figures were recorded.
+The top's row had been recorded from the figure checks alone, without the goals check that computes the beam latency spread and the die's aspect, so the whole run's record check missed those two. They were recorded from s9 with ``--record --only size,bench,goals,levels`` and ``--only size,placement,goals`` (beam latency spread 0, aspect 2; the other figures unchanged). The figure checks with the record check then gave ``PASS  goals  7 of 7`` and ``PASS  record  20 of 20 items passed`` (``--only bench,structure,design,size,placement,exceptions,constrained,parasitics,slack,power,routing,goals,record``, own ``--out``). A second whole sign-off of the top on s9's layouts, at 9cd6a9d with those figures recorded (12:12 to 13:06, own ``--out``), then gave:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1410 s
+   PASS  drc          3 of 3 items passed, 3074 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN gastropod_rfi (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+So the top's verdict on release 1.1's layouts is SIGNOFF OPEN on the mutant row alone, and the partition's SIGNOFF PASS.
 
 ``make handoff VARIANT=s9`` on the same build wrote the views of both levels and its check passed (``PASS: hand-off views of both levels``; clock insertion at the partition's ``clk_core`` at the slow corner 1.418 to 1.746 ns, registers' mean 1.545 ns).
 
