@@ -49,6 +49,21 @@ define CLOCK_REPORT
 	done
 endef
 
+# Clock trunks drawn on Metal4 and Metal5 after the tree: read from the tree stage's
+# 4_1_cts.odb, written as 4_cts.odb, which the global route reads. With DRAWN_TRUNKS = 0
+# the routers route the trunks.
+DRAWN_TRUNKS ?= 0
+define DRAW_TRUNKS
+	@if [ "$(DRAWN_TRUNKS)" = 1 ]; then \
+	  echo "$(1): drawing the clock trunks"; \
+	  RFI_FLOW_DIR=$(ROOT)/flow openroad -python -exit $(ROOT)/flow/common/draw_trunks.py \
+	    $(call RESULTS,$(1))/4_1_cts.odb $(call RESULTS,$(1))/4_cts.odb \
+	    > $(call LOGS,$(1))/4_2_trunks.log 2>&1; status=$$?; \
+	  tail -8 $(call LOGS,$(1))/4_2_trunks.log; \
+	  grep -q "^PASS: every trunk drawn" $(call LOGS,$(1))/4_2_trunks.log && [ $$status = 0 ] || exit 1; \
+	fi
+endef
+
 # The ECO as a level's last stage, in place, on sign-off's extraction of the routed layout.
 # The extraction run is partial (--only), so its verdict is not judged here: the ECO needs
 # its two SPEF files, and stops without them.

@@ -354,6 +354,50 @@ The floorplan check holds the pin to these rules at global placement:
 * no Metal5 supply shape lies within 0.42 um of it;
 * its mean Manhattan distance to the clock sinks is at most 3% over the least along the east edge.
 
+Clock trunk plan
+~~~~~~~~~~~~~~~~
+
+The clock trunks of both levels are drawn by a flow stage after the clock tree, not left to the router. The tree builder places the buffers, delay cells and clock gates as before, and the stage then draws every trunk (every net above the leaf level, the port nets included) as routed wire of its own, with the tree's cells held in place. The global and detailed routers and the ECO route the other nets around the drawn trunks and never change them.
+
+Each trunk is a rectilinear tree on a grid of trunk tracks, 0.4 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Trunk tracks (from the die origin)
+     - Nearest reserved track
+     - Clearance to the reserved track's obstruction
+   * - Metal4 (north-south)
+     - x = 1.92 + 2.4k um
+     - x = 0.96 + 2.4k um
+     - 0.66 um
+   * - Metal5 (east-west)
+     - y = 1.68 + 2.1k um
+     - y = 0.84 + 2.1k um
+     - 0.54 um
+
+A trunk track is used only where it keeps 0.24 um from every supply strap (Metal4 straps 1.6 um wide every 24 um, Metal5 straps 1.4 um wide every 21 um, and the SRAM grid's Metal5 stripes), from the SRAMs' Metal4 obstruction and from every trunk drawn before it. Because the SRAM column blocks Metal4, north-south runs cross it only in the side channel and the logic region, and a trunk crosses over an SRAM only on Metal5 between the stripes of its grid. No trunk uses TopMetal1.
+
+A pin is reached by a stack of the kit's vias. Via1 and Via2 sit on the pin shape, at a point whose Metal4 column stays clear of the reserved tracks, with the stretched landings on Metal2 and Metal3 that meet the minimum area. Via3 lands a 0.4 um Metal4 piece that runs to the nearest trunk row, and Via4 joins it to the Metal5 row. Everything below Metal4 lies within 1 um of the pin. A buffer's input and output stacks are at least 2 um apart (on ``sg13g2_buf_16`` the input lies 2.1 um beyond the last output finger), so the two stacks never meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Topology
+     - Trunks (s9's tree)
+   * - partition
+     - from the Metal5 clock pin on the east edge into the side channel, then Metal4 up the channel and Metal5 west along the pin channels and over the SRAMs to the register groups, and Metal4 south into the logic region
+     - 239
+   * - top
+     - from ``clk_core`` and ``clk_ctrl`` on the west edge along the strip to the H and the register groups, and each partition's driver net on one Metal4 track down the channel east of its partition to the partition's Metal5 clock pin
+     - 327
+
+A Metal4 piece that touches a gate pin and reaches the driver only over Metal5 is at most one row pitch long, so its antenna ratio stays far below the limit of 200. A longer Metal4 run that joins gate pins also joins the driver on Metal4, whose diffusion protects it. The drawing reports each gate pin's ratio, and the antenna check confirms it.
+
+The drawn trunks follow the global router's topology with short detours, so the insertion delay is expected to stay near s9's (3.05 to 3.73 ns at the slow corner). Partition 1's clock pin is no longer late, because its driver net runs on one Metal4 track, and the top's taps are then balanced to the partitions' measured latency. The expected skew is about 0.5 ns, within the limit of 0.7 ns. The scan shift mode uses the same tree at 50 ns, so the drawn trunks serve both modes.
+
 Pin order
 ~~~~~~~~~
 

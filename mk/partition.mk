@@ -20,6 +20,7 @@ partition-place:
 # Clock tree, global route alone, routing with fill, then the final database and GDS
 partition-cts:
 	$(call ORFS,rfi_partition) cts
+	$(call DRAW_TRUNKS,rfi_partition)
 
 partition-grt:
 	$(call ORFS,rfi_partition) grt

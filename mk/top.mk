@@ -23,6 +23,7 @@ top-repair:
 # Clock tree, global route alone, routing with fill, then the final database and GDS
 top-cts:
 	$(call ORFS,gastropod_rfi) cts
+	$(call DRAW_TRUNKS,gastropod_rfi)
 
 top-grt:
 	$(call ORFS,gastropod_rfi) grt

@@ -4,3 +4,7 @@
 # round of global routing, which the repair leaves beside padded cells
 source $::env(RFI_FLOW_DIR)/common/rules.tcl
 detailed_placement
+
+# Hold the drawn clock trunks as special nets while the router works
+source $::env(RFI_FLOW_DIR)/common/trunk_hold.tcl
+trunks_to_special

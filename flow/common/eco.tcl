@@ -139,6 +139,19 @@ if {$::env(RFI_LEVEL) eq "gastropod_rfi"} {
 }
 set ports_after [port_boxes]
 
+# Keep the repairs off the drawn clock trunks and their cells, whose pins the drawing's
+# stacks land on
+source $::env(RFI_FLOW_DIR)/common/trunk_hold.tcl
+set drawn_trunks [dict create]
+foreach net [trunk_nets] {
+  dict set drawn_trunks [$net getName] 1
+  set_dont_touch [get_nets -quiet [$net getName]]
+  foreach pin [$net getITerms] {
+    set_dont_touch [get_cells -quiet [[$pin getInst] getName]]
+  }
+}
+puts "Drawn clock trunks kept as they are: [dict size $drawn_trunks]"
+
 # Free the fill sites and set the padding rules
 remove_fillers
 source $::env(RFI_FLOW_DIR)/common/rules.tcl
@@ -182,6 +195,13 @@ puts "Buffers at macro pins over the slew limit: $pin_buffers"
 
 # Repair on the extracted parasitics
 repair_design_helper
+
+# Resize alone first. A pin swap or a new buffer changes a net that the SPEF no longer
+# describes, and the repair then times that net by wire load (EST-0027), without its wire:
+# in s9 two pin swaps on the smp_ready path counted for 0.087 ns, the repair stopped at
+# +0.103 ns, and sign-off measured +0.0045 ns on the result. A resized cell keeps its
+# nets' extracted parasitics, so the whole sequence below gets only what sizing left.
+repair_timing_helper -setup -sequence sizeup
 repair_timing_helper
 
 # The repair times the nets that it makes by wire load (EST-0027), since sign-off's
@@ -215,7 +235,7 @@ check_placement -verbose
 # Unroute every net whose pins changed or whose cells were replaced or moved
 set changed {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $drawn_trunks [$net getName]]} {
     continue
   }
   set name [$net getName]
@@ -310,7 +330,7 @@ foreach net $changed {
 set trunks_over_cells 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL" || \
-      [dict exists $changed_names [$net getName]]} {
+      [dict exists $changed_names [$net getName]] || [dict exists $drawn_trunks [$net getName]]} {
     continue
   }
   set over 0
@@ -391,8 +411,14 @@ proc hold_trunks {block changed_names} {
   }
   return $held_wires
 }
+foreach name [dict keys $drawn_trunks] {
+  dict set changed_names $name 1
+}
 set held_wires [hold_trunks $block $changed_names]
 puts "Clock trunks kept with their wires: [dict size $held_wires]"
+
+# The drawn trunks are special nets while the router and the antenna repair work
+trunks_to_special
 
 # Route the changes, with the flow's antenna repair. A repair that changed nothing
 # leaves the routing as it is.
@@ -461,6 +487,11 @@ proc route_with_antennas {route_args} {
 }
 if {$unrouted > 0} {
   route_with_antennas $route_args
+}
+
+trunks_to_signal
+foreach name [dict keys $drawn_trunks] {
+  unset_dont_touch [get_nets -quiet $name]
 }
 
 # The log names every held trunk whose wire the router changed, for sign-off's routing

@@ -108,6 +108,7 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route: padding, then the clock trunks alone before the other nets
 export PRE_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_post.tcl
 
 # Fill without decap cells, which break Metal1 spacing in this kit
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

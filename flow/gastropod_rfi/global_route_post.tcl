@@ -1,8 +1,11 @@
 # After global routing of the top
 
-# Repair antennas here with diodes only. The flow's own repair ends on a placement
+# Repair antennas here with diodes only, with the drawn clock trunks held as special
+# nets (see the partition's hook). The flow's own repair ends on a placement
 # check that a diode beside a padded cell fails (t3), and the detailed-route hook
 # legalizes the diodes with the padding.
+source $::env(RFI_FLOW_DIR)/common/trunk_hold.tcl
+trunks_to_special
 repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_antennas
 if {[catch {check_placement -verbose} message]} {
@@ -11,3 +14,6 @@ if {[catch {check_placement -verbose} message]} {
 
 # Restore the clock rule where the global router dropped it
 source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
+
+# Put the drawn trunks back as signal wire
+trunks_to_signal

@@ -29,6 +29,12 @@ foreach inst [$block getInsts] {
       continue
     }
 
+    # A drawn clock trunk joins the partition's pin on Metal5 together with its driver,
+    # whose diffusion protects it, and a diode would lie off the drawn wire
+    if {[odb::dbStringProperty_find $net rfi_trunk_wire] ne "NULL"} {
+      continue
+    }
+
     # Beside each partition input, or at the cell that drives it where the pin has no row near it
     if {[$pin isInputSignal]} {
       lassign [$pin getAvgXY] found x y
@@ -56,3 +62,7 @@ puts "Antenna diodes at the partition edge: $diodes"
 global_connect
 detailed_placement
 source $::env(RFI_FLOW_DIR)/common/hold_tree.tcl
+
+# Route the drawn clock trunks globally like any net for this stage
+source $::env(RFI_FLOW_DIR)/common/trunk_hold.tcl
+trunks_unrouted

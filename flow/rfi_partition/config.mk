@@ -85,6 +85,7 @@ export PRE_GLOBAL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_RESIZE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/rules.tcl
 export PRE_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(RFI_FLOW_DIR)/common/detail_route_post.tcl
 export POST_DETAIL_PLACE_TCL = $(RFI_FLOW_DIR)/common/connect.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
