@@ -147,7 +147,9 @@ foreach net [trunk_nets] {
   dict set drawn_trunks [$net getName] 1
   set_dont_touch [get_nets -quiet [$net getName]]
   foreach pin [$net getITerms] {
-    set_dont_touch [get_cells -quiet [[$pin getInst] getName]]
+    if {![string match *lgcp* [[[$pin getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells -quiet [[$pin getInst] getName]]
+    }
   }
 }
 puts "Drawn clock trunks kept as they are: [dict size $drawn_trunks]"
@@ -201,7 +203,9 @@ repair_design_helper
 # in s9 two pin swaps on the smp_ready path counted for 0.087 ns, the repair stopped at
 # +0.103 ns, and sign-off measured +0.0045 ns on the result. A resized cell keeps its
 # nets' extracted parasitics, so the whole sequence below gets only what sizing left.
-repair_timing_helper -setup -sequence sizeup
+if {[env_var_equals RFI_ECO_RESIZE_FIRST 1]} {
+  repair_timing_helper -setup -sequence sizeup
+}
 repair_timing_helper
 
 # The repair times the nets that it makes by wire load (EST-0027), since sign-off's

@@ -25,9 +25,10 @@ if {[catch {check_placement -verbose} message]} {
   puts "Placement check after antenna repair: $message"
 }
 
-# Restore the clock rule where the global router dropped it
-source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
-
 # Put the drawn trunks back as signal wire
 trunks_to_signal
+
+# Restore the clock rule where the global router dropped it. The tree is traced through
+# the drawn trunks' pins, so this follows their return to signal nets.
+source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
 estimate_parasitics -global_routing

@@ -101,7 +101,7 @@ proc trunks_to_special {} {
 
 proc trunks_to_signal {} {
   set tech [ord::get_db_tech]
-  set step [expr {round(0.005 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set step [expr {round(0.01 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set count 0
   foreach net [trunk_nets] {
     if {[$net isSpecial]} {
@@ -139,13 +139,11 @@ proc trunks_to_signal {} {
       } else {
         $encoder newPath $layer ROUTED
       }
-      # A square is written as a 10 nm segment along the layer's direction
+      # A square is written as a 10 nm segment along the layer's direction from its via
       if {$x0 == $x1 && $y0 == $y1} {
         if {[$layer getDirection] eq "VERTICAL"} {
-          set y0 [expr {$y0 - $step}]
           set y1 [expr {$y1 + $step}]
         } else {
-          set x0 [expr {$x0 - $step}]
           set x1 [expr {$x1 + $step}]
         }
       }
