@@ -102,4 +102,5 @@ def main():
     print(f"layout_picture: {macros} macros, {cells} cells, wrote {out_path} ({width} x {height})")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -49,6 +49,10 @@ ROUTING = ("Metal2", "Metal3", "Metal4", "Metal5")
 CUTS = ("Via1", "Via2", "Via3", "Via4")
 
 
+def flow_dir():
+    return os.environ.get("RFI_FLOW_DIR", os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
 def stop(message):
     print(f"FAIL: {message}", flush=True)
     sys.exit(1)
@@ -692,41 +696,6 @@ def tidy(layout, pieces):
     return result
 
 
-def encode(layout, net, pieces):
-    """Write the pieces as the net's routed wire, the trunk layers under the double-width rule."""
-    rule = net.getNonDefaultRule()
-    if rule is None or rule.getName() != RULE:
-        stop(f"{net.getName()} has no rule {RULE}")
-    if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-    wire = odb.dbWire_create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    for piece in pieces:
-        if piece[0] == "via":
-            via = layout.vias[piece[1]]
-            encoder.newPath(via.getBottomLayer(), "ROUTED")
-            encoder.addPoint(piece[2], piece[3])
-            encoder.addTechVia(via)
-        else:
-            _, layer_name, xa, ya, xb, yb, _ = piece
-            layer = layout.layers[layer_name]
-            if layer_name in ("Metal4", "Metal5"):
-                encoder.newPath(layer, "ROUTED", rule.getLayerRule(layer))
-            else:
-                encoder.newPath(layer, "ROUTED")
-            if (xa, ya) == (xb, yb):
-                # A square: a 10 nm segment along the layer's direction from the via it covers
-                step = layout.um(0.01)
-                if layer_name in ("Metal2", "Metal4"):
-                    yb = yb + step
-                else:
-                    xb = xb + step
-            encoder.addPoint(xa, ya)
-            encoder.addPoint(xb, yb)
-    encoder.end()
-
-
 def piece_text(pieces):
     words = []
     for piece in pieces:
@@ -1069,8 +1038,7 @@ def main():
     say(f"Tree cells mirrored or moved so that their pins reach a trunk position: {len(moved)} {' '.join(moved[:12])}")
     if crowded:
         # Legalize the cells that the moved tree cells now overlap, with the placement rules
-        rules = os.path.join(os.environ.get("RFI_FLOW_DIR", os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
-                             "common", "rules.tcl")
+        rules = os.path.join(flow_dir(), "common", "rules.tcl")
         design.evalTclString(f"source {rules}")
         design.evalTclString("detailed_placement")
         design.evalTclString("check_placement -verbose")
@@ -1114,7 +1082,8 @@ def main():
         if owner not in drawings:
             continue
         pieces = drawings[owner]
-        encode(layout, net, pieces)
+        if net.getNonDefaultRule() is None or net.getNonDefaultRule().getName() != RULE:
+            stop(f"{owner} has no rule {RULE}")
         old = odb.dbStringProperty_find(net, PROPERTY)
         if old is not None:
             odb.dbProperty_destroy(old)
@@ -1125,6 +1094,10 @@ def main():
         for piece in pieces:
             if piece[0] == "wire" and piece[1] in total:
                 total[piece[1]] += (abs(piece[4] - piece[2]) + abs(piece[5] - piece[3])) / layout.dbu
+    # Write the drawn pieces as each net's wire, as the routing hooks write them back
+    hold = os.path.join(flow_dir(), "common", "trunk_hold.tcl")
+    design.evalTclString(f"source {hold}")
+    design.evalTclString("foreach net [trunk_nets] { trunk_encode $net }")
     say(f"Trunks drawn: {len(drawings)} of {len(trunks)}; Metal4 {total['Metal4']:.1f} um, Metal5 {total['Metal5']:.1f} um")
     say(f"Largest Metal4 piece over the smallest gate of its net: ratio {worst_ratio[0]:.1f} ({worst_ratio[1]}), "
         f"limit {ANTENNA_RATIO:.0f}")
@@ -1135,6 +1108,8 @@ def main():
     # repairs must be able to buffer (RSZ-3006 on a held gate); the record below holds it.
     cells = []
     for net in trunks:
+        if net.getName() not in drawings:
+            continue
         net.setDoNotTouch(True)
         for iterm in net.getITerms():
             inst = iterm.getInst()

@@ -99,6 +99,143 @@ proc trunks_to_special {} {
   puts "Drawn trunks held as special nets: $count"
 }
 
+# Write a drawn net's pieces as one connected wire: every wire and via is a branch from the
+# junction where it meets the pieces before it. As separate paths that only touch, the
+# extraction left three trunks with partial parasitics.
+proc trunk_encode {net} {
+  set tech [ord::get_db_tech]
+  set step [expr {round(0.01 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set rule [$net getNonDefaultRule]
+
+  # Pieces as edges between nodes "layer x y"
+  set edges {}
+  set touching [dict create]
+  foreach piece [trunk_pieces $net] {
+    if {[lindex $piece 0] eq "V"} {
+      lassign $piece kind name x y
+      set via [$tech findVia $name]
+      set a [list [[$via getBottomLayer] getName] $x $y]
+      set b [list [[$via getTopLayer] getName] $x $y]
+      set edge [list via $name $a $b]
+    } else {
+      lassign $piece kind name x0 y0 x1 y1
+      # A square is a 10 nm segment along the layer's direction from its via
+      if {$x0 == $x1 && $y0 == $y1} {
+        if {[[$tech findLayer $name] getDirection] eq "VERTICAL"} {
+          set y1 [expr {$y1 + $step}]
+        } else {
+          set x1 [expr {$x1 + $step}]
+        }
+      }
+      set a [list $name $x0 $y0]
+      set b [list $name $x1 $y1]
+      set edge [list wire $name $a $b]
+    }
+    set index [llength $edges]
+    lappend edges $edge
+    dict lappend touching $a $index
+    dict lappend touching $b $index
+  }
+
+  # The pins at the nodes where their stacks or port wires start
+  set pin_at [dict create]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    dict for {node indexes} $touching {
+      lassign $node name x y
+      if {$name eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        dict set pin_at $node [list iterm $iterm]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict for {node indexes} $touching {
+          lassign $node name x y
+          if {$name eq [[$box getTechLayer] getName] && $x >= [$box xMin] && $x <= [$box xMax] && \
+              $y >= [$box yMin] && $y <= [$box yMax]} {
+            dict set pin_at $node [list bterm $bterm]
+          }
+        }
+      }
+    }
+  }
+
+  # Walk from the first node, each edge once
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set start [lindex $edges 0 2]
+  lassign $start name x y
+  set layer [$tech findLayer $name]
+  set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+  if {[lindex $edges 0 0] eq "wire" && $layer_rule ne "NULL"} {
+    $encoder newPath $layer ROUTED $layer_rule
+  } else {
+    $encoder newPath $layer ROUTED
+  }
+  set junction [dict create $start [$encoder addPoint $x $y]]
+  trunk_mark_pin $encoder $pin_at $start
+  set queue [list $start]
+  set used [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue node]
+    foreach index [dict get $touching $node] {
+      if {[dict exists $used $index]} {
+        continue
+      }
+      dict set used $index 1
+      lassign [lindex $edges $index] kind name a b
+      set other [expr {$a eq $node ? $b : $a}]
+      # The first piece continues the path that starts at the first node, so that the
+      # pin marked there stays on a path with a shape
+      set continue [expr {[dict size $used] == 1}]
+      if {$kind eq "via"} {
+        if {!$continue} {
+          $encoder newPath [dict get $junction $node] ROUTED
+        }
+        set reached [$encoder addTechVia [$tech findVia $name]]
+      } elseif {$continue} {
+        set reached [$encoder addPoint [lindex $other 1] [lindex $other 2]]
+      } else {
+        set layer [$tech findLayer $name]
+        set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+        if {$layer_rule ne "NULL"} {
+          $encoder newPath [dict get $junction $node] ROUTED $layer_rule
+        } else {
+          $encoder newPath [dict get $junction $node] ROUTED
+        }
+        set reached [$encoder addPoint [lindex $other 1] [lindex $other 2]]
+      }
+      if {![dict exists $junction $other]} {
+        dict set junction $other $reached
+        trunk_mark_pin $encoder $pin_at $other
+        lappend queue $other
+      }
+    }
+  }
+  $encoder end
+  $net setWireOrdered 1
+  if {[dict size $used] != [llength $edges]} {
+    utl::error FLW 903 "Drawn trunk [$net getName]: [expr {[llength $edges] - [dict size $used]}] pieces not joined to the rest"
+  }
+}
+
+proc trunk_mark_pin {encoder pin_at node} {
+  if {[dict exists $pin_at $node]} {
+    lassign [dict get $pin_at $node] kind term
+    if {$kind eq "iterm"} {
+      $encoder addITerm $term
+    } else {
+      $encoder addBTerm $term
+    }
+  }
+}
+
 proc trunks_to_signal {} {
   set tech [ord::get_db_tech]
   set step [expr {round(0.01 * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -118,39 +255,7 @@ proc trunks_to_signal {} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach piece [trunk_pieces $net] {
-      if {[lindex $piece 0] eq "V"} {
-        lassign $piece kind name x y
-        set via [$tech findVia $name]
-        $encoder newPath [$via getBottomLayer] ROUTED
-        $encoder addPoint $x $y
-        $encoder addTechVia $via
-        continue
-      }
-      lassign $piece kind name x0 y0 x1 y1
-      set layer [$tech findLayer $name]
-      set rule [$net getNonDefaultRule]
-      set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
-      if {$layer_rule ne "NULL"} {
-        $encoder newPath $layer ROUTED $layer_rule
-      } else {
-        $encoder newPath $layer ROUTED
-      }
-      # A square is written as a 10 nm segment along the layer's direction from its via
-      if {$x0 == $x1 && $y0 == $y1} {
-        if {[$layer getDirection] eq "VERTICAL"} {
-          set y1 [expr {$y1 + $step}]
-        } else {
-          set x1 [expr {$x1 + $step}]
-        }
-      }
-      $encoder addPoint $x0 $y0
-      $encoder addPoint $x1 $y1
-    }
-    $encoder end
+    trunk_encode $net
     incr count
   }
   puts "Drawn trunks written back as signal wire: $count"
