@@ -49,9 +49,9 @@ define CLOCK_REPORT
 	done
 endef
 
-# Flow of release 1.1 (s9) or of the coming release 1.2: clock trunks drawn on Metal4 and
-# Metal5 after the tree, and an ECO whose setup repair resizes first
-RELEASE_FLOW ?= 1.1
+# Flow of release 1.2 (the default) or of release 1.1 (s9). Release 1.2 draws the clock
+# trunks on Metal4 and Metal5 after the tree, and its ECO's setup repair resizes first.
+RELEASE_FLOW ?= 1.2
 ifeq ($(RELEASE_FLOW),1.2)
 DRAWN_TRUNKS ?= 1
 export RFI_ECO_RESIZE_FIRST = 1
