@@ -139,15 +139,16 @@ if {$::env(RFI_LEVEL) eq "gastropod_rfi"} {
 }
 set ports_after [port_boxes]
 
-# Keep the repairs off the drawn clock trunks and their cells, whose pins the drawing's
-# stacks land on
+# Keep the repairs off the drawn clock trunks and their buffers, inverters and delay cells,
+# whose pins the drawing's stacks land on. Clock gates and partitions stay free, since
+# their other pins' nets must stay repairable (RSZ-3006 on a held partition input).
 source $::env(RFI_FLOW_DIR)/common/trunk_hold.tcl
 set drawn_trunks [dict create]
 foreach net [trunk_nets] {
   dict set drawn_trunks [$net getName] 1
   set_dont_touch [get_nets -quiet [$net getName]]
   foreach pin [$net getITerms] {
-    if {![string match *lgcp* [[[$pin getInst] getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$pin getInst] getMaster] getName]]} {
       set_dont_touch [get_cells -quiet [[$pin getInst] getName]]
     }
   }
