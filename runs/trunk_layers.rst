@@ -147,3 +147,72 @@ s10's partition, after its ECO, read 263 trunk violations in the rule report (Me
          fail rule/M5.d: 50 of 'Min. Metal5 area (µm²) = 0.144' ...
 
 The ECO's extraction before its repair already found 37 nets with partial parasitics, so the opens come from the route stage: where the router mended a pre-routed trunk it left pieces of the old wire behind, some of them short stubs on Metal4 and Metal5 under the minimum area, and parts of the net unjoined, and its final connectivity check did not stop on them. The padding rule also read one violation (a flop beside a diode of the ECO's last antenna round; s9: 0). s10 was stopped before the top's detailed route, and the stage was taken out of the flow again (cc2aaca), so the flow is that of s8 and s9. This is the fifth attempt at the rule, and the best that held up is still s9's (partition 648, top 987). Run x13 then asked where the opens come from. On x12's second-phase database it unrouted the 49 trunks that the phases had left with a marker of their own (and the port net), held the other 190 without guides, and routed the rest: the router reached 0 markers in its sixteenth iteration, the rule report read 393 violations (Metal2 914.9 um, Metal3 1,524.2 um, TopMetal1 64.7 um), and sign-off's routing check (``--only routing,lvs`` on that database) still found 30 open nets and 66 Metal4 and Metal5 pieces under the minimum area. Of the five open nets that the check names, three are trunks of the first phase that the last route held and did not touch, so the opens are made in the phases themselves, where the router works with the temporary obstructions, and not only where it mends. What would be needed next: a connectivity check of each phase's own result, to find how the router leaves a trunk open among the obstructions, then the phases' leftover markers mended inside the phases so that the trunks can stay held; or the trunks drawn on Metal4 and Metal5 by script.
+
+Trunks drawn by script
+----------------------
+
+The sixth attempt does not ask the router for the trunk layers: a stage after the clock tree draws every trunk itself (``flow/common/draw_trunks.py``, the Gastropod-RFI specification, section Clock trunk plan), and the routers treat the drawn wire as fixed (``flow/common/trunk_hold.tcl``). It is the flow of ``RELEASE_FLOW=1.2``. Each step below was judged before the next.
+
+**d2: the drawing alone.** On s9's partition tree (``4_cts.odb``) the stage drew all 239 trunks in 25 s: 877 pin stacks, 19,029 um of Metal4 and 24,426 um of Metal5 (the final version of the script), with 8 buffers mirrored because their inputs lay under a Metal4 strap with no legal column within reach. The rule report read 0 trunk violations, and sign-off's routing check on that database (``--only routing``, the other nets unrouted) passed its rule items; its open count, 21,144 of 21,383 signal nets, is exactly the nets that were not drawn. Its first version had left 225 Via4 cuts of one net touching, 92 Via4 cut spacings, 42 Metal5 pieces under minimum area and 22 Metal4 notches, where a stack's Metal4 piece sat beside a trunk column; the stage now keeps the grid clear beside each stack and covers every Via4 landing that no wire covers with a 0.4 um square.
+
+Four problems were found on the way from the drawing to a routed partition and fixed in the hooks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What happened
+     - Fix
+   * - global route
+     - With the drawn wire present, the global router skipped the trunks and overflowed 30 times (Metal5 21, Metal3 9) over the SRAMs' east end.
+     - The global route stage routes the trunks as ordinary nets; the drawn wire is written back after its repairs.
+   * - global-route antenna repair
+     - With any signal wire present, the repair took the design for detail-routed and left its global routes as wire on 18,515 nets; the detailed router then stopped on pins without access points (DRT-1231).
+     - The drawn trunks are special nets through the repair.
+   * - detailed route
+     - With guides, a special net crashed the check of global routes (GlobalRouter::mergeSegments); with cell pins, the router crashed when it wrote access points (dbITerm::setAccessPoint).
+     - Guides are cleared and the cell pins disconnected while the nets are special.
+   * - extraction
+     - Written as separate paths that only touch, three trunks came out with partial parasitics in sign-off's extraction, and the ECO stopped on them.
+     - Each wire is written as one tree of branches with its pins marked; sign-off's extraction then joined all 239.
+
+**d5: the partition routed with drawn trunks.** From s9's ``4_1_cts.odb`` (the same tree), with the flow of ebe843a: drawing 26 s, global route 5.4 min without overflow, detailed route 5.5 min to 0 markers (s9: 8.4 min), and the ECO with its resize-first setup repair. On the routed database before the ECO the rule report read 0 trunk violations (s9's at the same stage: 644) and one padding violation beside a diode, which the ECO's legalization cleared. On the final layout:
+
+.. code-block:: text
+
+   clock trunks on Metal4/Metal5 at 0.4 um          239           0
+   one free site beside padded cells               2571           0
+   reserved Metal4/Metal5 tracks free             53245           0
+
+   PASS  antenna      1 of 1 items passed, 14 s
+   PASS  parasitics   3 of 3 items passed, 41 s
+   PASS  electrical   19 of 19 items passed, 42 s
+   PASS  slack        39 of 39 items passed, 50 s
+   PASS  clocks       10 of 10 items passed, 104 s
+   PASS  routing      6 of 6 items passed, 120 s
+   PASS  lvs          10 of 10 items passed, 317 s
+   PASS  drc          3 of 3 items passed, 670 s
+   figures: wire_length_um=1.1966e+06 period_ns=8.474 setup_slack_ns=0.40073 hold_slack_ns=0.039518
+
+Those are sign-off's own lines (``signoff run --only routing,lvs,antenna,parasitics,slack,clocks,electrical,drc`` with an output folder of its own); the other checks were not run on d5. Setup rose from s9's +0.0045 ns to +0.401 ns and hold fell from +0.062 ns to +0.040 ns. The registers' clock arrival from the partition pin, extracted at the slow corner before the ECO, had a mean of 1.825 ns and a spread of 1.715 to 1.953 ns (s9: 1.840 ns, 1.714 to 2.017 ns), so the top's padding target (``RFI_PARTITION_LATENCY_SLOW``, 1.68 ns) was left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - s9
+     - d5
+   * - Trunk violations at route / final
+     - 644 / 648
+     - 0 / 0
+   * - Detailed route
+     - 8.4 min, 0 markers
+     - 5.5 min, 0 markers
+   * - Setup / hold at sign-off (ns)
+     - +0.0045 / +0.062
+     - +0.401 / +0.040
+   * - Wire (um)
+     - 1,211,236
+     - 1,196,600
+
+**t5: the top with drawn trunks.** From s9's top ``4_1_cts.odb``, on s9's partition views. The stage drew 324 of 327 trunks in 305 s (24,107 um of Metal4, 33,555 um of Metal5; 26 tree cells mirrored or moved, five of them with the cells around them legalized). Three nets among the delay cells that pad the top's taps were left to the router: ``clk_pad_31/X`` (a ``sg13g2_buf_2``) found no stack that kept a way out of its entry, and ``clk_core_feed_0_run_2_net`` and ``clk_core_feed_2_run_1_net`` could not reach a driver shut in by its neighbours' stacks, in six attempts that put the failed pins first. Global route had no overflow (4 min), detailed route reached 0 markers (9 min; s9: 10.5 min), and the rule report on the routed database read 11 trunk violations, all on those three nets (Metal2 21.8 um, Metal3 22.6 um), against 420 at the same stage in t13 and 987 in s9's final layout. The first ECO stopped on RSZ-3006, because it held the partitions as cells of the drawn trunks; it now holds only the buffers, inverters and delay cells.
