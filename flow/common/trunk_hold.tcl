@@ -141,9 +141,14 @@ proc trunk_encode {net} {
   set pin_at [dict create]
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
+    # A cell's pins are on Metal1; a partition's clock pin is on the layer of its shapes
+    set pin_layer Metal1
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin_layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    }
     dict for {node indexes} $touching {
       lassign $node name x y
-      if {$name eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$name eq $pin_layer && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
         dict set pin_at $node [list iterm $iterm]
       }
     }
