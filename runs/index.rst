@@ -678,6 +678,42 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - d2
+     - s9's partition tree with every trunk drawn by the trunk stage, no other net routed
+     - 56bc473
+     - drawing: 239 of 239 trunks; rule report 0 trunk violations; sign-off routing's rule items pass, and no drawn trunk is open
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 0 (sign-off routing)
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - d5
+     - s9's partition tree (``4_1_cts.odb``), flow of ebe843a: drawn trunks, global and detailed route, ECO
+     - 56bc473
+     - GDS, ECO; rule report 0 / 0 / 0; sign-off antenna, parasitics, electrical, slack, clocks, routing, LVS and DRC pass (other checks not run)
+     - +0.401
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - t5
+     - s9's top tree on s9's partition views, drawn trunks (324 of 327; three left to the router), global and detailed route, first ECO round
+     - 56bc473
+     - detailed route to 0 markers; 11 trunk violations at the route stage, all on the three nets left to the router; the ECO stopped on held partitions (RSZ-3006, fixed in b5bd66c); run again, its first round finished, but the extraction before it had found the four partition driver nets partly joined (fixed in 49ff409), and the second round was stopped; not signed off
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
      - 56bc473
