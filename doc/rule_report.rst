@@ -1,7 +1,7 @@
 Gastropod-RFI manufacturability rule report
 ===========================================
 
-The fab's yield review adds three rules to the kit's own (the Gastropod-RFI specification, section Manufacturability rules). The flow applies them from its setup scripts at both levels, and ``scripts/rule_report.py`` measures them on the final layout of each level. This report gives the figures of run s8 (``make signoff`` from a clean checkout of e83305e, ``make rule-report``), with the clock insertion delay and skew measured through both levels in the same run. Run s9 (release 1.1, from 1ca4509, the partition's clock pin 0.4 um wide) gave the same figures for every rule at both levels and the same insertion and skew (``runs/make_signoff.rst``).
+The fab's yield review adds three rules to the kit's own (the Gastropod-RFI specification, section Manufacturability rules). The flow applies them from its setup scripts at both levels, and ``scripts/rule_report.py`` measures them on the final layout of each level. Release 1.2 (run s11) draws the clock trunks by script, and its figures come first below. The rest of this report gives the figures of run s8 (``make signoff`` from a clean checkout of e83305e, ``make rule-report``), with the clock insertion delay and skew measured through both levels in the same run. Run s9 (release 1.1, from 1ca4509, the partition's clock pin 0.4 um wide) gave the same figures for every rule at both levels and the same insertion and skew (``runs/make_signoff.rst``).
 
 The rules and how they are measured
 -----------------------------------
@@ -23,6 +23,29 @@ The rules and how they are measured
      - No signal wire, via, supply wire or block pin on Metal4 or Metal5 overlaps a reserved track. Over an SRAM, Metal4 is the macro's own and is counted apart
 
 The via stack is limited to 1 um because its cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing. Any piece below Metal4 that reaches farther from the pin is routing.
+
+Results of run s11 (release 1.2)
+--------------------------------
+
+Run s11 is ``make signoff`` from a clean checkout of 49ff409, whose trunk stage draws every trunk on Metal4 and Metal5 after the tree (``flow/README.rst``, section Drawn clock trunks). The partition's figures are from its final layout, read with ``scripts/rule_report.py`` on ``6_final.odb``; the top's are from its routed database before the ECO (``5_route.odb``), because the top's final layout and own checks had not finished when this was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Partition, final: checked, violations
+     - Top, route stage: checked, violations
+   * - Clock trunks
+     - 239 trunks, 0
+     - 322 trunks, 3
+   * - Padding
+     - 2,571 cells, 0
+     - 6,509 cells, 2
+   * - Reserved tracks
+     - 53,245 shapes, 0
+     - 63,877 shapes, 0
+
+At the partition the pin stacks below Metal4 come to 197.9 um, every piece within 1 um of its pin. At the top all three trunk violations are on ``clk_core_tap_6_net`` (Metal2 2.5 um, Metal3 8.2 um beyond the stacks), the one trunk that the stage could not draw and left to the router. The two padding violations at the top's route stage are antenna diodes beside padded cells, which the ECO's legalization moves (on s9's and d5's final layouts they were gone). Insertion delay and skew through both levels come from the own checks of the same run, which had not finished.
 
 Results of run s8
 -----------------

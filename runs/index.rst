@@ -678,6 +678,18 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - s11 (partition)
+     - partition of ``make signoff`` (clean clone of 49ff409, release 1.2: drawn trunks, ECO resizing first)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF FAIL on the record alone (figures moved), then ``--record`` SIGNOFF PASS, then a whole sign-off SIGNOFF PASS, 29 passed; rule report 0 / 0 / 0
+     - +0.401
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 342,328
+     - 55.4%
+     - :doc:`make_signoff`
    * - d2
      - s9's partition tree with every trunk drawn by the trunk stage, no other net routed
      - 56bc473

@@ -176,7 +176,7 @@ Four problems were found on the way from the drawing to a routed partition and f
      - Written as separate paths that only touch, three trunks came out with partial parasitics in sign-off's extraction, and the ECO stopped on them.
      - Each wire is written as one tree of branches with its pins marked; sign-off's extraction then joined all 239.
 
-**d5: the partition routed with drawn trunks.** From s9's ``4_1_cts.odb`` (the same tree), with the flow of ebe843a: drawing 26 s, global route 5.4 min without overflow, detailed route 5.5 min to 0 markers (s9: 8.4 min), and the ECO with its resize-first setup repair. On the routed database before the ECO the rule report read 0 trunk violations (s9's at the same stage: 644) and one padding violation beside a diode, which the ECO's legalization cleared. On the final layout:
+**d5: the partition routed with drawn trunks.** From s9's ``4_1_cts.odb`` (the same tree), with the flow of ebe843a: drawing 26 s, global route 5.4 min without overflow, detailed route 5.5 min to 0 markers (s9: 8.4 min), and the ECO (without the resize-first pass, since the experiment's ``make partition-eco-final`` ran with release 1.1's default). On the routed database before the ECO the rule report read 0 trunk violations (s9's at the same stage: 644) and one padding violation beside a diode, which the ECO's legalization cleared. On the final layout:
 
 .. code-block:: text
 
