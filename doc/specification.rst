@@ -396,7 +396,7 @@ A pin is reached by a stack of the kit's vias. Via1 and Via2 sit on the pin shap
 
 A Metal4 piece that touches a gate pin and reaches the driver only over Metal5 is at most one row pitch long, so its antenna ratio stays far below the limit of 200. A longer Metal4 run that joins gate pins also joins the driver on Metal4, whose diffusion protects it. The drawing reports each gate pin's ratio, and the antenna check confirms it.
 
-The drawn trunks follow the global router's topology with short detours, so the insertion delay is expected to stay near s9's (3.05 to 3.73 ns at the slow corner). Partition 1's clock pin is no longer late, because its driver net runs on one Metal4 track, and the top's taps are then balanced to the partitions' measured latency. The expected skew is about 0.5 ns, within the limit of 0.7 ns. The scan shift mode uses the same tree at 50 ns, so the drawn trunks serve both modes.
+The drawn trunks follow the tree builder's topology with short detours. In the partition of release 1.2 (run s11) the registers' mean clock arrival from the pin, with its driver ``sg13g2_buf_4``, is 1.776 ns at the slow corner with 0.239 ns of skew (release 1.1: 1.790 ns and 0.329 ns), and the mean from the pin alone, extracted before the ECO, moved from 1.840 to 1.825 ns (run d5), so the top's taps keep their padding target of 1.68 ns. Partition 1's driver net now runs on one Metal4 column, which removes the 0.2 ns by which its pin was late. Over both levels release 1.1 had 3.05 to 3.73 ns of insertion at the slow corner and 0.677 ns of skew against the limit of 0.7 ns; the flat figures of release 1.2 come from its own checks. The scan shift mode uses the same tree at 50 ns, so the drawn trunks serve both modes.
 
 Pin order
 ~~~~~~~~~
