@@ -82,7 +82,7 @@ Second reading
 Clock trunk plan
 ----------------
 
-The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan) was read against the statement of work and the kit's LEF and rule decks alone, with failing cases worked out in numbers. The fixes are in the trunk stage (``flow/common/draw_trunks.py``) and in the routing and ECO hooks that hold the drawn trunks (``flow/common/trunk_hold.tcl``). Runs d5 (partition) and t5 (top) are recorded in the run record on clock trunk layers.
+The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan) was read against the statement of work and the kit's LEF and rule decks alone, with failing cases worked out in numbers. The fixes are in the trunk stage (``flow/common/draw_trunks.py``) and in the routing and ECO hooks that hold the drawn trunks (``flow/common/trunk_hold.tcl``). Runs d2, d5 (partition) and t5 (top) are recorded in the run record on clock trunk layers, and release 1.2 (run s11) in the record of whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -97,27 +97,27 @@ The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan)
      - A 0.4 um Metal4 run that joins a gate and reaches its driver only over Metal5 breaks the kit's antenna ratio of 200 at 724 um for a ``sg13g2_buf_16`` input, 198 um for a clock gate and 54 um for a delay cell. The kit's own deck passes such a net, because it finds the driver on the whole net.
      - serious
      - No trunk leaves a gate's entry on Metal4, so the Metal4 joined to a gate is its own stack. The stage reports the worst ratio of Metal4 joined to a gate without the driver, and for a net driven from a port the ratio of all its metal to its gates.
-     - the drawing's log of d5 (partition, worst 98.8 on the port net ``clk_core``, Metal4 at a gate 2.2) and t5; sign-off's antenna check
+     - the drawing's logs of d5 and s11 (partition: worst 98.8, on the port net ``clk_core``; top: 25.4, on ``clk_ctrl``); sign-off's antenna check of d5 and s11's partition (pass)
    * - 12
      - Supply straps sit between reserved tracks, so around each Metal4 strap a band of 3.48 um has no legal place for a 0.4 um Metal4 piece. An input under a strap's middle cannot be reached within 1 um of the pin.
      - serious
      - The stack may step on Metal3 up to 0.85 um beyond the pin. A tree cell whose pins still cannot be reached is mirrored or moved along its row, and the cells it then overlaps are legalized with the placement rules.
-     - d5: 8 buffers mirrored; t5: the log lists the cells moved
+     - d5 and s11: 8 partition buffers mirrored; t5: 26 top cells mirrored or moved
    * - 13
      - The ECO's resizing or legalization moves a tree cell's pin away from its frozen stack, and a new cell can be placed under a stack.
      - medium
      - The drawn nets and their buffers, inverters and delay cells are dont_touch and held in place from the drawing on, the ECO reroutes no drawn net, and every stage that returns the trunks to signal wire stops (FLW-0902) if a trunk cell's master, place or orientation changed. A clock gate stays free for its enable's repair and is held by that check. New cells under stacks are left to the router's pin access.
-     - d5 and t5 ECO logs; sign-off's routing check
+     - s11's ECO logs (``Cells of drawn clock trunks as drawn``: 876 at the partition, 1,332 at the top); sign-off's routing check of s11's partition (pass)
    * - 14
      - On ``sg13g2_buf_2`` the input and output pins are 0.52 um apart, so the two stacks can collide, and both tend to the same trunk row.
      - medium
      - A cell counts as reachable only if the stacks of all its trunk pins clear each other. Stacks are placed before any trunk is routed, each keeps a short way out of its entry, and pins that fail go first in the next of up to six attempts.
-     - t5 (the drawing's attempts)
+     - t5 and s11 (the drawing's attempts); at s11's top one trunk was still left to the router
    * - 15
      - Every stack has Metal2 and Metal3 pieces, which a literal reading of the rule would count.
      - medium
      - The rule report counts pieces below Metal4 within 1 um of a pin as the pin's stack, as the specification's section Manufacturability rules says; the stack's Metal3 step stays within 0.95 um of the pin.
-     - the rule report of d5 and t5
+     - the rule report of d5, t5 and s11
    * - 16
      - The plan's skew of about 0.5 ns did not follow from s9's spread of 0.68 ns.
      - medium
@@ -132,12 +132,12 @@ The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan)
      - A 0.4 um trunk takes three routing tracks, which the side channel's budget did not count.
      - low
      - The global router routes the trunks in its own stage, so their tracks are counted, and the detailed route is judged for markers.
-     - d5: global route without overflow, detailed route to 0 markers
+     - d5 and s11: global route without overflow, detailed route to 0 markers at both levels
    * - 19
      - A stack whose pin lies on a trunk row would leave a Metal4 piece under the minimum area.
      - low
      - Every Metal4 and Metal5 piece is at least a 0.4 um square (0.16 um2), and a Via4 landing that no wire covers gets such a square.
-     - sign-off's routing check on the drawn partition (run d2)
+     - sign-off's routing and DRC checks of d5 and s11's partition (pass)
    * - 20
      - The route of partition 3's driver, with no channel east of it, was not stated.
      - open question
