@@ -27,25 +27,36 @@ The via stack is limited to 1 um because its cuts land on the track grids of Met
 Results of run s11 (release 1.2)
 --------------------------------
 
-Run s11 is ``make signoff`` from a clean checkout of 49ff409, whose trunk stage draws every trunk on Metal4 and Metal5 after the tree (``flow/README.rst``, section Drawn clock trunks). The partition's figures are from its final layout, read with ``scripts/rule_report.py`` on ``6_final.odb``; the top's are from its routed database before the ECO (``5_route.odb``), because the top's final layout and own checks had not finished when this was written.
+Run s11 is ``make signoff`` from a clean checkout of 49ff409, whose trunk stage draws every trunk on Metal4 and Metal5 after the tree (``flow/README.rst``, section Drawn clock trunks). The figures are ``scripts/rule_report.py`` on each level's ``6_final.odb``, with the clock reports of the same run.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Partition, final: checked, violations
-     - Top, route stage: checked, violations
+     - Partition: checked, violations
+     - Top: checked, violations
    * - Clock trunks
      - 239 trunks, 0
      - 322 trunks, 3
    * - Padding
      - 2,571 cells, 0
-     - 6,509 cells, 2
+     - 6,509 cells, 0
    * - Reserved tracks
      - 53,245 shapes, 0
-     - 63,877 shapes, 0
+     - 63,984 shapes, 0
 
-At the partition the pin stacks below Metal4 come to 197.9 um, every piece within 1 um of its pin. At the top all three trunk violations are on ``clk_core_tap_6_net`` (Metal2 2.5 um, Metal3 8.2 um beyond the stacks), the one trunk that the stage could not draw and left to the router. The two padding violations at the top's route stage are antenna diodes beside padded cells, which the ECO's legalization moves (on s9's and d5's final layouts they were gone). Insertion delay and skew through both levels come from the own checks of the same run, which had not finished.
+At the partition the pin stacks below Metal4 come to 197.9 um, every piece within 1 um of its pin. At the top all three trunk violations are on ``clk_core_tap_6_net`` (Metal2 2.5 um and Metal3 8.2 um beyond the stacks), the one trunk of 322 that the stage could not draw and left to the router: among the delay cells that pad the top's register taps its driver is shut in by its neighbours' stacks.
+
+.. code-block:: text
+
+   CLOCK clk_core slow: sinks 13240, insertion min 3.113 mean 3.329 max 3.592 ns, skew 0.479 ns
+   CLOCK clk_ctrl slow: sinks 224, insertion min 3.347 mean 3.360 max 3.368 ns, skew 0.021 ns
+   BOTH slow: sinks 13464, insertion 3.113 to 3.592 ns, skew 0.479 ns
+   CLOCK clk_core fast: sinks 13240, insertion min 1.492 mean 1.557 max 1.625 ns, skew 0.133 ns
+   CLOCK clk_ctrl fast: sinks 224, insertion min 1.444 mean 1.452 max 1.459 ns, skew 0.015 ns
+   BOTH fast: sinks 13464, insertion 1.444 to 1.625 ns, skew 0.181 ns
+
+Insertion stays within the specification's 5.1 ns, and the skew over both levels fell from 0.677 to 0.479 ns at the slow corner (0.466 to 0.181 ns at the fast corner), which leaves 0.221 ns of the 0.7 ns limit.
 
 Results of run s8
 -----------------
