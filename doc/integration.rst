@@ -161,6 +161,49 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 Measured figures
 ----------------
 
+Release 1.2 is run s11 (``make signoff`` from a clean checkout of 49ff409), in which the clock trunks of both levels are drawn on Metal4 and Metal5. Its flat clock report and flat timing, through both levels:
+
+.. list-table:: Release 1.2 clock and timing figures (ns)
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Slow
+     - Fast
+     - Run
+   * - both, flat
+     - ``clk_core`` port to every flop and SRAM: min / mean / max, skew
+     - 3.113 / 3.329 / 3.592, 0.479
+     - 1.492 / 1.557 / 1.625, 0.133
+     - s11, clock report
+   * - both, flat
+     - ``clk_ctrl`` port to every flop: min / mean / max, skew
+     - 3.347 / 3.360 / 3.368, 0.021
+     - 1.444 / 1.452 / 1.459, 0.015
+     - s11, clock report
+   * - both, flat
+     - insertion over both clocks, skew
+     - 3.113 to 3.592, 0.479
+     - 1.444 to 1.625, 0.181
+     - s11, clock report
+   * - partition
+     - alone, mean at its registers, pin driven by ``sg13g2_buf_4``; skew
+     - 1.776, 0.239
+     - not read
+     - s11, sign-off
+   * - partition
+     - worst setup and hold slack at sign-off
+     - setup +0.401
+     - hold +0.040
+     - s11, sign-off
+   * - both, flat
+     - worst setup and hold slack, ``func``
+     - setup +0.163
+     - hold +0.039
+     - s11, flat timing
+
+The top's Liberty from ``make handoff VARIANT=s11`` carries these insertions at ``clk_core`` and ``clk_ctrl``. Balance your registers at the block's ports to the mean insertion of the clock at each corner. The skew over both levels leaves 0.221 ns of the 0.7 ns limit at the slow corner. Partition 1's pin is no longer late: its driver net runs on one Metal4 column down the channel. The per-partition figures below were computed on release 1.0 and were not computed again.
+
 The figures come from run s8, release 1.0 (``make signoff`` from a clean checkout of e83305e, the run record Whole sign-off runs). Release 1.1 is run s9, whose layouts differ from s8's in the partition's clock pin, now 0.4 um wide; its flat clock report gave the same insertion and skew at both corners, and its sign-off figures equal s8's, but the per-partition figures computed below were not computed again on s9. The partition gave SIGNOFF PASS. The top met setup, hold, DRC, LVS and IR drop, and its sign-off failed only on eight routing markers at the partitions' clock pins, with its mutant score and record open (the README lists each open item).
 
 .. list-table:: Clock and timing figures (ns, no derates for the clock rows)
