@@ -186,6 +186,11 @@ Release 1.2 is run s11 (``make signoff`` from a clean checkout of 49ff409), in w
      - 3.113 to 3.592, 0.479
      - 1.444 to 1.625, 0.181
      - s11, clock report
+   * - top
+     - ``clk_core`` port to the partitions' clock pins (partitions 0 to 3)
+     - 1.686, 1.675, 1.673, 1.656
+     - not read
+     - s11, sign-off's extraction read in OpenSTA with the partition's slow view
    * - partition
      - alone, mean at its registers, pin driven by ``sg13g2_buf_4``; skew
      - 1.776, 0.239
@@ -202,7 +207,7 @@ Release 1.2 is run s11 (``make signoff`` from a clean checkout of 49ff409), in w
      - hold +0.039
      - s11, flat timing
 
-The top's Liberty from ``make handoff VARIANT=s11`` carries these insertions at ``clk_core`` and ``clk_ctrl``. Balance your registers at the block's ports to the mean insertion of the clock at each corner. The skew over both levels leaves 0.221 ns of the 0.7 ns limit at the slow corner. Partition 1's pin is no longer late: its driver net runs on one Metal4 column down the channel. The per-partition figures below were computed on release 1.0 and were not computed again.
+The top's Liberty from ``make handoff VARIANT=s11`` carries these insertions at ``clk_core`` and ``clk_ctrl``. Balance your registers at the block's ports to the mean insertion of the clock at each corner. The skew over both levels leaves 0.221 ns of the 0.7 ns limit at the slow corner. Partition 1's pin is no longer late (the four pins within 0.030 ns of each other, against 0.217 ns in release 1.0), since its driver net runs on one Metal4 column down the channel. The per-partition figures below were computed on release 1.0 and were not computed again.
 
 The figures come from run s8, release 1.0 (``make signoff`` from a clean checkout of e83305e, the run record Whole sign-off runs). Release 1.1 is run s9, whose layouts differ from s8's in the partition's clock pin, now 0.4 um wide; its flat clock report gave the same insertion and skew at both corners, and its sign-off figures equal s8's, but the per-partition figures computed below were not computed again on s9. The partition gave SIGNOFF PASS. The top met setup, hold, DRC, LVS and IR drop, and its sign-off failed only on eight routing markers at the partitions' clock pins, with its mutant score and record open (the README lists each open item).
 
