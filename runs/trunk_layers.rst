@@ -222,3 +222,26 @@ Those are sign-off's own lines (``signoff run --only routing,lvs,antenna,parasit
 The picture shows release 1.2's partition (run s11, whose trunk lengths of 19,029.0 um on Metal4 and 24,426.3 um on Metal5 equal d5's), drawn by ``scripts/trunk_picture.py`` from its ``6_final.odb``.
 
 **t5: the top with drawn trunks.** From s9's top ``4_1_cts.odb``, on s9's partition views. The stage drew 324 of 327 trunks in 305 s (24,107 um of Metal4, 33,555 um of Metal5; 26 tree cells mirrored or moved, five of them with the cells around them legalized). Three nets among the delay cells that pad the top's taps were left to the router: ``clk_pad_31/X`` (a ``sg13g2_buf_2``) found no stack that kept a way out of its entry, and ``clk_core_feed_0_run_2_net`` and ``clk_core_feed_2_run_1_net`` could not reach a driver shut in by its neighbours' stacks, in six attempts that put the failed pins first. Global route had no overflow (4 min), detailed route reached 0 markers (9 min; s9: 10.5 min), and the rule report on the routed database read 11 trunk violations, all on those three nets (Metal2 21.8 um, Metal3 22.6 um), against 420 at the same stage in t13 and 987 in s9's final layout. The first ECO stopped on RSZ-3006, because it held the partitions as cells of the drawn trunks; it now holds only the buffers, inverters and delay cells (b5bd66c). Run again, the first ECO round finished with no drawn trunk or cell changed (``Cells of drawn clock trunks as drawn: 1348``), but the extraction before it had found the four partition driver nets only partly joined: their wire marked no pin at the partitions' Metal5 clock pins. With the pin marked on its own layer (49ff409), an extraction of t5's routed top joined every net. The second ECO round was stopped, and t5 was not signed off.
+
+**s11: release 1.2.** ``make signoff`` from a clean checkout of 49ff409 drew all 239 trunks of the partition and 321 of the top's 322. On the final layouts the rule report reads 0 trunk violations at the partition and 3 at the top, all on ``clk_core_tap_6_net``, the trunk that the stage left to the router; padding and reserved tracks are at zero at both levels. The partition's sign-off passed whole (``runs/make_signoff.rst``). The flat clock skew fell from 0.677 to 0.479 ns at the slow corner, and the four partition clock pins are reached within 0.030 ns of each other (1.656 to 1.686 ns from ``clk_core``), where partition 1's was 0.2 ns late in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (s9)
+     - Release 1.2 (s11)
+   * - Trunk violations, partition / top
+     - 648 / 987
+     - 0 / 3
+   * - Flat skew, slow / fast (ns)
+     - 0.677 / 0.466
+     - 0.479 / 0.181
+   * - Flat insertion at the slow corner (ns)
+     - 3.051 to 3.728
+     - 3.113 to 3.592
+   * - Partition setup / hold at sign-off (ns)
+     - +0.0045 / +0.062
+     - +0.401 / +0.040
+
+What is left: the top's padding delay cells sit close together beside their taps, and the stacks of neighbouring pins can shut a driver in. The next step is to move such cells apart before the tree's padding is fixed, or to let the stage move a shut-in cell with the legalizer as it does for cells under straps.
