@@ -690,6 +690,18 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 342,328
      - 55.4%
      - :doc:`make_signoff`
+   * - s11 (top)
+     - top of ``make signoff`` on s11's partition views, drawn trunks (321 of 322), two ECO rounds
+     - 56bc473
+     - GDS, whole sign-off: SIGNOFF OPEN on mutants alone, 29 passed, record 21 of 21; DRC 0 (2805 s); rule report 3 / 0 / 0
+     - +0.172
+     - 0.000
+     - +0.063 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 666,832
+     - not recorded
+     - :doc:`make_signoff`
    * - d2
      - s9's partition tree with every trunk drawn by the trunk stage, no other net routed
      - 56bc473

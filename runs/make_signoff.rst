@@ -459,4 +459,15 @@ The partition's sign-off within ``make signoff`` failed on its record alone, sin
 
 That run's folder was put in place of the first run's as ``build/signoff/rfi_partition`` in the clone (the first kept beside it), before the top's sign-off began, because the top's levels check reads the partition's report there and needs it to say PASS. The partition's figures equal those of run d5 to the digits shown, which had the same tree and the flow of ebe843a, whose ECO ran without the resize-first pass (its log has no ``-sequence sizeup``); s11's ECO log has it.
 
-The top's build began at 19:58: its trunk stage drew 321 of 322 trunks (``clk_core_tap_6_net`` left to the router after six attempts), global route 3.8 min without overflow, detailed route 8.5 min, and the rule report on its routed database read 3 trunk violations, all on that net. Its second ECO round was still routing at 21:10, and the top's sign-off, the own checks and ``make handoff`` had not run when this record was written.
+The top's build began at 19:58: its trunk stage drew 321 of 322 trunks (``clk_core_tap_6_net`` left to the router after six attempts), global route 3.8 min without overflow, detailed route 8.5 min, and the rule report on its routed database read 3 trunk violations, all on that net. Its two ECO rounds ended at about 21:13 (the second round's detailed route took about 25 minutes), and the top's sign-off ran from 21:15 to 22:03:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1336 s
+   PASS  drc          3 of 3 items passed, 2805 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN gastropod_rfi (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+Its figures (setup +0.172 ns, hold +0.063 ns, 143.33 mW, 2,977,219 um of wire) lie within 2% of release 1.1's row. A ``--record`` run of the top started beside it with its own output folder (SIGNOFF OPEN, 28 passed, open: mutants, the record not judged) renewed the row at 22:02, about a minute before the first run's record check, so which row that check read was not established; it passes against either. ``make own-checks VARIANT=s11`` was run beside the top's sign-off on the finished layouts (flat timing, clock report, rule report, TopMetal2, scan shift, four-state simulation; ``doc/rule_report.rst``), and ``make handoff VARIANT=s11`` passed at both levels (21:15 to 21:19). ``make signoff`` then ran the own checks again itself.
