@@ -49,15 +49,32 @@ define CLOCK_REPORT
 	done
 endef
 
-# Flow of release 1.2 (the default) or of release 1.1 (s9). Release 1.2 draws the clock
+# Flow of release 1.3 (the default), 1.2 (s11) or 1.1 (s9). Release 1.2 draws the clock
 # trunks on Metal4 and Metal5 after the tree, and its ECO's setup repair resizes first.
-RELEASE_FLOW ?= 1.2
-ifeq ($(RELEASE_FLOW),1.2)
-DRAWN_TRUNKS ?= 1
-export RFI_ECO_RESIZE_FIRST = 1
-else
+# Release 1.3 also pads the clock tree's cells when the tree is legalized (sites on each
+# side), lays the top's padding chains and tap feeds out a gap apart (um), and lets the
+# trunk stage move trapped tree cells apart (rounds).
+RELEASE_FLOW ?= 1.3
+ifeq ($(RELEASE_FLOW),1.1)
 DRAWN_TRUNKS ?= 0
 export RFI_ECO_RESIZE_FIRST = 0
+export RFI_TREE_PADDING = 0
+export RFI_TREE_GAP = 0
+export RFI_TRUNK_MOVES = 0
+else ifeq ($(RELEASE_FLOW),1.2)
+DRAWN_TRUNKS ?= 1
+export RFI_ECO_RESIZE_FIRST = 1
+export RFI_TREE_PADDING = 0
+export RFI_TREE_GAP = 0
+export RFI_TRUNK_MOVES = 0
+else ifeq ($(RELEASE_FLOW),1.3)
+DRAWN_TRUNKS ?= 1
+export RFI_ECO_RESIZE_FIRST = 1
+export RFI_TREE_PADDING ?= 2
+export RFI_TREE_GAP ?= 2.4
+export RFI_TRUNK_MOVES ?= 3
+else
+$(error RELEASE_FLOW is 1.1, 1.2 or 1.3)
 endif
 
 # The drawing reads the tree stage's 4_1_cts.odb and writes 4_cts.odb, which the global

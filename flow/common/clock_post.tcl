@@ -224,6 +224,7 @@ puts "Clock pins hung on copies of leaf buffers: $attached"
 # Give clock nets above the leaf level double width on Metal4 and Metal5
 source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
 
-# Repair with the tree's latencies, then legalize
+# Repair with the tree's latencies, then legalize with the tree cells' own padding
 repair_timing_helper
+source $::env(RFI_FLOW_DIR)/common/tree_padding.tcl
 detailed_placement

@@ -857,6 +857,98 @@ def place_for_stacks(layout, grid, trunks):
     return moved, crowded
 
 
+def move_trapped(layout, grid, labels, names, tree_cells):
+    """Move each tree cell of a pin that stayed trapped through the attempts to the nearest
+    free place within 24 sites along its row or in the two rows above and below, with
+    RFI_TREE_PADDING sites (at least one) free on each side and no other tree cell within
+    one trunk column (2.4 um) in its row or the rows beside it, where every trunk pin of the
+    cell has a clear stack. A shift to the next free site is not enough: the stacks of the
+    neighbours' pins that shut the pin in stay where they are (s11's clk_core_tap_6, moved
+    0.96 um, stayed shut in). Only free places are taken, so no other cell moves. Returns
+    (name, x, y, new x, new y, change of its clock nets' half-perimeter in um) of each cell
+    moved."""
+    block = layout.block
+    near = layout.um(COLUMN_STEP)
+    tree_boxes = [(inst.getName(), inst.getBBox()) for inst in tree_cells]
+    site = block.getRows()[0].getSite().getWidth()
+    row_height = block.getRows()[0].getSite().getHeight()
+    margin = max(1, int(os.environ.get("RFI_TREE_PADDING") or 0)) * site
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getOrient()))
+    occupied = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        occupied.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName()))
+    families = {"R0": ("R0", "MY"), "MX": ("MX", "R180")}
+
+    def spread(inst):
+        """Half-perimeter of the pins of the cell's clock nets, um"""
+        total = 0
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getName() not in names:
+                continue
+            boxes = [pin.getBBox() for pin in net.getITerms()] + [pin.getBBox() for pin in net.getBTerms()]
+            total += max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes) + \
+                max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)
+        return total / layout.dbu
+
+    moved = []
+    for label in labels:
+        if label.startswith("port "):
+            continue
+        name = label.rsplit("/", 1)[0]
+        inst = block.findInst(name)
+        if inst is None or not TREE_CELL.match(inst.getMaster().getName()) or name in [m[0] for m in moved]:
+            continue
+        box = inst.getBBox()
+        x0, y0, width = box.xMin(), box.yMin(), box.getDX()
+        orient, status = inst.getOrient(), inst.getPlacementStatus()
+        mirrored = orient in ("MY", "R180")
+        before = spread(inst)
+        trials = sorted((abs(rows_off) * row_height + steps * site, rows_off, sign * steps * site)
+                        for rows_off in (0, 1, -1, 2, -2) for steps in range(25) for sign in (1, -1)
+                        if rows_off or steps)
+        done = None
+        for _, rows_off, shift in trials:
+            x, y = x0 + shift, y0 + rows_off * row_height
+            segments = [segment for segment in rows.get(y, ()) if segment[0] <= x and x + width <= segment[1]]
+            if not segments:
+                continue
+            if any(a < x + width + margin and x - margin < b for a, b, other in occupied.get(y, ()) if other != name):
+                continue
+            if any(other != name and abs(box.yMin() - y) <= row_height and
+                   box.xMin() < x + width + near and x - near < box.xMax() for other, box in tree_boxes):
+                continue
+            pair = families.get(segments[0][2])
+            if pair is None:
+                continue
+            for candidate in (pair[1], pair[0]) if mirrored else pair:
+                inst.setPlacementStatus("PLACED")
+                inst.setOrient(candidate)
+                inst.setLocation(x, y)
+                if reachable(layout, grid, inst, names):
+                    done = (x, y)
+                    break
+            if done is not None:
+                break
+        inst.setPlacementStatus("PLACED")
+        if done is None:
+            inst.setOrient(orient)
+            inst.setLocation(x0, y0)
+            inst.setPlacementStatus(status)
+            continue
+        inst.setPlacementStatus(status)
+        occupied[y0] = [item for item in occupied[y0] if item[2] != name]
+        occupied.setdefault(done[1], []).append((done[0], done[0] + width, name))
+        moved.append((name, x0, y0, done[0], done[1], spread(inst) - before))
+    return moved
+
+
 def pin_label(pin):
     if isinstance(pin, odb.dbBTerm):
         return f"port {pin.getName()}"
@@ -1057,19 +1149,47 @@ def main():
     fixed_grid = (grid.m4.copy(), grid.m5.copy(), grid.node.copy())
     explain.owner_ids = owner_ids
     first = []
-    for attempt in range(1, 7):
-        grid.m4[...], grid.m5[...], grid.node[...] = fixed_grid
-        layout.drawn = {name: Shapes(layout.um(4.0)) for name in ROUTING + CUTS}
-        rank = {label: index for index, label in enumerate(first)}
-        order = sorted((entry for entry in pins if pin_label(entry[1]) in rank), key=lambda e: rank[pin_label(e[1])]) + \
-                [entry for entry in pins if pin_label(entry[1]) not in rank]
-        plans, plans_pins, failed = place_stacks(layout, grid, order, owner_ids)
-        drawings, unrouted, trapped = route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids)
-        say(f"Attempt {attempt}: {len(failed)} pins without a stack, {len(unrouted)} trunks not drawn")
-        if not failed and not unrouted:
+    attempt = 0
+    moved_apart = []
+    tree_cells = {}
+    for net in trunks:
+        for iterm in net.getITerms():
+            if TREE_CELL.match(iterm.getInst().getMaster().getName()):
+                tree_cells[iterm.getInst().getName()] = iterm.getInst()
+    # Rounds of moving trapped cells apart after the first six attempts (RFI_TRUNK_MOVES,
+    # 0 in release 1.2's flow)
+    rounds = 1 + int(os.environ.get("RFI_TRUNK_MOVES") or 0)
+    for round_ in range(1, rounds + 1):
+        stuck = []
+        for _ in range(6 if round_ == 1 else 3):
+            attempt += 1
+            grid.m4[...], grid.m5[...], grid.node[...] = fixed_grid
+            layout.drawn = {name: Shapes(layout.um(4.0)) for name in ROUTING + CUTS}
+            rank = {label: index for index, label in enumerate(first)}
+            order = sorted((entry for entry in pins if pin_label(entry[1]) in rank), key=lambda e: rank[pin_label(e[1])]) + \
+                    [entry for entry in pins if pin_label(entry[1]) not in rank]
+            plans, plans_pins, failed = place_stacks(layout, grid, order, owner_ids)
+            drawings, unrouted, trapped = route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids)
+            say(f"Attempt {attempt}: {len(failed)} pins without a stack, {len(unrouted)} trunks not drawn")
+            if not failed and not unrouted:
+                break
+            # The pins that found no stack or could not be reached take their stacks first next time
+            first = [label for label in failed + trapped if label not in first] + first
+            stuck = failed + trapped
+        if (not failed and not unrouted) or round_ == rounds:
             break
-        # The pins that found no stack or could not be reached take their stacks first next time
-        first = [label for label in failed + trapped if label not in first] + first
+        # Six attempts left pins trapped among their neighbours' stacks: move their cells
+        # apart to free places nearby, and try again with those pins first
+        grid.m4[...], grid.m5[...], grid.node[...] = fixed_grid
+        moved_apart = move_trapped(layout, grid, stuck, names, list(tree_cells.values()))
+        for name, x0, y0, x1, y1, longer in moved_apart:
+            say(f"  moved apart: {name} from ({x0 / layout.dbu:.2f}, {y0 / layout.dbu:.2f}) to "
+                f"({x1 / layout.dbu:.2f}, {y1 / layout.dbu:.2f}) um, {(abs(x1 - x0) + abs(y1 - y0)) / layout.dbu:.2f} um; "
+                f"its clock nets' half-perimeter {longer:+.2f} um")
+        say(f"Tree cells of trapped pins moved apart to free places: {len(moved_apart)}")
+        if not moved_apart:
+            break
+        design.evalTclString("check_placement -verbose")
     failed_pins = list(failed)
     say(f"Pin stacks placed: {sum(len(a) for a in plans.values())}, without a stack: {len(failed_pins)}")
     for text in failed_pins[:20]:

@@ -123,6 +123,8 @@ foreach pin $core_sinks {
 # Feed each tap from the nearest H leaf; clock_post.tcl pads the feed to the partitions' latency
 set ::rfi_tap_nets {}
 set ::rfi_tap_feeds {}
+set ::rfi_tree_gap [expr {[info exists ::env(RFI_TREE_GAP)] ? round($::env(RFI_TREE_GAP) * $dbu) : 0}]
+set feeds_of [dict create]
 dict for {section pins} $section_pins {
   set sum_x 0
   set sum_y 0
@@ -139,7 +141,16 @@ dict for {section pins} $section_pins {
       set nearest $index
     }
   }
-  set feed [trunk_buffer clk_core_feed_$section [lindex $leaf_nets $nearest] [lindex $pin_x $nearest] $driver_y]
+  # The feeds of one H leaf stand in a line east of its partition's pin driver, a gap
+  # apart: placed at one point, the legalizer packed them round the driver (s11: three
+  # feeds and the driver of partition 0 abutted)
+  dict incr feeds_of $nearest
+  set feed_x [lindex $pin_x $nearest]
+  if {$::rfi_tree_gap > 0} {
+    set feed_x [expr {$feed_x + [dict get $feeds_of $nearest] * $::rfi_tree_gap + \
+      ([dict get $feeds_of $nearest] - 1) * [$::rfi_trunk_master getWidth]}]
+  }
+  set feed [trunk_buffer clk_core_feed_$section [lindex $leaf_nets $nearest] $feed_x $driver_y]
   set feed [trunk_run clk_core_feed_${section}_run $feed [lindex $pin_x $nearest] $tap_x $branch_y]
   lappend ::rfi_tap_feeds [lindex $::rfi_trunk_nets end]
   set tap [trunk_buffer clk_core_tap_$section $feed $tap_x [strip_row [expr {$tap_y / double($dbu) - $strip_y0}]]]
