@@ -19,11 +19,16 @@ ci-verif:
 ci: ci-model ci-verif ci-flow
 	@echo "ci: all checks passed"
 
-# Layout pictures of both routed levels, committed for the README
+# Layout pictures of both routed levels, their drawn trunks, and the top's tap 6 close up,
+# committed for the README
 .PHONY: pictures
 pictures:
 	openroad -python -exit scripts/layout_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/top_routed.png 1200
 	openroad -python -exit scripts/layout_picture.py $(call RESULTS,rfi_partition)/6_final.odb doc/images/partition_routed.png 400
+	openroad -python -exit scripts/trunk_picture.py $(call RESULTS,rfi_partition)/6_final.odb doc/images/partition_trunks.png 400
+	openroad -python -exit scripts/trunk_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/top_trunks.png 1200
+	openroad -python -exit scripts/cluster_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/tap6_cluster.png \
+	  clk_core_tap_6_net 14 10 40
 
 # CI: partition through global placement with its checks, views from there for the top's
 # synthesis, early sign-off of both levels, every stage from an empty variant

@@ -24,7 +24,7 @@ spef-corners:
 	@case "$(PARTITION_SPEF) $(TOP_SPEF)" in *CORNER*CORNER*) ;; \
 	  *) echo "FAIL: PARTITION_SPEF and TOP_SPEF must each name CORNER, one SPEF per corner"; exit 1;; esac
 
-.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift xcheck own-checks spef-corners FORCE
+.PHONY: flat-timing clock-report rule-report topmetal2-check scan-shift xcheck own-checks spef-corners net-pair-check FORCE
 
 FORCE:
 
@@ -103,6 +103,16 @@ scan-shift:
 # No control output unknown after reset, in a four-state simulation of the RTL
 xcheck:
 	XCHECK_OUT=$(CHECKS)/xcheck bash $(ROOT)/scripts/run_xcheck.sh
+
+# Stand-in for sign-off's LVS item 'shorts' while signoff/pending lists it as a tool fault:
+# the two nets that it reports joined must be apart in the kit's own LVS extraction of the
+# window around every shape of the second, and a Metal1 bridge drawn between them there
+# must be reported joined (scripts/net_pair_check.py). Run on its own, not in own-checks.
+NET_PAIR_LEVEL ?= rfi_partition
+NET_PAIR ?= net8094 _01330_
+net-pair-check:
+	openroad -python -exit $(ROOT)/scripts/net_pair_check.py $(BUILD)/$(NET_PAIR_LEVEL)/results/ihp-sg13g2/$(NET_PAIR_LEVEL)/$(VARIANT)/$(FINAL_STAGE).odb \
+	  $(BUILD)/$(NET_PAIR_LEVEL)/results/ihp-sg13g2/$(NET_PAIR_LEVEL)/$(VARIANT)/$(FINAL_STAGE).gds $(NET_PAIR) $(CHECKS)/net_pair --self-test
 
 # Every own check; with make -k each runs even when an earlier one fails
 own-checks: flat-timing clock-report rule-report topmetal2-check scan-shift xcheck
