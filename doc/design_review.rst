@@ -112,7 +112,7 @@ The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan)
      - On ``sg13g2_buf_2`` the input and output pins are 0.52 um apart, so the two stacks can collide, and both tend to the same trunk row.
      - medium
      - A cell counts as reachable only if the stacks of all its trunk pins clear each other. Stacks are placed before any trunk is routed, each keeps a short way out of its entry, and pins that fail go first in the next of up to six attempts.
-     - t5 and s11 (the drawing's attempts); at s11's top one trunk was still left to the router
+     - t5 and s11 (the drawing's attempts); at s11's top one trunk was still left to the router, among the tap padding cells that stood packed round their taps; release 1.3 keeps tree cells apart and lays the padding chains out in a line (s12: every trunk of both levels drawn)
    * - 15
      - Every stack has Metal2 and Metal3 pieces, which a literal reading of the rule would count.
      - medium
@@ -122,7 +122,7 @@ The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan)
      - The plan's skew of about 0.5 ns did not follow from s9's spread of 0.68 ns.
      - medium
      - The estimate is replaced by the measured flat insertion and skew of the first whole run with drawn trunks.
-     - open until that run
+     - closed by s11's measurement, the first whole run with drawn trunks: the flat clock report on its routed layouts read 0.479 ns of skew at the slow corner (insertion 3.113 to 3.592 ns) and 0.181 ns at the fast corner, against the plan's 0.5 ns and the limit of 0.7 ns
    * - 17
      - The shift mode's skew at the fast corner was not planned.
      - low

@@ -24,6 +24,40 @@ The rules and how they are measured
 
 The via stack is limited to 1 um because its cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing. Any piece below Metal4 that reaches farther from the pin is routing.
 
+Results of run s12 (release 1.3)
+--------------------------------
+
+Run s12 is ``make signoff`` from a clean checkout of 5b97369, whose clock stage keeps the tree's cells apart for the trunk stage (``flow/README.rst``, section Drawn clock trunks, release 1.3). The figures are ``scripts/rule_report.py`` on each level's ``6_final.odb``, with the clock reports of the same run (``make own-checks VARIANT=s12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Partition: checked, violations
+     - Top: checked, violations
+   * - Clock trunks
+     - 239 trunks, 0
+     - 327 trunks, 0
+   * - Padding
+     - 2,571 cells, 0
+     - 6,509 cells, 0
+   * - Reserved tracks
+     - 53,538 shapes, 0
+     - 63,860 shapes, 0
+
+Every trunk of both levels is drawn on Metal4 and Metal5 at 0.4 um. The pin stacks below Metal4 come to 199.2 um at the partition and 326.6 um at the top, every piece within 1 um of its pin.
+
+.. code-block:: text
+
+   CLOCK clk_core slow: sinks 13240, insertion min 3.112 mean 3.325 max 3.577 ns, skew 0.465 ns
+   CLOCK clk_ctrl slow: sinks 224, insertion min 3.198 mean 3.207 max 3.216 ns, skew 0.017 ns
+   BOTH slow: sinks 13464, insertion 3.112 to 3.577 ns, skew 0.465 ns
+   CLOCK clk_core fast: sinks 13240, insertion min 1.491 mean 1.560 max 1.629 ns, skew 0.138 ns
+   CLOCK clk_ctrl fast: sinks 224, insertion min 1.389 mean 1.392 max 1.397 ns, skew 0.009 ns
+   BOTH fast: sinks 13464, insertion 1.389 to 1.629 ns, skew 0.240 ns
+
+Insertion stays within the specification's 5.1 ns, and the skew over both levels is 0.465 ns at the slow corner and 0.240 ns at the fast corner, within the 0.7 ns limit. At the fast corner ``clk_ctrl`` arrives before ``clk_core``'s earliest register, which sets the skew over both clocks (release 1.2: 0.181 ns).
+
 Results of run s11 (release 1.2)
 --------------------------------
 

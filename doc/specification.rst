@@ -394,6 +394,8 @@ A pin is reached by a stack of the kit's vias. Via1 and Via2 sit on the pin shap
      - from ``clk_core`` and ``clk_ctrl`` on the west edge along the strip to the H and the register groups, and each partition's driver net on one Metal4 track down the channel east of its partition to the partition's Metal5 clock pin
      - 327
 
+The stacks need room beside each tree cell. When the tree is legalized, every buffer, inverter, delay cell and clock gate of the tree keeps two sites (0.96 um) free on each side in its row, so two tree cells in a row stand at least 1.92 um apart. At the top, the delay cells that pad a tap or SRAM buffer stand in a line along their head's row, one trunk column (2.4 um) apart, each with its input facing the cell before it, and the feeds of one H leaf stand in a line beside the partition's pin driver. Release 1.2 packed each padding chain round its head, and one trunk of 322 could not be drawn (run s11). Where a pin is still shut in after six attempts, the stage moves its cell to a free place nearby with no other tree cell within a column, and draws again.
+
 A Metal4 piece that touches a gate pin and reaches the driver only over Metal5 is at most one row pitch long, so its antenna ratio stays far below the limit of 200. A longer Metal4 run that joins gate pins also joins the driver on Metal4, whose diffusion protects it. The drawing reports each gate pin's ratio, and the antenna check confirms it.
 
 The drawn trunks follow the tree builder's topology with short detours. In the partition of release 1.2 (run s11) the registers' mean clock arrival from the pin, with its driver ``sg13g2_buf_4``, is 1.776 ns at the slow corner with 0.239 ns of skew (release 1.1: 1.790 ns and 0.329 ns), and the mean from the pin alone, extracted before the ECO, moved from 1.840 to 1.825 ns (run d5), so the top's taps keep their padding target of 1.68 ns. Partition 1's driver net now runs on one Metal4 column, which removes the 0.2 ns by which its pin was late. Over both levels release 1.1 had 3.05 to 3.73 ns of insertion at the slow corner and 0.677 ns of skew against the limit of 0.7 ns; the flat figures of release 1.2 come from its own checks. The scan shift mode uses the same tree at 50 ns, so the drawn trunks serve both modes.

@@ -738,6 +738,102 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - not recorded
      - :doc:`trunk_layers`
+   * - a1
+     - s11's top placement (``3_place.odb``) on s11's partition views, tree stage with two sites of tree padding and the padding chains laid along their heads' rows but not held
+     - 56bc473
+     - tree and drawing: 321 of 322 trunks (``clk_pad_22_net`` left; the legalizer had scattered the chains into the rows above and below)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - a1b
+     - as a1 with the chains held; a cell mirrored after it was placed moved a row (fixed before a3)
+     - 56bc473
+     - drawing 322 of 322 at the first attempt, rule report on the drawn database 0 / 0 / 0; global and detailed route; the final report stopped with PSM-0069: 17 padding cells mirrored against their rows' supply rails
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not checked
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - a2 (four versions)
+     - s9's top placement (t5's input) with the tree stage of a1, a1b, a1b with each chain cell's input facing its chain, and release 1.3's (5b97369)
+     - 56bc473
+     - drawing: 327 of 327 (third attempt), 326 of 327 (``clk_pad_13_net``, a chain of ``sg13g2_buf_2`` crossing its own nets), 327 of 327 (second attempt), 327 of 327 (second attempt, no cell moved)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - a3 (three versions)
+     - s11's top placement with the chains' inputs facing them: with the mirroring fault of a1b, with it fixed, and with the head held too
+     - 56bc473
+     - drawing: 322 of 322 (first attempt); 321 of 322 (``clk_pad_4_net``; the head ``clk_core_tap_5`` moved a row off its chain); 321 of 322 (``clk_pad_4_net``; a feed's trunk routed round a gate's isolated entry beside a supply strap took the driver's column)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - a3
+     - s11's top placement on s11's partition views, release 1.3's tree stage and drawing (5b97369), global and detailed route, final database without ECO
+     - 56bc473
+     - drawing 322 of 322 after two delay cells were moved apart (attempt 7); rule report on the drawn database 0 / 0 / 0, on the routed one 0 / 8 / 0 (padding beside antenna diodes, before any ECO); global route without overflow; detailed route 0 violations; sign-off routing pass, LVS 11 of 12 items (no open, no short; the partition's own sign-off was not in that checkout)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (sign-off routing)
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - s11 redrawn
+     - s11's own top tree (``4_1_cts.odb``), the trunk stage alone: once with ``RFI_TRUNK_DEBUG=1``, then twice with the move of trapped cells (its first version, which asked only that the moved cell's pins have stacks, and its final one)
+     - 56bc473
+     - 321 of 322 each time: ``clk_core_tap_6`` moved 0.96 um and stayed shut in; the final version found no free place for the 12 um buffer within reach
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - p1
+     - s11's partition placement with release 1.3's tree stage (two sites of tree padding), drawn trunks, global and detailed route, ECO (6 threads)
+     - 56bc473
+     - GDS, ECO; drawing 239 of 239 at the first attempt; rule report 0 / 0 / 0; sign-off parasitics, slack, clocks and routing pass (other checks not run); registers' clock arrival from the pin at the slow corner 1.736 to 1.990 ns, mean 1.851 ns (s11: 1.754 to 2.005, 1.865)
+     - +0.394 (sign-off)
+     - 0.000
+     - +0.011 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing)
+     - not recorded
+     - not recorded
+     - :doc:`trunk_layers`
+   * - s12 (partition)
+     - partition of ``make signoff`` (clean clone of 5b97369, release 1.3: tree cells kept apart)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF FAIL on LVS ``shorts`` alone (net8094 with _01330_, apart in the layout by the kit's own extraction), record passing; with that item listed as a tool fault, a whole sign-off again into make signoff's folder: SIGNOFF OPEN, 28 passed; rule report 0 / 0 / 0; the same layout as p1
+     - +0.394
+     - 0.000
+     - +0.011 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 344,094
+     - 55.5%
+     - :doc:`make_signoff`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
      - 56bc473

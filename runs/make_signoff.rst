@@ -471,3 +471,38 @@ The top's build began at 19:58: its trunk stage drew 321 of 322 trunks (``clk_co
    SIGNOFF OPEN gastropod_rfi (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
 
 Its figures (setup +0.172 ns, hold +0.063 ns, 143.33 mW, 2,977,219 um of wire) lie within 2% of release 1.1's row. A ``--record`` run of the top started beside it with its own output folder (SIGNOFF OPEN, 28 passed, open: mutants, the record not judged) renewed the row at 22:02, about a minute before the first run's record check, so which row that check read was not established; it passes against either. ``make own-checks VARIANT=s11`` was run beside the top's sign-off on the finished layouts (flat timing, clock report, rule report, TopMetal2, scan shift, four-state simulation; ``doc/rule_report.rst``), and ``make handoff VARIANT=s11`` passed at both levels (21:15 to 21:19). ``make signoff`` then ran the own checks again itself.
+
+Release 1.3: run s12
+--------------------
+
+Run s12 started from a clean clone of 5b97369 (``make signoff VARIANT=s12``, ``NUM_CORES`` 8 and ``SIGNOFF_JOBS`` 6 by default, ``build/`` empty, 23:37), the flow of ``RELEASE_FLOW=1.3``: release 1.2's flow with the clock tree's cells kept apart for the trunk stage (``flow/README.rst``, Drawn clock trunks; ``runs/trunk_layers.rst``, Release 1.3). Experiments ran beside it on other cores, so its times are longer than s11's. The partition was built by 00:14: the trunk stage drew all 239 trunks at its first attempt (4 buffers mirrored), and the layout equals p1's (setup +0.393934 ns, hold +0.011225 ns, 1,202,780 um of wire), which had the same inputs on 6 threads.
+
+The partition's sign-off within ``make signoff`` failed on one LVS item, its record passing:
+
+.. code-block:: text
+
+   FAIL  lvs          9 of 10 items passed, 422 s
+         fail shorts: 1 shorts: net8094 [_17814_/B (288.48, 171.99)] with _01330_ [_20175_/Y (264.00, 119.07)]
+   PASS  drc          3 of 3 items passed, 760 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL rfi_partition (not signed off): 28 passed; failed: lvs; not applicable: lock, frozen, rebuilt, levels, faults
+
+The two nets meet at one cell, ``_20192_`` (``sg13g2_nor3_1``), whose gate pins B (net8094) and C (``_01330_``) stand 0.2 um apart, each with a Via1 of its own net, under a Metal3 wire of ``_01330_``. In the layout they are apart: the database has no shape of one net touching the other; a trace of every metal and via layer of the GDS over the whole partition from ``_01330_``'s pins reaches only its own three pins; and the kit's own LVS deck (``run_lvs.py --net_only``, KLayout) on a cut of the window that holds every shape of ``_01330_``, with a label on each pin, extracts B and C as two nets. The kit's DRC deck passes. The item is therefore listed as a fault of the sign-off command's extraction (``signoff/pending``, ``rfi_partition:lvs:shorts``, reason beginning ``tool:``), with ``make net-pair-check`` (``scripts/net_pair_check.py``) standing in; on s12's partition it printed:
+
+.. code-block:: text
+
+   PASS: net8094 and _01330_ apart in the kit's extraction of the window around every shape of _01330_
+   self-test: a Metal1 bridge between the two nets' first pins is reported joined (NETA3|NETB0|NETB1|NETB2|NETB3|NETB4)
+
+The pending row was committed (7ceaca9) and copied into the clone's ``signoff/pending``, which no build digest reads, and the partition's whole sign-off was run again into ``make signoff``'s own folder (``signoff run signoff/rfi_partition.toml -D variant=s12 --out build/signoff/rfi_partition``, 00:37 to 00:51) before the top's sign-off began, so that the top's levels check reads a report of the same layouts and pending list:
+
+.. code-block:: text
+
+   OPEN  lvs          9 of 10 items passed, 290 s
+   PASS  drc          3 of 3 items passed, 753 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN rfi_partition (not signed off): 28 passed; open: lvs; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record passed against s11's row in both runs. Against s11, setup fell from +0.401 to +0.394 ns, hold from +0.040 to +0.011 ns (fast corner), and the wire grew from 1,196,638 to 1,202,780 um; power is 23.97 mW and the IR drop 0.086%.
+
+The top's build ran from 00:14 to 01:07: its trunk stage drew all 327 trunks at the third attempt with no cell moved, and its final layout reads 0 in every rule of the rule report (``runs/trunk_layers.rst``). Its sign-off within ``make signoff`` began at 01:07. LVS passed 11 of its 12 items, the twelfth, ``inside/rfi_partition``, reading that nothing shows the partition clean, since the partition's run is open on its LVS item; that item was added to ``signoff/pending`` (and to the clone's copy) while the top's run went on, as following from the partition's tool row. ``make own-checks VARIANT=s12`` ran beside it on the finished layouts (01:26 to 01:34, all passed) and ``make handoff VARIANT=s12`` passed at both levels (01:35 to 01:39).

@@ -244,4 +244,148 @@ The picture shows release 1.2's partition (run s11, whose trunk lengths of 19,02
      - +0.0045 / +0.062
      - +0.401 / +0.040
 
-What is left: the top's padding delay cells sit close together beside their taps, and the stacks of neighbouring pins can shut a driver in. The next step is to move such cells apart before the tree's padding is fixed, or to let the stage move a shut-in cell with the legalizer as it does for cells under straps.
+What was left after release 1.2: the top's padding delay cells sat close together beside their taps, and the stacks of neighbouring pins could shut a driver in. Release 1.3 below takes that up.
+
+Release 1.3: tree cells kept apart
+----------------------------------
+
+**The cause, read from s11's layout.** The picture shows s11's top around ``clk_core_tap_6``, the driver of the one trunk that the stage left to the router (``scripts/cluster_picture.py`` on s11's ``4_cts.odb``, the trunk stage's output, whose cells stand where ``4_1_cts.odb`` has them; 28 x 20 um, 40 pixels a micron). Tree cells are light yellow and the driver orange, with their clock pins' Metal1 in brown; the drawn pieces are Metal3 green, Metal4 blue, Metal5 red and vias black; the pale bands are a Metal4 supply strap (blue) and reserved Metal5 tracks (red), and the grey dots the trunk grid.
+
+.. image:: ../doc/images/tap6_cluster_s11.png
+   :width: 560
+   :alt: s11's top around clk_core_tap_6: six clock tree cells over four rows, with the pin stacks and trunk pieces of the nets around the tap's output
+
+Six tree cells stand within 20 um over four rows, with twelve trunk pins on seven trunks: the tap (``sg13g2_buf_16``, 12 um wide, row at y = 1905.12 um), two padding cells abutting its west side in the same row (``clk_pad_13``, ``sg13g2_dlygate4sd1_1``, and ``clk_pad_23``, ``sg13g2_buf_2``), a third above it (``clk_pad_3``, ``sg13g2_dlygate4sd3_1``), the tree builder's first buffer directly under it (``clkbuf_0_clk_core_tap_6_net``, another ``sg13g2_buf_16``, overlapping the tap by 11.5 um) and the fourth padding cell a row further down (``clk_pad_31``). The stage placed every stack (1,340 at the top, none missing) and then found no way on the grid from the stack of the tap's output, whose entry is the Metal5 row through the tap at (3426.72, 1906.38) um, to the stack of the buffer below (the stage's debug lines, ``RFI_TRUNK_DEBUG=1``, rerun on s11's ``4_1_cts.odb``). Each way out is held by another net's stack or trunk: west along the row by ``clk_pad_13_net`` (Metal5 from 3419.52 to 3424.32 um, from ``clk_pad_13``'s output to ``clk_pad_23``'s input); north up the column by ``clk_pad_3_net`` (Metal4 from 1908.48 to 1912.68 um); east by ``clk_core_feed_6_run_1_net``, whose Metal4 column at x = 3429.12 um runs from its feed buffer 170 um south straight through the tap to ``clk_pad_3``'s input; and south by ``clknet_0_clk_core_tap_6_net``, whose Metal5 runs along the row at y = 1904.28 um from the buffer under the tap to 3402.72 um.
+
+Why so many tree cells side by side, read from the clock stage's scripts: the top's clock stage inserted every padding cell at its head's own place (``clock_post.tcl`` before release 1.3), and one legalization then packed the chain round the head in the nearest free sites of its row and the rows above and below; the tap needed four cells to reach its latency target; and the tap stands at its flops' centre, where the tree builder also puts its first buffer. Every tap and the SRAM buffer had such a cluster (4 to 6 tree cells), and the three feeds of one H leaf stood on one point beside the partition's pin driver. Over the whole tree of s11's top (``4_1_cts.odb``, 1,014 tree cells) 41 pairs of tree cells stood less than two sites apart in a row and 88 pairs overlapped in adjacent rows, 63 of those pairs with a padding cell, tap or feed in them. In t5 (s9's top tree) the same count gave 37 and 92, 64 with such cells, and its three failed nets were among them.
+
+**The fix.** The reasons are in ``flow/README.rst`` (Drawn clock trunks, release 1.3). Placement padding of two sites for every tree cell (``common/tree_padding.tcl``) keeps tree cells apart in a row; it was not enough alone, because the legalizer still scattered a chain into the rows above and below (a1: one trunk not drawn). The top's chains are therefore laid out along their heads' rows on free sites one trunk column (2.4 um) apart and held there (a3), with each cell's input facing the chain, since the kit's buffers have their input on the far side unmirrored and a chain of ``sg13g2_buf_2`` crossed its own nets (a2 before that change: one trunk not drawn). Two faults of the layout code were found on the way and fixed before the release: a cell mirrored after it was placed moved a row, because ``setOrient`` keeps the origin (a1: 17 cells mirrored against their rows' supply rails, which stopped the final report with PSM-0069), and the head, left free, was moved a row off its chain by the legalizer (a3). Where pins are still trapped after six attempts, the stage moves their cells to free places with no other tree cell within a column and tries again.
+
+**Judged before the release run.** Each step on its own database, in a scratch checkout of the release flow (the stage's own lines below):
+
+- s11's top placement (``3_place.odb``, on s11's partition views) through release 1.3's tree stage and drawing (a3). Six attempts left one trunk, ``clk_pad_4_net``, whose driver's column a feed's trunk took on its way round the isolated entry of ``clk_pad_4``'s input beside a supply strap; the stage then moved two delay cells apart and drew every trunk:
+
+  .. code-block:: text
+
+     Attempt 6: 0 pins without a stack, 1 trunks not drawn
+       moved apart: clk_pad_14 from (2886.72, 1908.90) to (2883.36, 1901.34) um, 10.92 um; its clock nets' half-perimeter +13.09 um
+       moved apart: clk_pad_4 from (2880.00, 1908.90) to (2882.40, 1908.90) um, 2.40 um; its clock nets' half-perimeter +4.62 um
+     Tree cells of trapped pins moved apart to free places: 2
+     Attempt 7: 0 pins without a stack, 0 trunks not drawn
+     Trunks drawn: 322 of 322; Metal4 24306.0 um, Metal5 32407.9 um
+     PASS: every trunk drawn
+
+  The rule report on the drawn database (``scripts/rule_report.py`` on ``4_cts.odb``; its clock section fails there, as no clock report exists before routing) read:
+
+  .. code-block:: text
+
+     clock trunks on Metal4/Metal5 at 0.4 um          322           0
+     one free site beside padded cells               6509           0
+     reserved Metal4/Metal5 tracks free             28653           0
+
+  Global route then had no overflow (174 s) and detailed route ended at 0 violations (838 s on 4 threads). On the routed layout before any ECO the rule report read 0 trunk violations, 8 padding violations beside the diodes of the last antenna round (which the ECO's legalization clears, as in d5) and 0 reserved-track violations. ``signoff run --only routing,lvs`` with an output folder of its own: routing passed (6 of 6: 0 of 43,323 signal nets open, 0 violations, 0 shorts), and LVS passed 11 of its 12 items (no open, no short, 145,556 instances and 43,325 nets compared); the twelfth, ``inside/rfi_partition``, could not be judged there, because that scratch checkout held no whole sign-off of the partition's GDS (a run of its LVS alone passed 10 of 10).
+- s9's top placement (t5's input, where three trunks failed) through the same stage (a2): ``Attempt 2: 0 pins without a stack, 0 trunks not drawn``, ``Trunks drawn: 327 of 327; Metal4 24057.7 um, Metal5 33366.5 um``, without moving a cell.
+- s11's own tree (``4_1_cts.odb``), the trunk stage alone with the move of trapped cells: 321 of 322, ``clk_core_tap_6_net`` still left; no free place with no tree cell within a column was found within reach of the 12 um tap buffer. The fix therefore rests on the tree stage; the move is the stage's last resort.
+- The partition with two sites of tree padding (p1, s11's partition placement, 6 threads): ``Attempt 1: 0 pins without a stack, 0 trunks not drawn``, ``Trunks drawn: 239 of 239; Metal4 18903.8 um, Metal5 24633.6 um``. Routed and through its ECO: rule report 0 / 0 / 0; sign-off's parasitics, slack, clocks and routing pass with setup +0.394 ns (s11: +0.401 ns) and hold +0.011 ns (s11: +0.040 ns) at the fast corner; its registers' clock arrival from the pin at the slow corner is 1.736 to 1.990 ns, mean 1.851 ns (s11's extraction read the same way: 1.754 to 2.005 ns, mean 1.865 ns), so the partition's spread stayed at 0.25 ns. Sign-off's LVS on p1, run later, reported the same short as s12's (below).
+
+.. list-table:: Tree cells side by side, before and after (``4_1_cts.odb``; pairs of clock tree cells)
+   :header-rows: 1
+
+   * - Tree
+     - Tree cells
+     - Less than two sites apart in a row
+     - Overlapping in adjacent rows
+     - Of those, with a padding cell, tap or feed
+     - Trunks drawn
+   * - s11's top (release 1.2)
+     - 1,014
+     - 41
+     - 88
+     - 63
+     - 321 of 322
+   * - a3: s11's placement, release 1.3's tree stage
+     - 1,014
+     - 0
+     - 62
+     - 8
+     - 322 of 322 (two cells moved apart)
+   * - t5's top (s9's tree, release 1.2's drawing)
+     - 1,029
+     - 37
+     - 92
+     - 64
+     - 324 of 327
+   * - a2: s9's placement, release 1.3's tree stage
+     - 1,029
+     - 0
+     - 65
+     - 14
+     - 327 of 327
+   * - s11's partition
+     - 638
+     - 27
+     - 108
+     - 0
+     - 239 of 239
+   * - p1: s11's partition placement, release 1.3
+     - 638
+     - 0
+     - 107
+     - 0
+     - 239 of 239
+
+Padding acts along a row only, so pairs one above the other remain; 54 of a3's 62 such pairs have no padding cell, tap or feed in them.
+
+**s12: release 1.3.** ``make signoff`` from a clean checkout of 5b97369 (``runs/make_signoff.rst``). The trunk stage drew all 239 trunks of the partition at its first attempt (4 buffers mirrored) and all 327 of the top at its third, with no cell moved apart:
+
+.. code-block:: text
+
+   Attempt 1: 2 pins without a stack, 3 trunks not drawn
+   Attempt 2: 0 pins without a stack, 1 trunks not drawn
+   Attempt 3: 0 pins without a stack, 0 trunks not drawn
+   Trunks drawn: 327 of 327; Metal4 23979.4 um, Metal5 33651.7 um
+   PASS: every trunk drawn
+
+The top's tree had 327 trunks (s11: 322), since the partition's new views changed its padding (40 padding cells, 35 in s11). On the final layouts the rule report reads zero at both levels:
+
+.. code-block:: text
+
+   partition: clock trunks on Metal4/Metal5 at 0.4 um          239           0
+   partition: one free site beside padded cells               2571           0
+   partition: reserved Metal4/Metal5 tracks free             53538           0
+   top:       clock trunks on Metal4/Metal5 at 0.4 um          327           0
+   top:       one free site beside padded cells               6509           0
+   top:       reserved Metal4/Metal5 tracks free             63860           0
+
+.. image:: ../doc/images/tap6_cluster.png
+   :width: 560
+   :alt: s12's top around clk_core_tap_6: the padding chain in a line west of the tap, a gap between cells, every pin with its stack
+
+The close-up of tap 6 in s12 (the same script and scale as s11's above, on s12's ``6_final.odb``) shows the chain in a line west of the tap, the tap's input facing it, and the tree builder's first buffer in the row above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (s11)
+     - Release 1.3 (s12)
+   * - Trunks drawn, partition / top
+     - 239 of 239 / 321 of 322
+     - 239 of 239 / 327 of 327
+   * - Trunk violations, partition / top
+     - 0 / 3
+     - 0 / 0
+   * - Flat skew, slow / fast (ns)
+     - 0.479 / 0.181
+     - 0.465 / 0.240
+   * - Flat insertion at the slow corner (ns)
+     - 3.113 to 3.592
+     - 3.112 to 3.577
+   * - Partition clock pins from ``clk_core``, slow (ns)
+     - 1.656 to 1.686
+     - 1.667 to 1.699
+   * - Partition setup / hold at sign-off (ns)
+     - +0.401 / +0.040
+     - +0.394 / +0.011
+
+The fast corner's skew over both clocks rose because ``clk_ctrl`` now arrives 0.15 ns earlier (mean 3.207 ns at the slow corner against 3.360 ns), below ``clk_core``'s earliest register; at the tree stage its tap was already estimated 0.048 ns lower against the padding target than in s11 (-0.012 against +0.036 ns). The cause of the rest was not traced. Both skews stay within the specification's 0.7 ns.
