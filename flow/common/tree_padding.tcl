@@ -6,7 +6,7 @@
 # with the stack's Metal4 within 0.85 um of the pin. Abutted, such cells leave no Metal4
 # position and no trunk row free between their stacks: in s11 the top's tap padding
 # cells and the tree builder's first buffer stood side by side around each tap (six
-# tree cells with eleven stacks around clk_core_tap_6), and one trunk could not be
+# tree cells with twelve stacks around clk_core_tap_6), and one trunk could not be
 # drawn (runs/trunk_layers.rst, release 1.3). RFI_TREE_PADDING sites on each side keep
 # two tree cells at least twice that apart in a row when the tree is legalized. Clock
 # gates keep the padding that the placement rules give them (common/rules.tcl), or

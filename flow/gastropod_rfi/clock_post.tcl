@@ -183,7 +183,7 @@ puts "Clock padding cells: [llength $padded_cells]"
 # cells, on free sites, and hold it there while the legalizer moves the logic cells it
 # lands on. Each cell was inserted at its head's own place, and the legalizer packed the
 # chains of up to five cells round their heads, in the head's row and the rows above
-# and below, so that the trunk stage found no way out for one of their eleven pin
+# and below, so that the trunk stage found no way out for one of their twelve pin
 # stacks (s11, clk_core_tap_6_net); padding alone still let the legalizer put the
 # chain's cells in the rows above and below (runs/trunk_layers.rst, release 1.3).
 set pad_gap [expr {[info exists ::env(RFI_TREE_GAP)] ? round($::env(RFI_TREE_GAP) * $dbu) : 0}]
