@@ -255,7 +255,7 @@ Release 1.3: tree cells kept apart
    :width: 560
    :alt: s11's top around clk_core_tap_6: six clock tree cells over four rows, with the pin stacks and trunk pieces of the nets around the tap's output
 
-Six tree cells stand within 20 um over four rows, with twelve trunk pins on seven trunks: the tap (``sg13g2_buf_16``, 12 um wide, row at y = 1905.12 um), two padding cells abutting its west side in the same row (``clk_pad_13``, ``sg13g2_dlygate4sd1_1``, and ``clk_pad_23``, ``sg13g2_buf_2``), a third above it (``clk_pad_3``, ``sg13g2_dlygate4sd3_1``), the tree builder's first buffer directly under it (``clkbuf_0_clk_core_tap_6_net``, another ``sg13g2_buf_16``, overlapping the tap by 11.5 um) and the fourth padding cell a row further down (``clk_pad_31``). The stage placed every stack (1,340 at the top, none missing) and then found no way on the grid from the stack of the tap's output, whose entry is the Metal5 row through the tap at (3426.72, 1906.38) um, to the stack of the buffer below (the stage's debug lines, ``RFI_TRUNK_DEBUG=1``, rerun on s11's ``4_1_cts.odb``). Each way out is held by another net's stack or trunk: west along the row by ``clk_pad_13_net`` (Metal5 from 3419.52 to 3424.32 um, from ``clk_pad_13``'s output to ``clk_pad_23``'s input); north up the column by ``clk_pad_3_net`` (Metal4 from 1908.48 to 1912.68 um); east by ``clk_core_feed_6_run_1_net``, whose Metal4 column at x = 3429.12 um runs from its feed buffer 170 um south straight through the tap to ``clk_pad_3``'s input; and south by ``clknet_0_clk_core_tap_6_net``, whose Metal5 runs along the row at y = 1904.28 um from the buffer under the tap to 3402.72 um.
+Six tree cells stand within 20 um over four rows, with twelve trunk pins on seven trunks: the tap (``sg13g2_buf_16``, 12 um wide, row at y = 1905.12 um), two padding cells abutting its west side in the same row (``clk_pad_13``, ``sg13g2_dlygate4sd1_1``, and ``clk_pad_23``, ``sg13g2_buf_2``), a third above it (``clk_pad_3``, ``sg13g2_dlygate4sd3_1``), the tree builder's first buffer directly under it (``clkbuf_0_clk_core_tap_6_net``, another ``sg13g2_buf_16``, overlapping the tap by 11.5 um) and the fourth padding cell a row further down (``clk_pad_31``). The stage placed every stack (1,340 at the top, none missing) and then found no way on the grid between the two stacks of ``clk_core_tap_6_net``. Its debug lines (``RFI_TRUNK_DEBUG=1``, rerun on s11's ``4_1_cts.odb``) give the two ends: the tap's output enters the grid at (3426.72, 1906.38) um, on the Metal5 row through the tap, with its Metal5 edge to the west and its Metal4 edge to the north closed by other nets' stacks and the space kept clear beside them; the input of the buffer below, a gate, enters at (3431.52, 1904.28) um and leaves on Metal5 only. Within 5 um of them run the stacks and trunk pieces of five other trunks (the drawn pieces in s11's ``4_cts.odb``): ``clk_pad_13_net`` on Metal5 along y = 1906.38 um west of the tap (3419.52 to 3424.32 um), ``clk_pad_3_net`` on Metal4 at x = 3426.72 um above it (1908.48 to 1912.68 um), ``clk_core_feed_6_run_1_net`` on a Metal4 column at x = 3429.12 um from its feed buffer 166 um south straight through the tap to ``clk_pad_3``'s input, ``clknet_0_clk_core_tap_6_net`` on Metal5 along y = 1904.28 um under the tap (3402.72 to 3431.52 um), and ``clk_pad_31_net`` on Metal5 along y = 1906.38 um east of the tap's output (3435.90 to 3438.72 um). The search found no path between the two ends through what these leave free, in any of the six attempts.
 
 Why so many tree cells side by side, read from the clock stage's scripts: the top's clock stage inserted every padding cell at its head's own place (``clock_post.tcl`` before release 1.3), and one legalization then packed the chain round the head in the nearest free sites of its row and the rows above and below; the tap needed four cells to reach its latency target; and the tap stands at its flops' centre, where the tree builder also puts its first buffer. Every tap and the SRAM buffer had such a cluster (4 to 6 tree cells), and the three feeds of one H leaf stood on one point beside the partition's pin driver. Over the whole tree of s11's top (``4_1_cts.odb``, 1,014 tree cells) 41 pairs of tree cells stood less than two sites apart in a row and 88 pairs overlapped in adjacent rows, 63 of those pairs with a padding cell, tap or feed in them. In t5 (s9's top tree) the same count gave 37 and 92, 64 with such cells, and its three failed nets were among them.
 
