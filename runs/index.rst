@@ -834,6 +834,18 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 344,094
      - 55.5%
      - :doc:`make_signoff`
+   * - s12 (top)
+     - top of ``make signoff`` on s12's partition views, drawn trunks (327 of 327), two ECO rounds
+     - 56bc473
+     - GDS; rule report 0 / 0 / 0; sign-off: every check printed PASS but LVS (11 of 12, the partition not shown clean), mutants (open) and DRC, which checked inside the partitions (16,384 ``metal1_pin_Offgrid`` markers inside the kit's SRAMs; two extra-rule runs killed for lack of memory); verdict not printed at the time of writing
+     - not recorded
+     - 0.000
+     - not recorded
+     - 0
+     - 0 (sign-off routing); DRC see the stage column
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`
    * - s8 (partition)
      - partition of ``make signoff`` (clean clone of e83305e)
      - 56bc473

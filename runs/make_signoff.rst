@@ -506,3 +506,5 @@ The pending row was committed (7ceaca9) and copied into the clone's ``signoff/pe
 The record passed against s11's row in both runs. Against s11, setup fell from +0.401 to +0.394 ns, hold from +0.040 to +0.011 ns (fast corner), and the wire grew from 1,196,638 to 1,202,780 um; power is 23.97 mW and the IR drop 0.086%.
 
 The top's build ran from 00:14 to 01:07: its trunk stage drew all 327 trunks at the third attempt with no cell moved, and its final layout reads 0 in every rule of the rule report (``runs/trunk_layers.rst``). Its sign-off within ``make signoff`` began at 01:07. LVS passed 11 of its 12 items, the twelfth, ``inside/rfi_partition``, reading that nothing shows the partition clean, since the partition's run is open on its LVS item; that item was added to ``signoff/pending`` (and to the clone's copy) while the top's run went on, as following from the partition's tool row. ``make own-checks VARIANT=s12`` ran beside it on the finished layouts (01:26 to 01:34, all passed) and ``make handoff VARIANT=s12`` passed at both levels (01:35 to 01:39).
+
+The top's DRC checked inside the partitions this time: with the partition's run not PASS, sign-off takes it as not shown clean, and its GDS (with the kit's SRAMs) is checked from the top (``signoff help decks``: a macro of your own needs a netlist or an earlier run in which DRC and LVS passed). Its main deck ran 2,443 s against release 1.2's 2,805 s for the whole DRC, with a resident memory near 9 GB, and reported 16,384 markers of one rule, ``metal1_pin_Offgrid``, all inside the kit's SRAMs of the partitions (4,096 under each partition): the kit's own GDS of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` holds 795 zero-size Metal1 pin shapes off the 5 nm grid (counted in the kit's file), which the partition's own run takes as a black box. Two of the six extra-rule runs were killed by the kernel for lack of memory (at 01:16 and 01:37, each near 22 GB resident), while the own checks, the hand-off and the pictures ran beside the sign-off; the others found no marker. The rule item was added to ``signoff/pending`` as following from the partition's tool row.
