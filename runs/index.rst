@@ -837,7 +837,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - s12 (top)
      - top of ``make signoff`` on s12's partition views, drawn trunks (327 of 327), two ECO rounds
      - 56bc473
-     - GDS; rule report 0 / 0 / 0; sign-off: every check printed PASS but LVS (11 of 12, the partition not shown clean), mutants (open) and DRC, which checked inside the partitions (16,384 ``metal1_pin_Offgrid`` markers inside the kit's SRAMs; two extra-rule runs killed for lack of memory); verdict not printed at the time of writing
+     - GDS; rule report 0 / 0 / 0; sign-off: every check printed PASS but LVS (11 of 12, the partition not shown clean), mutants (open) and DRC, which checked inside the partitions (16,384 ``metal1_pin_Offgrid`` markers inside the kit's SRAMs; two extra-rule runs killed for lack of memory, the check in error); SIGNOFF FAIL, 26 passed, failed drc and lvs, open mutants and levels; record 21 of 21
      - not recorded
      - 0.000
      - not recorded

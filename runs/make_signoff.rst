@@ -507,4 +507,19 @@ The record passed against s11's row in both runs. Against s11, setup fell from +
 
 The top's build ran from 00:14 to 01:07: its trunk stage drew all 327 trunks at the third attempt with no cell moved, and its final layout reads 0 in every rule of the rule report (``runs/trunk_layers.rst``). Its sign-off within ``make signoff`` began at 01:07. LVS passed 11 of its 12 items, the twelfth, ``inside/rfi_partition``, reading that nothing shows the partition clean, since the partition's run is open on its LVS item; that item was added to ``signoff/pending`` (and to the clone's copy) while the top's run went on, as following from the partition's tool row. ``make own-checks VARIANT=s12`` ran beside it on the finished layouts (01:26 to 01:34, all passed) and ``make handoff VARIANT=s12`` passed at both levels (01:35 to 01:39).
 
-The top's DRC checked inside the partitions this time: with the partition's run not PASS, sign-off takes it as not shown clean, and its GDS (with the kit's SRAMs) is checked from the top (``signoff help decks``: a macro of your own needs a netlist or an earlier run in which DRC and LVS passed). Its main deck ran 2,443 s against release 1.2's 2,805 s for the whole DRC, with a resident memory near 9 GB, and reported 16,384 markers of one rule, ``metal1_pin_Offgrid``, all inside the kit's SRAMs of the partitions (4,096 under each partition): the kit's own GDS of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` holds 795 zero-size Metal1 pin shapes off the 5 nm grid (counted in the kit's file), which the partition's own run takes as a black box. Two of the six extra-rule runs were killed by the kernel for lack of memory (at 01:16 and 01:37, each near 22 GB resident), while the own checks, the hand-off and the pictures ran beside the sign-off; the others found no marker. The rule item was added to ``signoff/pending`` as following from the partition's tool row.
+The top's DRC checked inside the partitions this time: with the partition's run not PASS, sign-off takes it as not shown clean, and its GDS (with the kit's SRAMs) is checked from the top (``signoff help decks``: a macro of your own needs a netlist or an earlier run in which DRC and LVS passed). Its main deck ran 2,443 s against release 1.2's 2,805 s for the whole DRC, with a resident memory near 9 GB, and reported 16,384 markers of one rule, ``metal1_pin_Offgrid``, all inside the kit's SRAMs of the partitions (4,096 under each partition): the kit's own GDS of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` holds 795 zero-size Metal1 pin shapes off the 5 nm grid (counted in the kit's file), which the partition's own run takes as a black box. Two of the six extra-rule runs were killed by the kernel for lack of memory (at 01:16 and 01:37, each near 22 GB resident), while the own checks, the hand-off and the pictures ran beside the sign-off; the others found no marker. The top's sign-off ended at 04:06:
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed, 635 s
+         error inside/rfi_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   OPEN  mutants      1 of 2 items passed, 1336 s
+   ERROR drc          2 of 3 items passed, 10717 s
+         error run: klayout exited with -9: no output; see build/signoff/gastropod_rfi/drc/extra4.log
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail rfi_partition: build/signoff/rfi_partition/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL gastropod_rfi (not signed off): 26 passed; failed: drc, lvs; open: mutants, levels; not applicable: lock, frozen, rebuilt, faults
+
+The pending row for ``inside/rfi_partition``, added while the run went on, was not applied by it. A pending row for ``metal1_pin_Offgrid`` was written too and then removed, since the DRC check ended on its error and named no rule item. The top's DRC needs a run with the partition passing (as in release 1.2) or with fewer extra-rule runs at once and nothing beside it; neither was made this session.
