@@ -53,7 +53,9 @@ endef
 # trunks on Metal4 and Metal5 after the tree, and its ECO's setup repair resizes first.
 # Release 1.3 also pads the clock tree's cells when the tree is legalized (sites on each
 # side), lays the top's padding chains and tap feeds out a gap apart (um), and lets the
-# trunk stage move trapped tree cells apart (rounds).
+# trunk stage move trapped tree cells apart (rounds), and keeps the cuts of two nets on
+# Via1 to Via4 and TopVia1 a margin (um) farther apart than the kit's minimum, which
+# sign-off's extraction reads as one contact (added after run s12).
 RELEASE_FLOW ?= 1.3
 ifeq ($(RELEASE_FLOW),1.1)
 DRAWN_TRUNKS ?= 0
@@ -61,18 +63,21 @@ export RFI_ECO_RESIZE_FIRST = 0
 export RFI_TREE_PADDING = 0
 export RFI_TREE_GAP = 0
 export RFI_TRUNK_MOVES = 0
+export RFI_CUT_SPACING_MARGIN = 0
 else ifeq ($(RELEASE_FLOW),1.2)
 DRAWN_TRUNKS ?= 1
 export RFI_ECO_RESIZE_FIRST = 1
 export RFI_TREE_PADDING = 0
 export RFI_TREE_GAP = 0
 export RFI_TRUNK_MOVES = 0
+export RFI_CUT_SPACING_MARGIN = 0
 else ifeq ($(RELEASE_FLOW),1.3)
 DRAWN_TRUNKS ?= 1
 export RFI_ECO_RESIZE_FIRST = 1
 export RFI_TREE_PADDING ?= 2
 export RFI_TREE_GAP ?= 2.4
 export RFI_TRUNK_MOVES ?= 3
+export RFI_CUT_SPACING_MARGIN ?= 0.01
 else
 $(error RELEASE_FLOW is 1.1, 1.2 or 1.3)
 endif
@@ -107,6 +112,7 @@ define ECO_FINAL
 	  RFI_ECO_SPEF_FAST=$(call ECO_EXTRACTION,$(1))/parasitics/fast_1p32V_m40C.spef
 	test -s $(call RESULTS,$(1))/6_1_fill.odb
 	$(call ORFS,$(1)) do-6_report do-gds
+	openroad -python -exit $(ROOT)/scripts/cut_pairs.py $(call RESULTS,$(1))/6_final.odb $(call LOGS,$(1))/6_cut_pairs.txt
 endef
 
 # Stages and checks of each level

@@ -2,9 +2,9 @@
 
 .PHONY: ci ci-model ci-bench ci-verif ci-flow
 
-# Model properties and the committed cases
+# Model properties and the committed cases, and the pairing rule of the cut-pair check
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_cut_pairs.py
 
 CI_OUT ?= build/ci
 

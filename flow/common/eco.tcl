@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
+
+# Cut spacing that sign-off's extraction reads as apart, for the ECO's pin access and routes
+source $::env(RFI_FLOW_DIR)/common/cut_spacing.tcl
 set block [ord::get_db_block]
 
 # Read the constraints on the built tree and sign-off's extracted parasitics of each corner

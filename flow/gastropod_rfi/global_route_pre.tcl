@@ -3,6 +3,9 @@
 source $::env(RFI_FLOW_DIR)/common/rules.tcl
 source $::env(FASTROUTE_TCL)
 
+# Cut spacing that sign-off's extraction reads as apart, before the pin access
+source $::env(RFI_FLOW_DIR)/common/cut_spacing.tcl
+
 # Protect the partition edge with diodes: the abstract has no antenna values, so a
 # long top wire into a partition input, or out of a partition to a top gate, passes
 # check_antennas here and can still break the rule in the assembled GDS
