@@ -523,3 +523,24 @@ The top's DRC checked inside the partitions this time: with the partition's run 
    SIGNOFF FAIL gastropod_rfi (not signed off): 26 passed; failed: drc, lvs; open: mutants, levels; not applicable: lock, frozen, rebuilt, faults
 
 The pending row for ``inside/rfi_partition``, added while the run went on, was not applied by it. A pending row for ``metal1_pin_Offgrid`` was written too and then removed, since the DRC check ended on its error and named no rule item. The top's DRC needs a run with the partition passing (as in release 1.2) or with fewer extra-rule runs at once and nothing beside it; neither was made this session.
+
+Cause of s12's partition LVS short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The short was read from sign-off's own extraction files of s12's partition (``build/signoff/rfi_partition/lvs``). In ``rfi_partition.ext`` the instance of ``_20192_`` is ``i6778``, and its pins C and B appear in one chain of ``merge`` lines, ending in the top-level Metal1 node ``m1_52395_25843#``, so Magic put them on one node in the partition's own geometry, not inside the cell (the cell's ``.ext`` lists A, B, C and Y as four nodes). Sign-off's GDS holds, over the two pins, a Metal1 landing, a Via1 cut and a Metal2 landing for each net: B's cut spans x = 266.34 to 266.53 um and C's 266.75 to 266.94 um at the same height, 0.22 um apart, which is the minimum Via1 spacing, and the landings keep 0.21 um (Metal2) and 0.20 um (Metal1) apart.
+
+The kit's Magic technology, which sign-off's LVS uses (``ihp-sg13g2.magicrc``), reads Via1 from GDS with ``grow 5``, ``grow 105``, ``shrink 105``, ``shrink 95``, ``grow 95`` (its GDS input rules, layer ``m2c``; Via2 to Via4 alike, TopVia1 with ``grow 100``, ``grow 110``, ``shrink 110``). The grow and shrink by 0.105 um closes any gap of up to 0.21 um between cuts grown by 0.005 um, that is up to 0.22 um between drawn cuts, so that a via array becomes one contact area, and Magic's contact carries both metals over its area (taking the values as nanometres, which the run below bears out: joined at 0.22 um, apart at 0.23 um). Two cuts of two nets at the minimum spacing therefore become one contact and join the nets. Magic run alone with that technology on a GDS of two Metal1/Via1/Metal2 landings, each with its own label, gave one node (``NB``) with the cuts 0.22 um apart and two nodes (``NB``, ``NC``) with them 0.23 um apart.
+
+``scripts/cut_pairs.py`` (``flow/README.rst``, Routing) lists every pair of cuts of two nets within that reach on a database. It found exactly the one pair of the short on s12's partition and p1's detailed route, and none on s11's partition or s12's top, whose LVS had no short:
+
+.. code-block:: text
+
+   Via1: 88925 cuts, 1 pairs of two nets within 0.22 um
+     _01330_ at (266.750, 119.205) with net8094 at (266.340, 119.205): gap 0.220 x 0.000 um
+   Via2: 79475 cuts, 0 pairs of two nets within 0.22 um
+   Via3: 32607 cuts, 0 pairs of two nets within 0.22 um
+   Via4: 232918 cuts, 0 pairs of two nets within 0.22 um
+   TopVia1: 14897 cuts, 0 pairs of two nets within 0.42 um
+   cut pairs: FAIL (1 found)
+
+So the short was the extraction reading a legal layout as joined, and the pending row's account of it (no shape touching, the kit's KLayout deck extracting them apart) stands; what it lacked was the mechanism. The flow now keeps the cuts 0.01 um farther apart than the minimum (``flow/common/cut_spacing.tcl``, 513100d), and the pending rows ``rfi_partition:lvs:shorts`` and ``gastropod_rfi:lvs:inside/rfi_partition`` were removed. Run p2 took p1's trunk-drawn clock tree database (``4_cts.odb``, the same as s12's) through global and detailed routing with the rule on 8 threads: the detailed route ended with 0 violations in 8 min 55 s (p1: 8 min 45 s on 6), and ``cut_pairs.py`` on its ``5_2_route.odb`` found 0 pairs (``cut pairs: PASS (0 found)``).

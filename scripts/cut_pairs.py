@@ -55,6 +55,8 @@ def close_pairs(cuts, reach, dbu):
 def read_cuts(odb_path):
     import os
     import odb
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
+    from draw_trunks import wire_rects  # the routed wire's segments and via boxes
     if not os.path.isfile(odb_path):
         raise SystemExit(f"cut_pairs: no database {odb_path}")
     database = odb.dbDatabase.create()
@@ -74,18 +76,10 @@ def read_cuts(odb_path):
 
     for net in block.getNets():
         name = net.getName()
-        wire = net.getWire()
-        if wire is not None:
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            path = odb.dbWirePath()
-            shape = odb.dbWirePathShape()
-            while paths.getNextPath(path):
-                while paths.getNextShape(shape):
-                    item = shape.shape
-                    if item.isVia():
-                        x, y = item.getViaXY()
-                        add(name, item.getTechVia() or item.getVia(), x, y)
+        if net.getWire() is not None:
+            for layer, rect in wire_rects(net):
+                if layer in REACH:
+                    cuts[layer].append(rect + (name,))
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():
