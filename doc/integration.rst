@@ -161,7 +161,7 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 Measured figures
 ----------------
 
-Release 1.3 is run s12 (``make signoff`` from a clean checkout of 5b97369), in which the clock trunks of both levels are drawn on Metal4 and Metal5 with every trunk drawn. Its flat clock report and flat timing, through both levels:
+Release 1.3 is run s13 (``make signoff`` from a clean checkout of 513100d), in which the clock trunks of both levels are drawn on Metal4 and Metal5 with every trunk drawn. Its flat clock report and flat timing, through both levels, equal those of release 1.3's first run, s12 (5b97369), to the last digit, since the two share placement and clock tree:
 
 .. list-table:: Release 1.3 clock and timing figures (ns)
    :header-rows: 1
@@ -175,39 +175,39 @@ Release 1.3 is run s12 (``make signoff`` from a clean checkout of 5b97369), in w
      - ``clk_core`` port to every flop and SRAM: min / mean / max, skew
      - 3.112 / 3.325 / 3.577, 0.465
      - 1.491 / 1.560 / 1.629, 0.138
-     - s12, clock report
+     - s13, clock report
    * - both, flat
      - ``clk_ctrl`` port to every flop: min / mean / max, skew
      - 3.198 / 3.207 / 3.216, 0.017
      - 1.389 / 1.392 / 1.397, 0.009
-     - s12, clock report
+     - s13, clock report
    * - both, flat
      - insertion over both clocks, skew
      - 3.112 to 3.577, 0.465
      - 1.389 to 1.629, 0.240
-     - s12, clock report
+     - s13, clock report
    * - top
      - ``clk_core`` port to the partitions' clock pins (partitions 0 to 3)
      - 1.699, 1.688, 1.683, 1.667
      - not read
-     - s12, sign-off's extraction read in OpenSTA with the partition's slow view
+     - s13, sign-off's extraction read in OpenSTA with the partition's slow view
    * - partition
      - alone, mean at its registers, pin driven by ``sg13g2_buf_4``; skew
      - 1.763, 0.242
      - not read
-     - s12, sign-off
+     - s13, sign-off
    * - partition
      - worst setup and hold slack at sign-off
      - setup +0.394
      - hold +0.011
-     - s12, sign-off
+     - s13, sign-off
    * - both, flat
      - worst setup and hold slack, ``func``
      - setup +0.192
      - hold +0.011
-     - s12, flat timing
+     - s13, flat timing
 
-The top's Liberty from ``make handoff VARIANT=s12`` (passed, 01:35 to 01:39) models the clocks to the top's own registers from its own extraction: registers' mean ``clk_core`` 3.442 ns slow and 1.567 ns fast, ``clk_ctrl`` 3.140 ns slow and 1.370 ns fast (release 1.2: 3.466, 1.566, 3.292 and 1.429 ns). Balance your registers at the block's ports to the mean insertion of the clock at each corner. Against release 1.2 (s11), ``clk_core``'s insertion is within 0.015 ns, and ``clk_ctrl``'s mean fell from 3.360 to 3.207 ns at the slow corner and from 1.452 to 1.392 ns at the fast corner; a block that balanced to release 1.2's ``clk_ctrl`` moves with it. The skew over both levels leaves 0.235 ns of the 0.7 ns limit at the slow corner. The four partition pins are within 0.033 ns of each other. Release 1.2's figures (s11) were ``clk_core`` 3.113 / 3.329 / 3.592 and ``clk_ctrl`` 3.347 / 3.360 / 3.368 ns at the slow corner, skew 0.479 and 0.181 ns. The per-partition figures below were computed on release 1.0 and were not computed again.
+The top's Liberty from ``make handoff VARIANT=s13`` (as from ``VARIANT=s12``) models the clocks to the top's own registers from its own extraction: registers' mean ``clk_core`` 3.442 ns slow and 1.567 ns fast, ``clk_ctrl`` 3.140 ns slow and 1.370 ns fast (release 1.2: 3.466, 1.566, 3.292 and 1.429 ns). Balance your registers at the block's ports to the mean insertion of the clock at each corner. Against release 1.2 (s11), ``clk_core``'s insertion is within 0.015 ns, and ``clk_ctrl``'s mean fell from 3.360 to 3.207 ns at the slow corner and from 1.452 to 1.392 ns at the fast corner; a block that balanced to release 1.2's ``clk_ctrl`` moves with it. The skew over both levels leaves 0.235 ns of the 0.7 ns limit at the slow corner. The four partition pins are within 0.033 ns of each other. Release 1.2's figures (s11) were ``clk_core`` 3.113 / 3.329 / 3.592 and ``clk_ctrl`` 3.347 / 3.360 / 3.368 ns at the slow corner, skew 0.479 and 0.181 ns. The per-partition figures below were computed on release 1.0 and were not computed again.
 
 The figures come from run s8, release 1.0 (``make signoff`` from a clean checkout of e83305e, the run record Whole sign-off runs). Release 1.1 is run s9, whose layouts differ from s8's in the partition's clock pin, now 0.4 um wide; its flat clock report gave the same insertion and skew at both corners, and its sign-off figures equal s8's, but the per-partition figures computed below were not computed again on s9. The partition gave SIGNOFF PASS. The top met setup, hold, DRC, LVS and IR drop, and its sign-off failed only on eight routing markers at the partitions' clock pins, with its mutant score and record open (the README lists each open item).
 

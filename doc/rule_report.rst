@@ -24,10 +24,10 @@ The rules and how they are measured
 
 The via stack is limited to 1 um because its cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing. Any piece below Metal4 that reaches farther from the pin is routing.
 
-Results of run s12 (release 1.3)
+Results of run s13 (release 1.3)
 --------------------------------
 
-Run s12 is ``make signoff`` from a clean checkout of 5b97369, whose clock stage keeps the tree's cells apart for the trunk stage (``flow/README.rst``, section Drawn clock trunks, release 1.3). The figures are ``scripts/rule_report.py`` on each level's ``6_final.odb``, with the clock reports of the same run (``make own-checks VARIANT=s12``).
+Run s13 is ``make signoff`` from a clean checkout of 513100d, whose clock stage keeps the tree's cells apart for the trunk stage (``flow/README.rst``, section Drawn clock trunks, release 1.3) and whose router keeps the cuts of two nets beyond the kit's minimum spacing (section Routing). The figures are ``scripts/rule_report.py`` on each level's ``6_final.odb``, with the clock reports of the same run (the own checks of ``make signoff``). The first run of release 1.3, s12 (5b97369), gave the same table and clock lines to the last digit; its placement and clock tree are the same.
 
 .. list-table::
    :header-rows: 1

@@ -171,6 +171,15 @@ The kit's models have no delay, and Icarus then loses bits where a clock tree de
 
 A whole die of about 13,400 scan flops takes about 2 minutes on one thread, and the partition alone 11 seconds.
 
+Cuts of two nets
+----------------
+
+``scripts/cut_pairs.py`` lists every pair of Via1 to Via4 cuts of two different nets whose gaps in x and in y are both 0.22 um or less (TopVia1: 0.42 um), counting the routed wires and the supply grid, and fails if it finds one. The kit's Magic technology, which sign-off's LVS extracts with, reads such a pair as one contact and so joins the two nets (``flow/README.rst``, Routing). It is not one of the own checks above: the flow runs it on each level's final database at the end of the ECO (``6_cut_pairs.txt`` in the level's logs) and stops the build on a pair. It failed on s12's partition with the one pair of that run's LVS short, and ``tests/test_cut_pairs.py`` checks its pairing rule on cuts placed by hand. ::
+
+   openroad -python -exit scripts/cut_pairs.py build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/s13/6_final.odb
+
+``make net-pair-check NET_PAIR="NET_A NET_B" NET_PAIR_LEVEL=rfi_partition`` (``scripts/net_pair_check.py``) cuts the window around every shape of ``NET_B`` from a level's GDS, labels both nets' pins and extracts it with the kit's KLayout LVS deck, and fails unless the two nets come out apart; with ``--self-test`` (always given by the target) it also draws a Metal1 bridge between the nets and must report them joined. It was written to examine s12's LVS short, which it found apart in the kit's KLayout extraction, and it stays as a means of looking at such a report; it is no part of ``make signoff``.
+
 Results on the routed layouts
 -----------------------------
 

@@ -825,7 +825,7 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
    * - s12 (partition)
      - partition of ``make signoff`` (clean clone of 5b97369, release 1.3: tree cells kept apart)
      - 56bc473
-     - GDS, ECO, whole sign-off: SIGNOFF FAIL on LVS ``shorts`` alone (net8094 with _01330_, apart in the layout by the kit's own extraction), record passing; with that item listed as a tool fault, a whole sign-off again into make signoff's folder: SIGNOFF OPEN, 28 passed; rule report 0 / 0 / 0; the same layout as p1
+     - GDS, ECO, whole sign-off: SIGNOFF FAIL on LVS ``shorts`` alone (net8094 with _01330_, apart in the layout by the kit's own extraction; cause found after the run: their Via1 cuts 0.22 um apart, which sign-off's Magic extraction reads as one contact), record passing; with that item listed as a tool fault, a whole sign-off again into make signoff's folder: SIGNOFF OPEN, 28 passed; rule report 0 / 0 / 0; the same layout as p1
      - +0.394
      - 0.000
      - +0.011 (fast)
@@ -843,6 +843,54 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - not recorded
      - 0
      - 0 (sign-off routing); DRC see the stage column
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`
+   * - s13 (partition)
+     - partition of ``make signoff`` (clean clone of 513100d, release 1.3: tree cells kept apart, cuts of two nets 0.01 um beyond the minimum spacing)
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF PASS, 29 passed, the record included (19 of 19); LVS 10 of 10; cut pairs 0; rule report 0 / 0 / 0; drawing 239 of 239 at the first attempt
+     - +0.394
+     - 0.000
+     - +0.011 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 344,094
+     - 55.5%
+     - :doc:`make_signoff`
+   * - s13 (top)
+     - top of ``make signoff`` on s13's partition views, drawn trunks (327 of 327), two ECO rounds
+     - 56bc473
+     - GDS, whole sign-off: SIGNOFF OPEN on mutants alone (80%, its pending row), 29 passed; LVS 11 of 11, DRC 3 of 3 (4,208 s), levels, goals and record (21 of 21) pass; cut pairs 0; rule report 0 / 0 / 0; own checks and ``make handoff`` pass
+     - +0.192
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 666,616
+     - 86.9% (partitions counted as macros)
+     - :doc:`make_signoff`
+   * - p2
+     - p1's trunk-drawn tree database (the same as s12's partition) routed again with the cut spacing rule of 513100d (Via1 to Via4 0.23 um, TopVia1 0.43 um; 8 threads)
+     - 56bc473
+     - detailed route: 0 violations (8 min 55 s; per iteration 5402, 965, 885, 22, 12 against p1's 5393, 964, 884, 22, 12); ``scripts/cut_pairs.py``: 0 pairs (p1's detailed route: 1, the pair of s12's LVS short)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (detailed router)
+     - not recorded
+     - not recorded
+     - :doc:`make_signoff`
+   * - a4
+     - a3's trunk-drawn top tree database (s11's placement, release 1.3's tree stage) routed again with the cut spacing rule (6 threads)
+     - 56bc473
+     - detailed route: 0 violations (13 min 57 s); the router's markers at every iteration (9956 down to 0) and the cut counts equal a3's (the rule made no difference that these figures show); ``scripts/cut_pairs.py``: 0 pairs, as on a3
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (detailed router)
      - not recorded
      - not recorded
      - :doc:`make_signoff`

@@ -544,3 +544,52 @@ The kit's Magic technology, which sign-off's LVS uses (``ihp-sg13g2.magicrc``), 
    cut pairs: FAIL (1 found)
 
 So the short was the extraction reading a legal layout as joined, and the pending row's account of it (no shape touching, the kit's KLayout deck extracting them apart) stands; what it lacked was the mechanism. The flow now keeps the cuts 0.01 um farther apart than the minimum (``flow/common/cut_spacing.tcl``, 513100d), and the pending rows ``rfi_partition:lvs:shorts`` and ``gastropod_rfi:lvs:inside/rfi_partition`` were removed. Run p2 took p1's trunk-drawn clock tree database (``4_cts.odb``, the same as s12's) through global and detailed routing with the rule on 8 threads: the detailed route ended with 0 violations in 8 min 55 s (p1: 8 min 45 s on 6), and ``cut_pairs.py`` on its ``5_2_route.odb`` found 0 pairs (``cut pairs: PASS (0 found)``).
+
+Run s13
+~~~~~~~
+
+Run s13 started from a clean clone of 513100d (``make signoff VARIANT=s13``, ``NUM_CORES`` 8 and ``SIGNOFF_JOBS`` 6 by default, ``build/`` empty, 04:52:39), the flow of s12 with the cut spacing rule above. Runs p2 and a4 ran beside its first 25 minutes on 8 and 6 threads. The partition was built by 05:33 (views 05:33:33): the trunk stage drew all 239 trunks at its first attempt (4 buffers mirrored), and ``scripts/cut_pairs.py`` on its final database after the ECO read:
+
+.. code-block:: text
+
+   Via1: 89148 cuts, 0 pairs of two nets within 0.22 um
+   Via2: 79773 cuts, 0 pairs of two nets within 0.22 um
+   Via3: 32638 cuts, 0 pairs of two nets within 0.22 um
+   Via4: 232912 cuts, 0 pairs of two nets within 0.22 um
+   TopVia1: 14903 cuts, 0 pairs of two nets within 0.42 um
+   cut pairs: PASS (0 found)
+
+The partition's sign-off within ``make signoff`` ran from 05:33 to 05:49 and passed, the record included:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 338 s
+   PASS  drc          3 of 3 items passed, 960 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rfi_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures: setup +0.394 ns (slow), hold +0.011 ns (fast), 1,202,773 um of wire (s12: 1,202,780), 21,607 placed cells, 344,094 um2 of cells, 55.5% utilization, 23.97 mW, IR drop 0.086% (1.04 mV), clock latency 1.763 ns and skew 0.242 ns as sign-off measures them.
+
+The top's build ran from 05:33 to 06:40, beside the partition's sign-off: its trunk stage drew all 327 trunks at the third attempt with no cell moved (the same lines as s12), and ``scripts/cut_pairs.py`` found 0 pairs on its final database (Via1 174,835 cuts, Via2 159,154, Via3 50,486, Via4 43,724, TopVia1 7,630). Its sign-off within ``make signoff`` ran from 06:40 to 07:50. With the partition's run passing, sign-off takes the partition as signed off: LVS compares the top alone and DRC checks the top with the partitions as black boxes, as in release 1.2:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 862 s
+   OPEN  mutants      1 of 2 items passed, 1991 s
+         fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 4208 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN gastropod_rfi (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+The open item is the mutant score, under its pending row (``runs/verification.rst``). Sign-off's figures for the top: setup +0.192 ns (slow), hold +0.065 ns (fast), 143.59 mW, IR drop 0.195%, 3,019,371 um of wire, 43,960 placed cells of its own; the record passed against release 1.2's row. Beside the top's sign-off ran only ``make pictures`` (11 s, near its end). Its DRC's decks ended between 06:58 and 07:29 but one, the first extra-rule deck, which ran on one thread from 06:48 to 07:50 with about 2.5 GB resident; no run was killed.
+
+``make signoff`` then ran the own checks (07:50 to 08:00, all passed): flat timing in both modes at both corners (``func`` setup +0.192 ns slow, hold +0.011 ns fast), the clock report (3.112 to 3.577 ns, skew 0.465 ns slow; 1.389 to 1.629 ns, skew 0.240 ns fast), the rule report (0 / 0 / 0 at both levels), TopMetal2, scan shift (4 and 25 chains) and the four-state simulation; each figure equals s12's. It ended at 07:59:48 with::
+
+   rfi_partition: SIGNOFF PASS
+   gastropod_rfi: SIGNOFF OPEN
+   make signoff exit 0
+
+``make handoff VARIANT=s13`` then ran from the same build (08:05 to 08:09) and ended ``PASS: hand-off views of both levels``. The top's Liberty gives the same clock insertion as s12's (registers' mean ``clk_core`` 3.442 ns slow, 1.567 ns fast; ``clk_ctrl`` 3.140 and 1.370 ns). The partition clock pins, read in OpenSTA from sign-off's slow extraction with the partition's slow view, arrive at 1.699, 1.688, 1.683 and 1.667 ns, as in s12. ``make pictures`` on s13's databases wrote files identical to s12's in ``doc/images``.

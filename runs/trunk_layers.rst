@@ -368,7 +368,7 @@ The close-up of tap 6 in s12 (the same script and scale as s11's above, on s12's
 
    * - Figure
      - Release 1.2 (s11)
-     - Release 1.3 (s12)
+     - Release 1.3 (s12, s13)
    * - Trunks drawn, partition / top
      - 239 of 239 / 321 of 322
      - 239 of 239 / 327 of 327
@@ -389,3 +389,5 @@ The close-up of tap 6 in s12 (the same script and scale as s11's above, on s12's
      - +0.394 / +0.011
 
 The fast corner's skew over both clocks rose because ``clk_ctrl`` now arrives 0.15 ns earlier (mean 3.207 ns at the slow corner against 3.360 ns), below ``clk_core``'s earliest register; at the tree stage its tap was already estimated 0.048 ns lower against the padding target than in s11 (-0.012 against +0.036 ns). The cause of the rest was not traced. Both skews stay within the specification's 0.7 ns.
+
+**s13: release 1.3, the release run.** ``make signoff`` from a clean checkout of 513100d, s12's flow with the router's cut spacing rule (``runs/make_signoff.rst``, run s13), which acts from global routing on. Placement and clock tree are s12's, and the trunk stage printed the same lines at both levels: all 239 trunks of the partition at the first attempt (the same 4 buffers mirrored) and all 327 of the top at the third, with no cell moved. The rule report on the final layouts and the flat clock reports equal s12's to the last digit, and the layout pictures drawn from s13's databases are identical to s12's files.
