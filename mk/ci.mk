@@ -1,10 +1,11 @@
 # Continuous integration targets
 
-.PHONY: ci ci-model ci-bench ci-verif ci-flow
+.PHONY: ci ci-model ci-bench ci-verif ci-eco ci-flow
 
-# Model properties and the committed cases, and the pairing rule of the cut-pair check
+# Model properties and the committed cases, the pairing rule of the cut-pair check, and
+# the ECO's cone extraction
 ci-model:
-	python3 -m pytest -q tests/test_model.py tests/test_cut_pairs.py
+	python3 -m pytest -q tests/test_model.py tests/test_cut_pairs.py tests/test_eco_cones.py
 
 CI_OUT ?= build/ci
 
@@ -16,7 +17,12 @@ ci-bench:
 ci-verif:
 	signoff run signoff/gastropod_rfi.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/verif -j 4
 
-ci: ci-model ci-verif ci-flow
+# Design file and every testbench run on the ECO's patched copy
+ci-eco:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/gastropod_rfi_eco.toml --only lock,design,bench --out $(CI_OUT)/eco -j 4
+
+ci: ci-model ci-verif ci-eco ci-flow
 	@echo "ci: all checks passed"
 
 # Layout pictures of both routed levels, their drawn trunks, and the top's tap 6 close up,

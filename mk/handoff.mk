@@ -19,20 +19,26 @@ define HANDOFF_SESSION
 	grep -h -e "^Wrote" -e "^Lifted" -e "^Clock insertion" -e "now on the hand-off" -e "^clk_" $(HANDOFF_WORK)/$(1)/$(4).log || true
 endef
 
+# The top's layout and sign-off: the ECO'd top of release 1.4 unless FUNCTIONAL_ECO is 0
+HANDOFF_TOP_VARIANT ?= $(if $(filter 1,$(FUNCTIONAL_ECO)),$(ECO_VARIANT),$(VARIANT))
+HANDOFF_TOP_SIGNOFF ?= $(if $(filter 1,$(FUNCTIONAL_ECO)),gastropod_rfi_eco,gastropod_rfi)
+HANDOFF_RESULTS = $(if $(filter gastropod_rfi,$(1)),$(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(HANDOFF_TOP_VARIANT),$(call RESULTS,$(1)))
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/$(if $(filter gastropod_rfi,$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
+
 # Every view of a level from its routed database and sign-off's extraction
 define HANDOFF_LEVEL
 	@echo "$(1): hand-off views of $(VARIANT) into $(HANDOFF_OUT)/$(1)"
-	@for file in $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_final.gds \
-	  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef); do \
+	@for file in $(call HANDOFF_RESULTS,$(1))/6_final.odb $(call HANDOFF_RESULTS,$(1))/6_final.gds \
+	  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(call HANDOFF_SIGNOFF,$(1))/parasitics/$(corner).spef); do \
 	  test -s $$file || { echo "FAIL: $(1): $$file is missing"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
-	cp $(call RESULTS,$(1))/6_final.gds $(HANDOFF_OUT)/$(1)/$(1).gds
-	cp $(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef $(HANDOFF_OUT)/$(1)/$(1)_slow_1p08V_125C.spef
-	cp $(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef $(HANDOFF_OUT)/$(1)/$(1)_fast_1p32V_m40C.spef
+	cp $(call HANDOFF_RESULTS,$(1))/6_final.gds $(HANDOFF_OUT)/$(1)/$(1).gds
+	cp $(call HANDOFF_SIGNOFF,$(1))/parasitics/slow_1p08V_125C.spef $(HANDOFF_OUT)/$(1)/$(1)_slow_1p08V_125C.spef
+	cp $(call HANDOFF_SIGNOFF,$(1))/parasitics/fast_1p32V_m40C.spef $(HANDOFF_OUT)/$(1)/$(1)_fast_1p32V_m40C.spef
 	@echo "$(1): netlists, abstract and SRAM list"
-	@$(call HANDOFF_SESSION,$(1),RFI_HANDOFF_LEVEL=$(1) RFI_HANDOFF_ODB=$(call RESULTS,$(1))/6_final.odb \
+	@$(call HANDOFF_SESSION,$(1),RFI_HANDOFF_LEVEL=$(1) RFI_HANDOFF_ODB=$(call HANDOFF_RESULTS,$(1))/6_final.odb \
 	  RFI_HANDOFF_DIR=$(HANDOFF_OUT)/$(1) RFI_HANDOFF_WORK=$(HANDOFF_WORK)/$(1) \
 	  RFI_HANDOFF_PARTITION_DIR=$(HANDOFF_OUT)/rfi_partition,layout_views.tcl,layout_views)
 	@for corner in slow typ fast; do \
@@ -43,7 +49,7 @@ define HANDOFF_LEVEL
 	    *) libs="$(call FLOW_SETTING,$(1),LIB_FILES)"; spef=typ_1p20V_25C;; \
 	  esac; \
 	  $(call HANDOFF_SESSION,$(1),RFI_HANDOFF_LEVEL=$(1) RFI_HANDOFF_CORNER=$$corner RFI_HANDOFF_LIBS="$$libs" \
-	    RFI_HANDOFF_ODB=$(call RESULTS,$(1))/6_final.odb RFI_HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$spef.spef \
+	    RFI_HANDOFF_ODB=$(call HANDOFF_RESULTS,$(1))/6_final.odb RFI_HANDOFF_SPEF=$(call HANDOFF_SIGNOFF,$(1))/parasitics/$$spef.spef \
 	    RFI_HANDOFF_SDC=$(ROOT)/constraints/$(1).func.sdc RFI_HANDOFF_DIR=$(HANDOFF_OUT)/$(1) \
 	    RFI_HANDOFF_WORK=$(HANDOFF_WORK)/$(1),write_liberty.tcl,liberty_$$corner) || exit 1; \
 	done
@@ -52,9 +58,9 @@ define HANDOFF_LEVEL
 	  $(call HANDOFF_SESSION,$(1),RFI_HANDOFF_LEVEL=$(1) RFI_HANDOFF_MODE=$$mode \
 	    RFI_HANDOFF_SLOW_LIBS="$(call FLOW_SETTING,$(1),SLOW_LIB_FILES)" \
 	    RFI_HANDOFF_FAST_LIBS="$(call FLOW_SETTING,$(1),FAST_LIB_FILES)" \
-	    RFI_HANDOFF_ODB=$(call RESULTS,$(1))/6_final.odb RFI_HANDOFF_SDC=$(ROOT)/constraints/$(1).$$mode.sdc \
-	    RFI_HANDOFF_SPEF_SLOW=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef \
-	    RFI_HANDOFF_SPEF_FAST=$(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef \
+	    RFI_HANDOFF_ODB=$(call HANDOFF_RESULTS,$(1))/6_final.odb RFI_HANDOFF_SDC=$(ROOT)/constraints/$(1).$$mode.sdc \
+	    RFI_HANDOFF_SPEF_SLOW=$(call HANDOFF_SIGNOFF,$(1))/parasitics/slow_1p08V_125C.spef \
+	    RFI_HANDOFF_SPEF_FAST=$(call HANDOFF_SIGNOFF,$(1))/parasitics/fast_1p32V_m40C.spef \
 	    RFI_HANDOFF_DIR=$(HANDOFF_OUT)/$(1),write_sdc.tcl,sdc_$$mode) || exit 1; \
 	done
 endef

@@ -57,12 +57,14 @@ flat-timing: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	done; done; \
 	cat $(CHECKS)/flat_timing_summary.txt; exit $$status
 
-# Clock insertion and skew to every flop and SRAM, both levels at once, one corner a session
+# Clock insertion and skew to every flop and SRAM, both levels at once, one corner a session.
+# CLOCK_NAMED lists clock pins whose insertion is printed one by one.
+CLOCK_NAMED ?=
 clock-report: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do \
 	  echo "Clock report $$corner"; \
-	  $(FLAT) RFI_CORNER=$$corner RFI_SDC=$(CONSTRAINTS)/gastropod_rfi.func.sdc \
+	  $(FLAT) RFI_CORNER=$$corner RFI_SDC=$(CONSTRAINTS)/gastropod_rfi.func.sdc RFI_CLOCK_NAMED='$(CLOCK_NAMED)' \
 	    sta -no_init -threads $(STA_THREADS) -exit $(ROOT)/scripts/clock_report.tcl \
 	    > $(CHECKS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  log=$(CHECKS)/clock_report_$$corner.log; \
@@ -100,9 +102,11 @@ scan-shift:
 	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top gastropod_rfi --netlist $(TOP_FINAL).v \
 	  --netlist $(PARTITION_FINAL).v --build $(CHECKS)/scan_shift_top
 
-# No control output unknown after reset, in a four-state simulation of the RTL
+# No control output unknown after reset, in a four-state simulation of the RTL that
+# XCHECK_DESIGN names (the patched copy's design file for an ECO)
+XCHECK_DESIGN ?= design.json
 xcheck:
-	XCHECK_OUT=$(CHECKS)/xcheck bash $(ROOT)/scripts/run_xcheck.sh
+	XCHECK_OUT=$(CHECKS)/xcheck XCHECK_DESIGN=$(XCHECK_DESIGN) bash $(ROOT)/scripts/run_xcheck.sh
 
 # Stand-in for sign-off's LVS item 'shorts' while signoff/pending lists it as a tool fault:
 # the two nets that it reports joined must be apart in the kit's own LVS extraction of the

@@ -117,6 +117,24 @@ if {[llength $all]} {
   }
 }
 
+# Name the sinks that match the patterns asked for, such as an ECO's new registers
+if {[info exists ::env(RFI_CLOCK_NAMED)]} {
+  foreach wanted $::env(RFI_CLOCK_NAMED) {
+    set found 0
+    dict for {clock entries} $latencies {
+      foreach entry $entries {
+        if {[string match $wanted [lindex $entry 1]]} {
+          puts [format "NAMED %s %s: insertion %.3f ns" $corner $wanted [lindex $entry 0]]
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      lappend failures "no clocked sink matches $wanted"
+    }
+  }
+}
+
 if {[llength $failures]} {
   fail [join $failures ", "]
 }

@@ -19,7 +19,7 @@ mkdir -p "$out"
 files_of() {
   python3 -c "import json, sys; print(' '.join(sys.argv[2] + '/' + f for f in json.load(open(sys.argv[1]))['files']))" "$1" "$root"
 }
-top_files=$(files_of design.json)
+top_files=$(files_of "${XCHECK_DESIGN:-design.json}")
 partition_files=$(files_of designs/rfi_partition.json)
 
 # Take the clock gate cell from the kit, and its ports alone as a black box for elaboration

@@ -1,0 +1,75 @@
+# Functional ECO of the top on the released layout
+
+.PHONY: eco-source eco-synth
+
+# The frozen release's layout is VARIANT. The ECO's own variant holds the patched
+# RTL's synthesis and every ECO stage's result.
+ECO_VARIANT ?= $(VARIANT)_eco
+ECO_SRC ?= $(ROOT)/build/eco/src
+ECO_PATCHES ?= $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO_RESULTS = $(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(ECO_VARIANT)
+ECO_LOGS = $(BUILD)/gastropod_rfi/logs/ihp-sg13g2/gastropod_rfi/$(ECO_VARIANT)
+ECO_BASE = $(call RESULTS,gastropod_rfi)
+ECO_CLOCK_NAMED = u_registers.raw*/CLK u_vis_corrector.dump_raw*/CLK
+
+# Copy the sources that the build and the bench read, and patch the copy.
+# The copy's design file names its files from the project's root.
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $(ROOT)/design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$(basename $$patch)"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 $(ROOT)/scripts/eco_design.py $(ECO_SRC)
+
+# Synthesis of the patched RTL, with the flow's own settings, on the partition's views of VARIANT
+eco-synth: eco-source
+	rm -f $(ECO_RESULTS)/1_* $(ECO_LOGS)/1_*
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_CORES) WORK_HOME=$(BUILD)/gastropod_rfi \
+	  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) \
+	  RTL_DIR=$(ECO_SRC)/rtl PARTITION_VIEWS=$(VIEWS) synth
+	test -s $(ECO_RESULTS)/1_2_yosys.v
+
+# The ECO's routes repeat exactly only at a fixed thread count
+ECO_CORES ?= 4
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_CORES) WORK_HOME=$(BUILD)/gastropod_rfi \
+  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) PARTITION_VIEWS=$(VIEWS)
+ECO_STAGE = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/gastropod_rfi/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(2)
+ECO_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(VIEWS)/rfi_partition_typ.lib
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: eco eco-netlist eco-layout eco-report
+
+# Copy the changed registers' fan-in cones from the patched synthesis into the released
+# layout, and sweep the gates that then drive nothing
+eco-netlist:
+	test -s $(ECO_RESULTS)/1_2_yosys.v
+	test -s $(ECO_BASE)/6_final.odb
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(ECO_RESULTS)/1_2_yosys.v; \
+	  hierarchy -top gastropod_rfi; write_json $(ECO_RESULTS)/eco_synth.json"
+	python3 $(ROOT)/flow/gastropod_rfi/eco/cones.py $(ECO_RESULTS)/eco_synth.json $(ECO_RESULTS)/eco_patch.tcl
+
+# Every edit on the released layout in one session, which the incremental global route
+# needs, with a database after each stage, then the final database, GDS and netlist
+eco-layout:
+	$(call ECO_STAGE,eco,layout) RFI_ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+
+# Cells and nets changed against the released layout; fails on a moved cell or a changed trunk
+eco-report:
+	openroad -python -exit $(ROOT)/flow/gastropod_rfi/eco/report.py $(ECO_BASE)/6_final.odb \
+	  $(ECO_RESULTS)/6_final.odb $(ECO_LOGS)/eco_report > $(ECO_LOGS)/eco_report.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_report.log; exit 1; }
+	grep -v "^\[" $(ECO_LOGS)/eco_report.log | tail -12
+
+# The whole ECO on VARIANT's routed top, into ECO_VARIANT
+eco:
+	rm -rf $(foreach kind,results logs reports objects,$(BUILD)/gastropod_rfi/$(kind)/ihp-sg13g2/gastropod_rfi/$(ECO_VARIANT))
+	$(MAKE) --no-print-directory eco-synth eco-netlist eco-layout eco-report VARIANT=$(VARIANT)
