@@ -144,6 +144,40 @@ The clock trunk plan (the Gastropod-RFI specification, section Clock trunk plan)
      - Partition 3's driver sits over the 12 um margin east of it (section Partition clock pin), which takes the Metal4 column down to the pin.
      - t5
 
+Raw visibility mode
+-------------------
+
+Release 1.4 adds ``CONTROL.raw`` (the Gastropod-RFI specification, section Raw dumps). The cases below follow from the dump pairing table and from the order of a ``CONTROL`` write against a dump's first visibility. Each is checked by a testbench run on the patched copy of the sources (``make eco-source``), and every run named here fails on the RTL of release 1.3 (the record Testbench, coverage and mutants, section Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - No.
+     - Case
+     - Required outcome
+     - Covered by
+   * - 21
+     - A raw dump of a done integration, with a loud channel, offered 8,000 cycles after the next integration has ended while the links wait for its bank.
+     - Every visibility leaves unchanged, ``vis_saturation`` and ``dump_uncorrected`` stay clear, ``DUMPS_PASSED`` counts it and ``DUMPS_CORRECTED`` does not, and its bank is released so that the next integration runs and its dump is corrected.
+     - ``late_dump`` (against the model's dumps and final reads), ``stalls`` (the held dump of 2, whose bank the start on 0 then takes), ``test_raw_dumps`` of the model tests
+   * - 22
+     - ``raw`` written while a raw dump streams and while a corrected dump streams.
+     - No effect until the next dump: the dump keeps its mode to its last visibility, and ``CONTROL`` reads back the new value of both bits.
+     - ``late_dump`` (cleared during the raw dump of 2), ``wrong_step`` (set during the corrected dump of 2), ``stalls`` (cleared during the raw dump of 2, set during the corrected dump of 3), ``core_reset`` (set at channel 50 of the corrected dump of 2)
+   * - 23
+     - ``raw`` written while a dump's first visibility waits behind a stalled ``vout_ready``, and while a dump of a running integration is held.
+     - The dump's mode is the value whose B response came before its first visibility was transferred: the dump of 3 waiting behind the stall is corrected after ``raw`` is cleared, and the held dump of 2 is raw after ``raw`` is set.
+     - ``stalls`` (the bench requires the first visibility still waiting after the B response)
+   * - 24
+     - A raw dump of an integration that would pass anyway: one that was aborted, and one that has not started.
+     - Passed as in release 1.3, counted once in ``DUMPS_PASSED``, with ``dump_uncorrected`` set.
+     - ``wrong_step`` (the aborted integration 3, against the model), ``stalls`` (the dump of 1)
+   * - 25
+     - ``raw`` set before a core reset.
+     - ``CONTROL`` reads 0 after the reset.
+     - ``core_reset``
+
 Found sound
 -----------
 

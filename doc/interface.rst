@@ -3,6 +3,8 @@ Gastropod-RFI interface
 
 Gastropod-RFI has two levels. The top level ``gastropod_rfi`` is what the chip instantiates. It contains four copies of the hardened partition ``rfi_partition`` (``u_partition0`` to ``u_partition3``). This document gives every port and register of both levels, what a reset of each clock domain does, and the outcome wherever two requests can meet on one address or resource. Widths that depend on ``LANES`` (``rfi_pkg``, 2 in this release) are written with ``L``.
 
+This document describes release 1.4, which adds bit 1 of ``CONTROL``, ``raw``. In release 1.3 that bit reads as zero and ignores writes, and every dump that the pairing table pairs with a done integration is corrected. Everything else in this document holds for both releases.
+
 Conventions
 -----------
 
@@ -193,7 +195,7 @@ The input ``vin`` and the output ``vout`` have the same fields. ``vout_ready`` i
      - 1
      - Last visibility of the dump.
 
-Every field other than ``data`` passes through unchanged. The output order is the input order.
+Every field other than ``data`` passes through unchanged, and so does ``data`` in a raw dump (``CONTROL.raw``). The output order is the input order.
 
 Partition ports
 ---------------
@@ -360,7 +362,7 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 ``run``.
+     - Bit 0 ``run``. Bit 1 ``raw``: a dump whose first visibility is transferred while it is 1 leaves every visibility unchanged (the Gastropod-RFI specification, section Raw dumps). A write sets both bits and a read returns both.
    * - 0x00004
      - ``FRAMES``
      - RW
@@ -385,12 +387,12 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - ``DUMPS_CORRECTED``
      - RO
      - 0
-     - Dumps corrected.
+     - Dumps corrected. A raw dump is not counted here.
    * - 0x00018
      - ``DUMPS_PASSED``
      - RO
      - 0
-     - Dumps passed uncorrected, counted at the dump's ``vin_last`` like ``DUMPS_CORRECTED``.
+     - Dumps passed uncorrected, raw dumps included, counted at the dump's ``vin_last`` like ``DUMPS_CORRECTED``. A raw dump that the pairing table passes counts once.
    * - 0x0001C
      - ``ID``
      - RO
@@ -429,10 +431,10 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - a cleaned beam sample saturates
    * - 4
      - ``vis_saturation``
-     - a corrected visibility saturates
+     - a corrected visibility saturates, which never happens in a raw dump
    * - 5
      - ``dump_uncorrected``
-     - a dump passes uncorrected
+     - a dump passes uncorrected under the pairing table, raw or not (a raw dump of a done integration does not set it)
    * - 6
      - ``start_missed``
      - a partition missed the common start
@@ -484,6 +486,9 @@ Where requests meet
    * - Visibility input
      - dump of the running integration
      - ``vin_ready`` stays low until that integration has ended in all four partitions and its updates are done.
+   * - ``CONTROL.raw``
+     - AXI write of ``CONTROL`` and the first visibility of a dump
+     - The write takes effect in the core domain after its W handshake and before its B response. A dump whose first visibility is transferred before the W handshake uses the old value, and one whose first visibility is transferred after the B response uses the new value. In between the order is free. A write while a dump streams counts from the next dump.
 
 Resets
 ------
@@ -498,7 +503,7 @@ No port accepts a transfer while the logic behind it is in reset: ``smp<p>_ready
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Partitions, registers, sequencer, corrector and router return to their reset state. ``run`` is 0, ``FRAMES`` is 2 and both gain banks read as zero, so beams pass through uncleaned until the first integration after the next start has ended. A dump after the reset passes uncorrected. The control side answers every AXI access with SLVERR while the core domain is in reset, and an access that was waiting on the core side ends with SLVERR. An access whose response had waited its 3 ``clk_ctrl`` cycles on the control side before that side saw the reset completes with the response and read data that the registers gave before the reset.
+     - Partitions, registers, sequencer, corrector and router return to their reset state. ``run`` and ``raw`` are 0, ``FRAMES`` is 2 and both gain banks read as zero, so beams pass through uncleaned until the first integration after the next start has ended. A dump after the reset passes uncorrected. The control side answers every AXI access with SLVERR while the core domain is in reset, and an access that was waiting on the core side ends with SLVERR. An access whose response had waited its 3 ``clk_ctrl`` cycles on the control side before that side saw the reset completes with the response and read data that the registers gave before the reset.
    * - ``rst_ctrl_n`` alone
      - Only the AXI4-Lite engine and its half of the bridge are reset. Configuration, status and the datapath keep running. A table read in flight is dropped when it returns, and the core side takes no new request until it has returned.
    * - both

@@ -7,6 +7,8 @@ The block is built in IHP SG13G2 for a 118 MHz core clock. It has four identical
 
 The RTL is frozen at commit 56bc473, and the outline with it (see Outline). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason.
 
+This document describes release 1.4. It adds one functional change to release 1.3, the raw visibility mode (section Raw dumps), which is made as an ECO on the frozen RTL and the released layout. In release 1.3 ``CONTROL`` has no ``raw`` bit and every dump that the pairing table pairs with a done integration is corrected. Everything else is the same in both releases. The RTL, testbench, model and cases of release 1.4 are the frozen files with the patches under ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``.
+
 Stream and integrations
 -----------------------
 
@@ -92,7 +94,7 @@ The corrector pairs each dump by ``vin_intg`` = m with these rules, checked at t
    * - Case
      - Outcome
    * - m is done and awaits its dump
-     - Corrected. After ``vin_last``, bank m mod 2 is released in all four partitions and ``DUMPS_CORRECTED`` counts up.
+     - Corrected, or raw (below). After ``vin_last``, bank m mod 2 is released in all four partitions and ``DUMPS_CORRECTED`` counts up, or ``DUMPS_PASSED`` for a raw dump.
    * - m has started in at least one partition and is not done
      - ``vin_ready`` stays low until m is done, then as above.
    * - any other m, including a number that is armed but has not started anywhere
@@ -101,6 +103,15 @@ The corrector pairs each dump by ``vin_intg`` = m with these rules, checked at t
 At a dump boundary ``vin_ready`` stays low until the offered first visibility can stream, which means its integration is done and its channel is cached, or it is to be passed. No visibility of a waiting dump is taken before then. ``STATUS.dump_uncorrected`` is set at the first visibility of a passed dump. An integration counts as started once it runs on any link, and stays so until it is done or aborted.
 
 If another integration is done and awaits its dump when the dump of m begins, and m is not that integration, the waiting one is dropped: its bank is released uncorrected and ``STATUS.dump_skipped`` is set. So a dump of a later integration is never blocked by one that the X-engine skipped, and the partitions are never held for good.
+
+Raw dumps
+~~~~~~~~~
+
+With ``CONTROL.raw`` (bit 1) set, the visibilities of a dump leave the block as the X-engine sent them. A raw dump is paired, held, released and dropped exactly as the pairing table says, and only its arithmetic changes: every visibility leaves unchanged (out = V). A raw dump of a done integration waits for its channels to be cached as a corrected one does, releases bank m mod 2 after ``vin_last`` and lets the sequencer resume. It counts in ``DUMPS_PASSED`` at that ``vin_last``, and not in ``DUMPS_CORRECTED``. A raw dump of an integration that has started and is not done is held until it is done, as a corrected one is. A raw dump that the table passes anyway counts in ``DUMPS_PASSED`` once.
+
+The corrector reads ``raw`` at the rising ``clk_core`` edge at which the dump's first visibility is transferred (``vin_valid`` and ``vin_ready`` high) and keeps it for the whole dump, so a dump is either corrected or raw throughout, whatever is written while it streams. A ``CONTROL`` write that takes effect in the core domain at that same edge counts from the next dump. The Gastropod-RFI interface, section Where requests meet, gives the order as seen from the ports.
+
+``STATUS.dump_uncorrected`` keeps its meaning, the pass case of the table: a raw dump of a done integration does not set it, and a raw dump that the table passes does. A raw dump never sets ``STATUS.vis_saturation``, because nothing is subtracted and no clamp applies. ``STATUS.dump_skipped`` and the dropping of another waiting integration are as above.
 
 Arithmetic
 ----------
@@ -177,7 +188,7 @@ For pair (a, b) of channel c with visibility V = (v_re, v_im), integrated antenn
    C_re = shift(q_re * R, t)             C_im = shift(q_im * R, t)
    out  = (sat_32(v_re - C_re), sat_32(v_im - C_im))
 
-This is V - X_a conj(X_b) / P. For a channel whose reciprocal is zero, out = V. A clamp sets ``STATUS.vis_saturation``. C may be clamped to 34 bits before the subtraction without changing the result.
+This is V - X_a conj(X_b) / P. For a channel whose reciprocal is zero, and for every visibility of a raw dump, out = V. A clamp sets ``STATUS.vis_saturation``. C may be clamped to 34 bits before the subtraction without changing the result.
 
 Partition
 ---------
@@ -252,7 +263,7 @@ Top
 Visibility corrector
 ~~~~~~~~~~~~~~~~~~~~
 
-The corrector keeps an operand cache of two channels: the current one and the next. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. A visibility of a channel that is neither cached nor the next one stalls the input until its operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word.
+The corrector keeps an operand cache of two channels: the current one and the next. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. A visibility of a channel that is neither cached nor the next one stalls the input until its operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word. The corrector latches ``raw`` into its dump mode (``dump_raw``) at the transfer of a dump's first visibility, and in a raw dump the pipeline subtracts nothing but runs as in a corrected one.
 
 Fetch router
 ~~~~~~~~~~~~

@@ -17,9 +17,10 @@ ci-bench:
 ci-verif:
 	signoff run signoff/gastropod_rfi.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/verif -j 4
 
-# Design file and every testbench run on the ECO's patched copy
+# The patched copy's model tests, then its design file and every testbench run
 ci-eco:
 	$(MAKE) --no-print-directory eco-source
+	python3 -m pytest -q build/eco/src/tests/test_model.py
 	signoff run signoff/gastropod_rfi_eco.toml --only lock,design,bench --out $(CI_OUT)/eco -j 4
 
 ci: ci-model ci-verif ci-eco ci-flow

@@ -23,6 +23,8 @@ eco-source:
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	python3 $(ROOT)/scripts/eco_design.py $(ECO_SRC)
+	@echo "eco: regenerating the copy's cases with its model"
+	python3 $(ECO_SRC)/model/gen_cases.py
 
 # Synthesis of the patched RTL, with the flow's own settings, on the partition's views of VARIANT
 eco-synth: eco-source

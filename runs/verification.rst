@@ -91,3 +91,114 @@ Weaknesses
 ----------
 
 The queue stalls rest on measured latencies (a table read reaches the memory port about 6 cycles after it starts), and the abort offsets on the measured lengths of the sequencer's states (read 7, reciprocal 21, gain 6 and write 1 cycle). The testbench cannot see inside the design, so if these latencies change, mutants 98, 101 and partition 19 can survive again with no run failing, and only a mutant run shows it. Some top branches stay uncovered: a gain write that is not taken at once (sequencer), normalization and gain-clamp arms, the corrector's saturation arms, and two bridge and one register branch.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the raw visibility mode (the Gastropod-RFI specification, section Raw dumps) as an ECO. The RTL, testbench, model and cases of release 1.3 stay frozen, and the change lives in two patches under ``eco/``: ``raw_dumps_rtl.patch`` for the registers, corrector and sequencer, and ``raw_dumps_bench.patch`` for the testbench, the model, the case generator, the model tests and the cases' guide. ``make eco-source`` applies both to a copy in ``build/eco/src``. The copy's generator then writes the copy's cases, because every visibility of the raw dump in ``late_dump`` changes and that file is too large for the patch:
+
+.. code-block:: text
+
+   make eco-source
+   python3 build/eco/src/model/gen_cases.py
+   signoff run signoff/gastropod_rfi_eco.toml --only lock,design,bench,coverage,mutants --out build/h_eco_bench/verif -j 4
+
+The testbench keeps its twelve runs. Each dump of a case now has a ``raw`` field, and the bench writes ``CONTROL`` before the dumps whose mode changes. ``late_dump`` has a loud raw dump of a done integration and ``wrong_step`` a raw dump of the aborted integration, both against the model. ``stalls`` follows the workload with a sequence of its own under the same stalls, and ``core_reset`` sets ``raw`` before its core reset (the design review, rows 21 to 25). The testbench reads the cases that lie beside its own source file, so the copy's bench reads the copy's cases. The model test ``test_raw_dumps`` runs the new mode under all three timings.
+
+On the RTL of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch alone was applied to a copy (``make eco-source ECO_PATCHES=eco/raw_dumps_bench.patch ECO_SRC=build/h_eco_bench/old``, given as absolute paths), its cases were written by its generator, and sign-off's design and bench groups ran on a scratch configuration that names that copy (``build/h_eco_bench/signoff_old``). Four of the twelve runs fail, each on its first read-back of ``CONTROL``, because release 1.3 has no ``raw`` bit:
+
+.. code-block:: text
+
+   late_dump   BENCH FAIL: [cycle 180] CONTROL after its write (00000) reads 00000001, expected 00000003 under mask ffffffff
+   wrong_step  BENCH FAIL: [cycle 33640] CONTROL after its write (00000) reads 00000001, expected 00000003 under mask ffffffff
+   stalls      BENCH FAIL: [cycle 166720] CONTROL with raw set while the dump of 2 is held (00000) reads 00000001, expected 00000003 under mask ffffffff
+   core_reset  BENCH FAIL: [cycle 35720] CONTROL with raw set at channel 50 of the dump of 2 (00000) reads 00000001, expected 00000003 under mask ffffffff
+
+The same bench run by hand with ``+max_errors=100000`` shows what follows. In ``late_dump`` 9,207 of the raw dump's 9,216 visibilities come out corrected where the model leaves them unchanged (the first at cycle 74165, channel 0, pair (1,3)), and the final reads give ``STATUS`` 0x010 from the loud channel (model 0), ``DUMPS_CORRECTED`` 3 (model 2) and ``DUMPS_PASSED`` 0 (model 1). In ``stalls`` 9,208 visibilities of the held raw dump come out corrected, and after it ``STATUS`` reads 0x010, ``DUMPS_CORRECTED`` 1 and ``DUMPS_PASSED`` 0 against 0, 0 and 1. ``wrong_step`` and ``core_reset`` fail on ``CONTROL`` alone, because the raw dump of ``wrong_step`` passes anyway and ``core_reset`` sets ``raw`` only in mid-dump before its reset. These lines are the reason for the RTL change after the freeze.
+
+On the patched RTL
+~~~~~~~~~~~~~~~~~~
+
+Both patches with the command above (``build/h_eco_bench/verif``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``build/h_verif2/verif``)
+     - Release 1.4 (``build/h_eco_bench/verif``)
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Lines
+     - 99.2% (1482 of 1494)
+     - 99.2% (1489 of 1501)
+   * - Branches
+     - 97.3% (546 of 561)
+     - 97.3% (549 of 564)
+   * - Mutants caught (all)
+     - 24 of 30 (80%)
+     - 23 of 30 (76.7%)
+   * - Mutants caught (control)
+     - 20 of 20
+     - 20 of 20
+   * - Core cycles simulated, all runs
+     - 1,490,060
+     - 1,592,094 (``stalls`` 140,358 to 242,262)
+
+Every line and branch that the raw mode adds is covered, and the 12 lines and 15 branches left uncovered are release 1.3's. The twelve runs simulated for 18.8 s on a loaded machine, against 11.0 s for release 1.3's bench on the patched RTL on a quieter one (``build/h_eco_bench/signoff_base``), and the longest run was ``core_reset`` at 2.5 s.
+
+Survivors of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw is release 1.3's: the same thirty mutants by place and change, none of them in the raw mode's logic, and every survivor passed all twelve runs. Release 1.3's mutants run set mutant 17 aside by sign-off's rule for a change that reaches only a RAM's idle pins or unused reads, after an analysis of 16.9 s. In all three release 1.4 runs that analysis ran into its CPU limit of 23 s without a verdict (``build/h_eco_bench/verif_first``, whose bench patch differed only in the cases' guide, ``build/h_eco_bench/verif``, and a mutants run alone in ``build/h_eco_bench/mutants_again``), so mutant 17 counts as a survivor and the score is 23 of 30 each time. No input within the interface's rules reaches any survivor, for the reasons given in section Survivors above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason, in short
+   * - top 9
+     - a started partition never has a discarded block (proved by k-induction)
+   * - top 10
+     - at most 63 reports ever wait in one partition
+   * - top 11
+     - the SRAM's read data changes only at a read, so the read flop loads what it holds
+   * - top 12
+     - the AXI4-Lite engine never changes its request word while the core side acts on it
+   * - top 13
+     - needs a core reset shorter than the interface's minimum
+   * - top 14
+     - needs ``scan_en`` at 1 with ``test_mode`` at 0, a mode that the specification does not define
+   * - top 17
+     - needs ``scan_en`` or ``test_mode`` at 1, and even then changes no output
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each fault below was planted in a scratch copy of the patched sources and judged by sign-off's bench group alone (``build/h_eco_bench/signoff_fault_*``). The RTL patch itself showed no mismatch with the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail, first failing line
+   * - ``raw`` latched at the last transfer of the dump before
+     - ``late_dump``, ``wrong_step``, ``stalls``: ``[cycle 182109] vout chan 0 pair (0,7) data 00035ab000050ac0, expected 0003515c000508c2 (uncorrected)`` in ``stalls``
+   * - ``raw`` latched at every transfer
+     - ``late_dump``, ``wrong_step``, ``stalls``, ``core_reset``: ``[cycle 35690] vout chan 50 pair (0,4) data fff2a8a90007de67, expected fff2a8230007db70 (corrected by serial 0)`` in ``core_reset``
+   * - ``raw`` reaches the corrector 256 cycles late
+     - ``stalls`` alone: ``[cycle 228778] vout chan 0 pair (1,1) data 0009a9ea0001c5f4, expected 0009a9ea0001b058 (corrected by serial 1)``, the dump that waited behind the stalled ``vout_ready``
+   * - a raw dump sets ``dump_uncorrected``
+     - ``late_dump`` (final ``STATUS`` 0x020, model 0), ``stalls`` (``STATUS after the raw dump of 2`` reads 0x020)
+   * - ``raw`` not cleared by a core reset
+     - ``core_reset``: ``CONTROL after the core reset (00000) reads 00000002, expected 00000000``
+   * - the bench releasing ``vout_ready`` before its write (scratch testbench)
+     - ``stalls``: ``the dump of 3 was taken with vout_ready stalled``
+   * - the model correcting raw dumps (scratch model)
+     - ``test_raw_dumps`` of the model tests: ``raw dumps not handled``
+
+Not run: gate-level simulation, the ECO's synthesis and layout, and every other sign-off group of the patched top. The partition is unchanged and was not run again.
