@@ -1,7 +1,10 @@
 # ECO placement
 
-# Start each new cell at the mean of its nets' other pins, the new cells' own places
-# refined over a few rounds, with clock, reset and scan nets left out
+# Start each new gate at the mean of the pins that drive its inputs, so that a cone stays
+# beside its fan-in and the repair buffers the one long net to its register, as synthesis
+# and the flow's repair had done. A new register starts at the mean of all its nets' other
+# pins. The new cells' own places are refined over a few rounds, and clock, reset and scan
+# nets are left out.
 set new_cells [dict create]
 foreach cell $added {
   dict set new_cells [lindex $cell 0] [$block findInst [lindex $cell 0]]
@@ -24,9 +27,13 @@ for {set round 0} {$round < 8} {incr round} {
       if {[[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} {
         continue
       }
+      set register [string match sg13g2_*df* [[$inst getMaster] getName]]
+      if {!$register && [$iterm isOutputSignal]} {
+        continue
+      }
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
-        if {$other_name eq $name} {
+        if {$other_name eq $name || (!$register && ![$other isOutputSignal])} {
           continue
         }
         if {[dict exists $new_cells $other_name]} {
