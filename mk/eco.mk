@@ -44,7 +44,7 @@ ECO_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(VIEWS)/rfi_partition_typ.lib
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-.PHONY: eco eco-netlist eco-layout eco-report
+.PHONY: eco eco-netlist eco-layout eco-timing eco-report
 
 # Copy the changed registers' fan-in cones from the patched synthesis into the released
 # layout, and sweep the gates that then drive nothing
@@ -65,6 +65,27 @@ eco-layout:
 	$(ECO_ORFS) do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 
+# A timing round on sign-off's extraction of the first round's layout: the ECO's own cells
+# and nets repaired, the rest held, the changed nets routed again. The placement estimate
+# of the first round's repair missed long new nets (s13_eco2: +0.441 ns estimated, -0.913 ns
+# at sign-off on u_vis_corrector.dump_passed).
+ECO_EXTRACTION = $(BUILD)/gastropod_rfi/eco_extraction/$(ECO_VARIANT)
+eco-timing:
+	openroad -python -exit $(ROOT)/flow/gastropod_rfi/eco/report.py $(ECO_BASE)/6_final.odb \
+	  $(ECO_RESULTS)/6_final.odb $(ECO_LOGS)/eco_round_1 > $(ECO_LOGS)/eco_round_1.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_round_1.log; exit 1; }
+	-signoff run signoff/gastropod_rfi_eco.toml -D variant=$(VARIANT) -D partition=$(VARIANT) -D eco=$(ECO_VARIANT) \
+	  --only parasitics --out $(ECO_EXTRACTION) -j $(ECO_CORES)
+	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_5_routed.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(call ECO_STAGE,timing,timing) RFI_ECO_CELLS=$(ECO_LOGS)/eco_round_1/eco_cells.csv \
+	  RFI_ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+	  RFI_ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+
 # Cells and nets changed against the released layout; fails on a moved cell or a changed trunk
 eco-report:
 	openroad -python -exit $(ROOT)/flow/gastropod_rfi/eco/report.py $(ECO_BASE)/6_final.odb \
@@ -74,4 +95,4 @@ eco-report:
 # The whole ECO on VARIANT's routed top, into ECO_VARIANT
 eco:
 	rm -rf $(foreach kind,results logs reports objects,$(BUILD)/gastropod_rfi/$(kind)/ihp-sg13g2/gastropod_rfi/$(ECO_VARIANT))
-	$(MAKE) --no-print-directory eco-synth eco-netlist eco-layout eco-report VARIANT=$(VARIANT)
+	$(MAKE) --no-print-directory eco-synth eco-netlist eco-layout eco-timing eco-report VARIANT=$(VARIANT)

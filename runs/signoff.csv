@@ -18,6 +18,25 @@ gastropod_rfi,setup_slack_ns,0.172032
 gastropod_rfi,synth_cells,40717
 gastropod_rfi,timed_endpoints,20511
 gastropod_rfi,wire_length_um,2.97722e+06
+gastropod_rfi_eco,beam_latency_spread,0
+gastropod_rfi_eco,bench_band_mhz,472
+gastropod_rfi_eco,bench_beam_latency_max,5
+gastropod_rfi_eco,bench_beam_latency_min,5
+gastropod_rfi_eco,bench_vis_mhz,118
+gastropod_rfi_eco,cell_area_um2,668107
+gastropod_rfi_eco,core_area_um2,8.7953e+06
+gastropod_rfi_eco,die_area_um2,8.92109e+06
+gastropod_rfi_eco,die_aspect,2
+gastropod_rfi_eco,excepted_endpoints,68
+gastropod_rfi_eco,exceptions,6
+gastropod_rfi_eco,hold_slack_ns,0.064929
+gastropod_rfi_eco,max_delays_ns,8.474
+gastropod_rfi_eco,period_ns,8.474
+gastropod_rfi_eco,power_mw,143.616
+gastropod_rfi_eco,setup_slack_ns,0.114763
+gastropod_rfi_eco,synth_cells,40832
+gastropod_rfi_eco,timed_endpoints,20521
+gastropod_rfi_eco,wire_length_um,3.05144e+06
 rfi_partition,bench_band_mhz,472
 rfi_partition,bench_beam_latency_max,5
 rfi_partition,bench_beam_latency_min,5

@@ -38,7 +38,7 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"eco_picture: missing {path}")
     with open(cells_path) as handle:
-        rows = list(csv.DictReader(handle))
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     added = {row["cell"] for row in rows if row["change"] == "added"}
     removed = [row for row in rows if row["change"] == "removed"]
     if not added:

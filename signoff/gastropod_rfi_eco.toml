@@ -29,15 +29,15 @@ except = [
 ]
 reason = "the raw visibility ECO adds two registers and the changed registers' cones in free sites, and removes only the gates that then drive nothing"
 
-# The ECO's own figures, as its first run gave them (run e1)
+# The ECO's own figures, as the first run of its flow gave them (run eco3)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 172
-max = 172
+min = 174
+max = 174
 
 [[goal]]
 figure = "cells_removed"
@@ -46,13 +46,13 @@ max = 17
 
 [[goal]]
 figure = "nets_rerouted"
-min = 448
-max = 448
+min = 464
+max = 464
 
 # The corrector's part of the patch reverted: the patched synthesis then differs from the layout
 [[fault]]
 patch = "tests/faults/eco_corrector_reverted.patch"
-build = "make eco-synth VARIANT=$variant"
+build = "make eco-synth VARIANT=$variant ECO_VARIANT=$eco"
 fails = "equiv"
 
 [[mode]]

@@ -58,16 +58,7 @@ foreach register $patch_registers {
   puts "Added register $name ($scan_master), reset from [$reset getName]"
 }
 
-# Loads of a net, and the nets that its buffers drive, all carrying the same signal
-proc eco_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
+# The nets that a net's buffers drive, all carrying the same signal
 proc eco_copies {net} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
@@ -115,7 +106,7 @@ proc eco_net {reference} {
     utl::error FLW 914 "Reference $reference is not a net, pin or port"
   }
   foreach copy $copies {
-    if {[eco_loads $copy] < 8} {
+    if {[load_count $copy] < 8} {
       return $copy
     }
   }

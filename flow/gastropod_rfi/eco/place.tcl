@@ -70,18 +70,7 @@ dict for {name inst} $new_cells {
 }
 
 # Legalize the new cells alone into free sites, with every released cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_locked {{inst} {expr {![dict exists $::new_cells [$inst getName]]}}}
 
 # Count released cells moved, and how far each new cell went from its start
 set moved 0

@@ -69,18 +69,16 @@ dict for {name net} $eco_nets {
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![dict exists $touching [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
     lappend held_cells $inst
   }
 }
 set held_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
     lappend held_nets $net
   }
 }
-puts "Held for the repair: [llength $held_cells] cells, [llength $held_nets] nets"
+hold_for_repair $held_cells $held_nets
 
 # Repair on placement parasitics, with the flow's margins
 set ::clock_tree_built 1
@@ -100,24 +98,8 @@ report_worst_slack -min -digits 3
 report_check_types -max_capacitance -max_slew -max_fanout -violators
 
 # Legalize the repair's cells with the released cells locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+legalize_locked {{inst} {dict exists $::cells_before [$inst getName]}}
+free_after_repair $held_cells $held_nets
 
 # List the cells that the ECO added, with their places
 set report [open $::env(RESULTS_DIR)/eco_added.csv w]

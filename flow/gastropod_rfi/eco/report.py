@@ -94,7 +94,9 @@ def main():
         change = "added" if name in after else "removed"
         master, x, y = after[name] if name in after else before[name]
         rows.append((name, master, change, x / dbu, y / dbu))
+    header = f"# written by flow/gastropod_rfi/eco/report.py from {base_path} and {eco_path}\n"
     with open(os.path.join(folder, "eco_cells.csv"), "w", newline="") as handle:
+        handle.write(header)
         writer = csv.writer(handle)
         writer.writerow(["cell", "master", "change", "x_um", "y_um"])
         for name, master, change, x, y in rows:
@@ -130,6 +132,7 @@ def main():
         if name not in net_after:
             reasons[name] = "removed with its driver"
     with open(os.path.join(folder, "eco_nets.csv"), "w", newline="") as handle:
+        handle.write(header)
         writer = csv.writer(handle)
         writer.writerow(["net", "reason"])
         for name in sorted(reasons):

@@ -33,6 +33,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 detailed_route {*}$route_args
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
+
+  # Move the new diodes out of the padded cells' padding, where the repair puts them,
+  # with every other cell locked
+  legalize_locked {{inst} {
+    expr {[dict exists $::cells_before [$inst getName]] || ![string match sg13g2_antenna* [[$inst getMaster] getName]]}
+  }}
   detailed_route {*}$route_args
 }
 check_antennas

@@ -8,15 +8,6 @@ foreach cell $added {
   }
 }
 
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
 proc distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
