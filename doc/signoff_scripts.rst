@@ -58,6 +58,10 @@ The targets are in ``mk/signoff_scripts.mk``. By default they read the final res
      - ``build/checks/$(VARIANT)``
    * - ``STA_THREADS``
      - 2
+   * - ``CLOCK_NAMED``
+     - empty; clock pins (``*`` allowed) whose insertion the clock report prints one by one on ``NAMED`` lines, and which must match a clocked sink
+   * - ``XCHECK_DESIGN``
+     - ``design.json``; the design file whose RTL the four-state simulation reads
 
 Each level needs ``.v``, ``.odb`` and ``.gds`` under its stem, as the flow's final stage writes them. The flow's ``.v`` leaves out the antenna diodes, whose pins the SPEF still names, so the timing targets first write a netlist of each level from its database with ``scripts/final_netlist.tcl``, which keeps every cell that has a signal pin. The netlists are written afresh on every run (about 2 seconds each), so a check folder can serve another layout.
 
@@ -170,6 +174,13 @@ The kit's models have no delay, and Icarus then loses bits where a clock tree de
      --netlist build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/base/6_final.v --build build/checks/base/scan_shift_top
 
 A whole die of about 13,400 scan flops takes about 2 minutes on one thread, and the partition alone 11 seconds.
+
+On an ECO'd top
+---------------
+
+With the functional ECO (``FUNCTIONAL_ECO=1``, the default) ``make signoff`` runs the own checks on the ECO'd top: ``TOP_FINAL`` is the final stage of ``VARIANT_eco``, ``TOP_SPEF`` the ECO sign-off's extraction (``build/signoff/gastropod_rfi_eco/parasitics``), ``XCHECK_DESIGN`` the patched copy's design file, so that the four-state simulation reads the patched RTL, and ``CLOCK_NAMED`` the ECO's two new registers (``u_registers.raw*/CLK u_vis_corrector.dump_raw*/CLK``). Their results go to ``build/checks/VARIANT_eco``.
+
+Two scripts serve the ECO's record and judge nothing. ``scripts/eco_paths.tcl`` reads one layout with sign-off's SPEF of one corner, the corner's libraries and the functional constraints, and prints on a ``PATH`` line the worst setup (slow corner) or hold (fast corner) slack to the D pin of each register in ``RFI_REGISTERS``, with its startpoint, or that the layout has no such register. ``scripts/eco_picture.py`` draws the ECO's added cells, the removed cells' places and the wires of the new cells' nets around one cell, from the ECO report's cell list.
 
 Cuts of two nets
 ----------------

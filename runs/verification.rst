@@ -100,7 +100,6 @@ Release 1.4 adds the raw visibility mode (the Gastropod-RFI specification, secti
 .. code-block:: text
 
    make eco-source
-   python3 build/eco/src/model/gen_cases.py
    signoff run signoff/gastropod_rfi_eco.toml --only lock,design,bench,coverage,mutants --out build/h_eco_bench/verif -j 4
 
 The testbench keeps its twelve runs. Each dump of a case now has a ``raw`` field, and the bench writes ``CONTROL`` before the dumps whose mode changes. ``late_dump`` has a loud raw dump of a done integration and ``wrong_step`` a raw dump of the aborted integration, both against the model. ``stalls`` follows the workload with a sequence of its own under the same stalls, and ``core_reset`` sets ``raw`` before its core reset (the design review, rows 21 to 25). The testbench reads the cases that lie beside its own source file, so the copy's bench reads the copy's cases. The model test ``test_raw_dumps`` runs the new mode under all three timings.

@@ -23,7 +23,7 @@ foreach register $::env(RFI_REGISTERS) {
   sta::redirect_string_begin
   report_checks -to $pins -path_delay $check -format summary -digits 3
   set summary [sta::redirect_string_end]
-  if {![regexp -line {^(\S+) \(\S+\) \S+/D \(\S+\)\s+(-?[0-9.]+)$} $summary -> start slack]} {
+  if {![regexp -line {^(\S+) \([^)]*\)\s+\S+/D \([^)]*\)\s+(-?[0-9.]+)$} $summary -> start slack]} {
     puts "PATH $::env(RFI_CORNER) $check $register: no timed path"
     continue
   }
