@@ -161,6 +161,49 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 Measured figures
 ----------------
 
+Release 1.4 is run s14 (``make signoff`` from a clean checkout of d79f82e). Its partition is release 1.3's, rebuilt from unchanged inputs, and its top is release 1.3's with the raw visibility ECO, whose two new registers are clocked from existing leaves of the ``clk_core`` tree. The ECO adds no tree cell and changes no port, pin or clock trunk, so the figures at the ports are release 1.3's:
+
+.. list-table:: Release 1.4 clock, timing and scan figures
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Slow
+     - Fast
+     - Run
+   * - both, flat
+     - ``clk_core`` port to every flop and SRAM: min / mean / max, skew (ns)
+     - 3.112 / 3.325 / 3.577, 0.465
+     - 1.491 / 1.560 / 1.629, 0.138
+     - s14, clock report
+   * - both, flat
+     - ``clk_ctrl`` port to every flop: min / mean / max, skew (ns)
+     - 3.198 / 3.207 / 3.216, 0.018
+     - 1.389 / 1.392 / 1.397, 0.009
+     - s14, clock report
+   * - top
+     - the ECO's registers ``u_registers.raw`` and ``u_vis_corrector.dump_raw`` (ns)
+     - 3.558, 3.477
+     - 1.608, 1.574
+     - s14, clock report
+   * - both, flat
+     - worst setup and hold slack, ``func`` (ns)
+     - setup +0.115
+     - hold +0.011
+     - s14, flat timing
+   * - top
+     - worst setup and hold slack at sign-off (ns)
+     - setup +0.115
+     - hold +0.065
+     - s14, sign-off
+   * - top
+     - scan chains 16 to 23, flops
+     - 531, 535, 527, 533, 528, 531, 530, 530; chain 24 of 224 (13,449 over both levels)
+     -
+     - s14, scan shift check
+
+The ECO put ``u_vis_corrector.dump_raw`` into chain 17 and ``u_registers.raw`` into chain 19, each one flop longer than in release 1.3. ``CONTROL`` bit 1 is new (the Gastropod-RFI interface, section Registers). Software that writes it as 0 sees release 1.3's behaviour. Release 1.3 ignored writes to that bit, so software that wrote it as 1 must now write 0 unless it wants raw dumps.
+
 Release 1.3 is run s13 (``make signoff`` from a clean checkout of 513100d), in which the clock trunks of both levels are drawn on Metal4 and Metal5 with every trunk drawn. Its flat clock report and flat timing, through both levels, equal those of release 1.3's first run, s12 (5b97369), to the last digit, since the two share placement and clock tree:
 
 .. list-table:: Release 1.3 clock and timing figures (ns)

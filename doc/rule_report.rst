@@ -24,6 +24,11 @@ The rules and how they are measured
 
 The via stack is limited to 1 um because its cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing. Any piece below Metal4 that reaches farther from the pin is routing.
 
+Results of run s14 (release 1.4)
+--------------------------------
+
+Run s14 is ``make signoff`` from a clean checkout of d79f82e. It rebuilt release 1.3's layouts, whose partition is s13's, and applied the raw visibility ECO to the top. On the ECO'd top the report reads 0 on every rule: 327 trunks with 0 violations (4,470 sink pins, the ECO's two registers on existing leaves), 6,523 padded cells checked (s13: 6,509, the ECO's new scan flops and cells of five or more pins included) with 0 violations, and 64,684 shapes checked against the reserved tracks (s13: 63,860) with 0 violations. The partition's rule figures equal s13's, and the clock figures that both reports copy count the ECO's two new sinks (13,466 against 13,464).
+
 Results of run s13 (release 1.3)
 --------------------------------
 

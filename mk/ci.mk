@@ -26,8 +26,8 @@ ci-eco:
 ci: ci-model ci-verif ci-eco ci-flow
 	@echo "ci: all checks passed"
 
-# Layout pictures of both routed levels, their drawn trunks, and the top's tap 6 close up,
-# committed for the README
+# Layout pictures of both routed levels, their drawn trunks, the top's tap 6 close up and
+# the functional ECO's new cells close up, committed for the README and the run records
 .PHONY: pictures
 pictures:
 	openroad -python -exit scripts/layout_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/top_routed.png 1200
@@ -36,6 +36,8 @@ pictures:
 	openroad -python -exit scripts/trunk_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/top_trunks.png 1200
 	openroad -python -exit scripts/cluster_picture.py $(call RESULTS,gastropod_rfi)/6_final.odb doc/images/tap6_cluster.png \
 	  clk_core_tap_6_net 14 10 40
+	openroad -python -exit scripts/eco_picture.py $(ECO_RESULTS)/6_final.odb $(ECO_LOGS)/eco_report/eco_cells.csv \
+	  doc/images/eco_cells.png eco_raw_3 40 14 12
 
 # CI: partition through global placement with its checks, views from there for the top's
 # synthesis, early sign-off of both levels, every stage from an empty variant

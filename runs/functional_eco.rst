@@ -65,16 +65,16 @@ Every run of this job started from the top of run s13 (release 1.3, ``make signo
    * - eco4 (``s13_eco4``)
      - eco3's flow with the repeated code moved into ``procs.tcl``
      - the same layout: DEF, netlist and both ECO lists identical to eco3's
-   * - s14
-     - the release run, below
-     - 
+   * - s14 (release 1.4)
+     - ``make signoff VARIANT=s14`` from a clean clone of d79f82e: both levels rebuilt as release 1.3, then eco4's flow
+     - the rebuilt layouts equal s13's and the ECO'd top equals eco3's (DEF and netlist); partition SIGNOFF PASS, ECO'd top SIGNOFF OPEN on its mutant row alone (31 passed, equiv, frozen, LVS, DRC, goals, fault and record pass); own checks and ``make handoff`` pass (``runs/make_signoff.rst``, Run s14)
 
 Cells and nets
 --------------
 
-``eco-report`` compares the ECO'd layout with the released one. On eco3 it lists 187 cells added (the 174 that sign-off counts and 13 antenna diodes), 17 removed and 0 released cells moved or resized. Of the 464 nets that sign-off counts as rerouted, 174 are new, 131 had their pins changed, 17 went with their driver, and 142 kept their pins while the detailed router moved their wire beside the new cells (at most 103.4 um from one). No drawn trunk changed. The full lists are ``runs/functional_eco_cells.csv`` and ``runs/functional_eco_nets.csv``.
+``eco-report`` compares the ECO'd layout with the released one. In the release run s14 it lists exactly what it listed on eco3, whose layout s14's equals (DEF and netlist): 187 cells added (the 174 that sign-off counts and 13 antenna diodes), 17 removed and 0 released cells moved or resized. Of the 464 nets that sign-off counts as rerouted, 174 are new, 131 had their pins changed, 17 went with their driver, and 142 kept their pins but got a different wire from the detailed router, the farthest changed piece 103.4 um from the nearest new cell. No drawn trunk changed. The full lists, with each cell's master and place and each net's reason, are ``runs/functional_eco_cells.csv`` and ``runs/functional_eco_nets.csv``, written by the report of s14.
 
-.. list-table:: Cells added and removed, by master (eco3)
+.. list-table:: Cells added and removed, by master (s14)
    :header-rows: 1
 
    * - Part
@@ -102,12 +102,12 @@ The two registers went into chain 19 after ``u_vis_corrector.cache_im[97]`` (now
    :width: 800
    :alt: close-up of new cells in place: released cells outlined in grey, new cells in orange, the new nets' wires in green
 
-The picture (``scripts/eco_picture.py`` on eco3, 80 x 28 um around ``eco_raw_3``) shows the control bridge's address decode of the new ``raw`` register and ``rsp_rdata[1]``: 22 new cells, among them the three fanout buffers of ``core_req_addr[4:2]``.
+The picture (``scripts/eco_picture.py`` on s14's ECO'd top, 80 x 28 um around ``eco_raw_3``) shows the control bridge's address decode of the new ``raw`` register and ``rsp_rdata[1]``: 22 new cells, among them the three fanout buffers of ``core_req_addr[4:2]``.
 
 Timing of the changed paths
 ---------------------------
 
-``scripts/eco_paths.tcl`` reports the worst path to each changed register with sign-off's parasitics, the libraries of the corner and the functional constraints (slow corner setup, fast corner hold). Release 1.3 is s13 with its sign-off's extraction, the ECO is eco3 with e3's.
+``scripts/eco_paths.tcl`` reports the worst path to each changed register with sign-off's parasitics, the libraries of the corner and the functional constraints (slow corner setup, fast corner hold). Release 1.3 is s13 with its sign-off's extraction (s14 rebuilt the same layout and did not sign off the released top), the ECO is s14's ECO'd top with its sign-off's extraction, which gave eco3's figures with e3's to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +150,18 @@ Timing of the changed paths
 
 ``dump_passed`` is the top's worst setup path after the ECO. Its new cone sits beside the corrector's input queue and drives the released register 1.7 mm away through a ``buf_8`` of the repair, where release 1.3's own cone had been sized and buffered by the whole flow.
 
+Sign-off's frozen figures of s14's ECO'd top are ``cells_added`` 174, ``cells_removed`` 17, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 464, with the 17 removed cells and the two added registers under ``except`` (``PASS frozen 7 of 7 items``).
+
 The ECO's own checks
 --------------------
 
-The fault ``tests/faults/eco_corrector_reverted.patch`` drops the corrector's part of the RTL patch (``dump_raw`` tied low, ``s1_correct`` and ``dump_passed`` as released), and its build synthesizes the copy again. Sign-off's ``equiv`` then fails on the ECO'd layout (e3f: ``PASS faults 1 of 1``, the fault caught). In e3 the same fault was not caught, because its build synthesized into the default variant while the configuration named ``s13_eco3``; the build now names the variant (``ECO_VARIANT=$eco``).
+The fault ``tests/faults/eco_corrector_reverted.patch`` drops the corrector's part of the RTL patch (``dump_raw`` tied low, ``s1_correct`` and ``dump_passed`` as released), and its build synthesizes the copy again. Sign-off's ``equiv`` then fails on the ECO'd layout (e3f: ``PASS faults 1 of 1``, the fault caught). The faulty copy's run printed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 41 s
+           fail registers: 203 of 4468 registers' next states differ from the synthesised netlist: u_fetch_router.tag_owner[1], u_fetch_router.tag_owner[3], u_fetch_router.tag_owner[5], u_fetch_router.tag_owner[7], u_fetch_router.tag_owner[9] and 198 more
+
+Its ``points.txt`` lists 226 points: the three changed registers ``s1_correct``, ``dump_passed`` and ``dumps_corrected_inc`` unmatched, ``dump_raw`` only in the layout, 22 of the fetch router's ``tag_owner`` bits that the faulty synthesis does not have by name, and 200 registers whose next state differs with them. In e3 the same fault was not caught, because its build synthesized into the default variant while the configuration named ``s13_eco3``; the build now names the variant (``ECO_VARIANT=$eco``).
 
 ``eco-report`` was seen to fail on a bad input: with one released cell (``_64400_``) moved by a site in a copy of eco3's database, it printed ``FAIL: released cell _64400_ moved`` and exited 1. ``tests/test_eco_cones.py`` (in ``make ci``) checks the cone extraction on a small netlist, including its stop on a register that the synthesis lacks.

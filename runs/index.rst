@@ -1002,3 +1002,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 668,107
      - 86.9% (partitions counted as macros)
      - :doc:`functional_eco`
+   * - s14 (partition)
+     - partition of ``make signoff`` (clean clone of d79f82e, release 1.4), rebuilt from inputs unchanged since 513100d
+     - 56bc473
+     - GDS, ECO, whole sign-off: SIGNOFF PASS (29 passed), the record included; DEF and netlist equal s13's
+     - +0.394
+     - 0.000
+     - +0.011 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 344,094
+     - 55.5%
+     - :doc:`make_signoff`
+   * - s14 (top)
+     - top of ``make signoff`` rebuilt as release 1.3 (DEF and netlist equal s13's), then the raw visibility ECO into ``s14_eco`` and the ECO'd top's sign-off (``signoff/gastropod_rfi_eco.toml``)
+     - 56bc473 with both patches in ``eco/``
+     - ECO'd GDS, whole sign-off: SIGNOFF OPEN on mutants alone (76.7%, its pending row), 31 passed; equiv, frozen, LVS 11 of 11, DRC 3 of 3 (3,834 s), goals 14 of 14, fault and record 21 of 21 pass; own checks and ``make handoff`` pass
+     - +0.115
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 668,107
+     - 86.9% (partitions counted as macros)
+     - :doc:`functional_eco`

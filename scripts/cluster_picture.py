@@ -22,7 +22,7 @@ import numpy
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_picture import write_png  # noqa: E402
+from layout_picture import window_painter, write_png  # noqa: E402
 
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate|slgcp|lgcp)")
 COLUMN_FIRST, COLUMN_STEP = 1.92, 2.4
@@ -59,20 +59,7 @@ def main():
     width, height = int((x1 - x0) * scale), int((y1 - y0) * scale)
     pixels = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
-    def fill(a, b, c, d, color, outline=False):
-        if c < x0 or a > x1 or d < y0 or b > y1:
-            return
-        i0 = max(0, int((a - x0) * scale))
-        i1 = min(width, max(i0 + 1, int((c - x0) * scale)))
-        j0 = max(0, int((y1 - d) * scale))
-        j1 = min(height, max(j0 + 1, int((y1 - b) * scale)))
-        if outline:
-            pixels[j0:j1, i0:min(width, i0 + 1)] = color
-            pixels[j0:j1, max(0, i1 - 1):i1] = color
-            pixels[j0:min(height, j0 + 1), i0:i1] = color
-            pixels[max(0, j1 - 1):j1, i0:i1] = color
-        else:
-            pixels[j0:j1, i0:i1] = color
+    fill = window_painter(pixels, x0, y0, x1, y1, scale)
 
     # Supply wires
     for supply in block.getNets():

@@ -18,7 +18,7 @@ import numpy
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_picture import write_png  # noqa: E402
+from layout_picture import window_painter, write_png  # noqa: E402
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
 from draw_trunks import wire_rects  # noqa: E402  the routed wire's segments and via boxes
@@ -59,24 +59,11 @@ def main():
     width, height = int((x1 - x0) * scale), int((y1 - y0) * scale)
     pixels = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
-    def fill(a, b, c, d, color, outline=False):
-        if c < x0 or a > x1 or d < y0 or b > y1:
-            return
-        i0 = max(0, int((a - x0) * scale))
-        i1 = min(width, max(i0 + 1, int((c - x0) * scale)))
-        j0 = max(0, int((y1 - d) * scale))
-        j1 = min(height, max(j0 + 1, int((y1 - b) * scale)))
-        if outline:
-            pixels[j0:j1, i0:min(width, i0 + 1)] = color
-            pixels[j0:j1, max(0, i1 - 1):i1] = color
-            pixels[j0:min(height, j0 + 1), i0:i1] = color
-            pixels[max(0, j1 - 1):j1, i0:i1] = color
-        else:
-            pixels[j0:j1, i0:i1] = color
+    fill = window_painter(pixels, x0, y0, x1, y1, scale)
 
     # Wires of the nets that touch an added cell
     nets = {}
-    for name in added:
+    for name in sorted(added):
         cell = block.findInst(name)
         if cell is None:
             sys.exit(f"eco_picture: added cell {name} is not in {odb_path}")
@@ -84,10 +71,10 @@ def main():
             net = iterm.getNet()
             if net is not None and net.getSigType() == "SIGNAL" and net.getWire() is not None:
                 nets[net.getName()] = net
-    for net in nets.values():
-        for layer, (a, b, c, d) in wire_rects(net):
-            if layer in WIRE:
-                fill(a, b, c, d, WIRE[layer])
+    # Lower layers first, so that the picture does not depend on the order of the nets
+    shapes = [(layer, box) for net in nets.values() for layer, box in wire_rects(net) if layer in WIRE]
+    for layer, (a, b, c, d) in sorted(shapes, key=lambda shape: list(WIRE).index(shape[0])):
+        fill(a, b, c, d, WIRE[layer])
 
     # Cells, then the removed cells' places
     listed = []

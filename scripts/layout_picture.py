@@ -15,6 +15,28 @@ import zlib
 import odb
 
 
+def window_painter(pixels, x0, y0, x1, y1, scale):
+    """A function that paints a box (database units) into a window's pixel array, filled or outlined."""
+    height, width = pixels.shape[:2]
+
+    def fill(a, b, c, d, color, outline=False):
+        if c < x0 or a > x1 or d < y0 or b > y1:
+            return
+        i0 = max(0, int((a - x0) * scale))
+        i1 = min(width, max(i0 + 1, int((c - x0) * scale)))
+        j0 = max(0, int((y1 - d) * scale))
+        j1 = min(height, max(j0 + 1, int((y1 - b) * scale)))
+        if outline:
+            pixels[j0:j1, i0:min(width, i0 + 1)] = color
+            pixels[j0:j1, max(0, i1 - 1):i1] = color
+            pixels[j0:min(height, j0 + 1), i0:i1] = color
+            pixels[max(0, j1 - 1):j1, i0:i1] = color
+        else:
+            pixels[j0:j1, i0:i1] = color
+
+    return fill
+
+
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
