@@ -40,12 +40,12 @@ The change adds two registers and changes the next state of four:
    * - ``u_sequencer.dumps_corrected_inc``
      - a raw dump is not counted as corrected
 
-The patched copy's synthesis (``1_2_yosys.v`` of the ECO's variant) has 40,832 cells against release 1.3's 40,717, because synthesis maps the whole top anew. Only the cones of these six registers are taken from it.
+The patched copy's synthesis (``1_2_yosys.v`` of the ECO's variant) has 40,832 cells against release 1.3's 40,717. Synthesis maps the whole top anew, so the counts differ by more than the change, and only the cones of these six registers are taken from it.
 
 The ECO runs
 ------------
 
-Every run of this job started from the top of run s13 (release 1.3, ``make signoff`` from 513100d), whose ``6_final.odb`` the release run rebuilds unchanged. Each run wrote its own variant, and each sign-off run its own folder under ``build/h_eco``.
+Every run before the release started from the top of run s13 (release 1.3, ``make signoff`` from 513100d), whose ``6_final.odb`` the release run rebuilds unchanged. Each run wrote its own variant, and each sign-off run its own folder under ``build/h_eco``.
 
 .. list-table::
    :header-rows: 1
