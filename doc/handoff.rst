@@ -37,7 +37,7 @@ Each level needs its routed database and GDS (``6_final.odb`` and ``6_final.gds`
      - 4
      - threads of each OpenROAD session
 
-``make handoff-partition`` and ``make handoff-top`` build one level (the top builds the partition first), and ``make handoff-check`` checks views that are already built. The build of both levels took about 3 minutes.
+``make handoff-partition`` and ``make handoff-top`` build one level (the top builds the partition first), and ``make handoff-check`` checks views that are already built. The build of both levels took about 3 minutes. For release 1.4, ``make handoff VARIANT=s14`` (run s14, d79f82e) built and checked the partition's views and the ECO'd top's in 4 minutes and ended ``PASS: hand-off views of both levels``. The ECO'd top's Liberty gives release 1.3's clock insertion: registers' mean ``clk_core`` 3.442 ns slow and 1.567 ns fast, ``clk_ctrl`` 3.140 and 1.370 ns.
 
 Views
 -----
