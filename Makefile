@@ -124,3 +124,4 @@ include mk/ci.mk
 include mk/signoff_scripts.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/power.mk
