@@ -11,6 +11,20 @@ synth = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/1_2_
 odb = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/6_final.odb"
 gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/6_final.gds"
 
+# Power recovery of release 1.5 on the workload, mode and corner of release 1.4's
+# sign-off (23.97 mW, hold +0.011 ns at fast, setup +0.394 ns at slow, run s14)
+[[goal]]
+figure = "power_mw"
+max = 21.57
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.200
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfi_partition.func.sdc"]

@@ -93,9 +93,10 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Repair margins. Sign-off times one corner a session, which can pick another
 # reference register for the port budgets than the flow's two corners do (90 ps seen),
-# and its hold at minimum RC came out up to 29 ps under the flow's 0.03 ns margin.
+# and its hold at minimum RC came out up to 29 ps under the flow's 0.03 ns margin, and
+# 49 ps under the last repair round's 0.06 ns (an SRAM data pin, release 1.4).
 export SETUP_SLACK_MARGIN ?= 0.1
-export HOLD_SLACK_MARGIN ?= 0.06
+export HOLD_SLACK_MARGIN ?= 0.1
 export TNS_END_PERCENT ?= 100
 
 # Repair slew and capacitance with margin: extracted at the slow corner's maximum RC,
@@ -112,7 +113,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_pre.tcl
-export POST_CTS_TCL = $(RFI_FLOW_DIR)/common/clock_post.tcl
+export POST_CTS_TCL = $(RFI_FLOW_DIR)/rfi_partition/clock_post.tcl
+
+# Tree cells by level: leaves of up to eight flops and the branches above them take
+# smaller buffers than the tree builder's sg13g2_buf_16, for the clock power
+export RFI_CLOCK_LEAF_CELL ?= sg13g2_buf_2
+export RFI_CLOCK_BRANCH_CELL ?= sg13g2_buf_8
 export RFI_SDC = $(SDC_FILE)
 
 # Fill without decap cells, which break Metal1 spacing in this kit
