@@ -7,10 +7,16 @@ NUM_CORES ?= 8
 export TMPDIR ?= /tmp
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(BUILD)/$(1) \
-  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=$(VARIANT)
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=$(VARIANT) $(if $(filter gastropod_rfi,$(1)),$(TOP_PARTITION))
 RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT)
 LOGS = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(VARIANT)
 VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
+
+# The top is laid out on the partition views that release 1.4 was closed with, so that
+# its layout stays release 1.4's, and its GDS takes the partition of VARIANT.
+# TOP_VIEWS = $(VIEWS) builds the top on the partition of VARIANT instead.
+TOP_VIEWS ?= $(ROOT)/views/rfi_partition_1.4
+TOP_PARTITION = PARTITION_VIEWS=$(TOP_VIEWS) PARTITION_GDS=$(call RESULTS,rfi_partition)/6_final.gds
 VIEW_STAGE ?= 3_place
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies

@@ -26,22 +26,22 @@ eco-source:
 	@echo "eco: regenerating the copy's cases with its model"
 	python3 $(ECO_SRC)/model/gen_cases.py
 
-# Synthesis of the patched RTL, with the flow's own settings, on the partition's views of VARIANT
+# Synthesis of the patched RTL, with the flow's own settings, on the top's partition views
 eco-synth: eco-source
 	rm -f $(ECO_RESULTS)/1_* $(ECO_LOGS)/1_*
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_CORES) WORK_HOME=$(BUILD)/gastropod_rfi \
 	  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) \
-	  RTL_DIR=$(ECO_SRC)/rtl PARTITION_VIEWS=$(VIEWS) synth
+	  RTL_DIR=$(ECO_SRC)/rtl $(TOP_PARTITION) synth
 	test -s $(ECO_RESULTS)/1_2_yosys.v
 
 # The ECO's routes repeat exactly only at a fixed thread count
 ECO_CORES ?= 4
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_CORES) WORK_HOME=$(BUILD)/gastropod_rfi \
-  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) PARTITION_VIEWS=$(VIEWS)
+  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) $(TOP_PARTITION)
 ECO_STAGE = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/gastropod_rfi/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(2)
 ECO_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-  $(VIEWS)/rfi_partition_typ.lib
+  $(TOP_VIEWS)/rfi_partition_typ.lib
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 .PHONY: eco eco-netlist eco-layout eco-timing eco-report

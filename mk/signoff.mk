@@ -1,6 +1,7 @@
 # Whole sign-off: every level rebuilt to GDS, the sign-off of each, then the own checks
 
-.PHONY: signoff signoff-partition signoff-top signoff-build-partition signoff-build-top signoff-own
+.PHONY: signoff signoff-partition signoff-top signoff-build-partition signoff-build-top-layout signoff-build-top signoff-own \
+  release-check
 
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
 SIGNOFF_JOBS ?= 6
@@ -9,30 +10,54 @@ LEVEL_STAMP = $(BUILD)/$(1)/$(VARIANT).inputs
 # Rebuild a level whole when the content of any input differs from the last build's.
 # ORFS judges stages by file dates, which a new checkout resets, and it does not see
 # the hook scripts at all, so a level is cleaned first and every stage runs again.
+# Arguments: level, targets, stage_inputs.py options, stamp, the file that a build leaves.
 define BUILD_LEVEL
-	@digest=$$(python3 $(ROOT)/scripts/stage_inputs.py $(1) --variant $(VARIANT)) || exit 1; \
-	if [ -s $(call LEVEL_STAMP,$(1)) ] && [ "$$(cat $(call LEVEL_STAMP,$(1)))" = "$$digest" ] \
-	  && [ -s $(call RESULTS,$(1))/6_final.gds ]; then \
+	@digest=$$(python3 $(ROOT)/scripts/stage_inputs.py $(1) --variant $(VARIANT) $(3)) || exit 1; \
+	if [ -s $(4) ] && [ "$$(cat $(4))" = "$$digest" ] && [ -s $(call RESULTS,$(1))/$(5) ]; then \
 	  echo "$(1): inputs unchanged since the last build of $(VARIANT), layout kept"; \
 	else \
 	  echo "$(1): building $(VARIANT) from synthesis"; \
-	  rm -f $(call LEVEL_STAMP,$(1)); \
+	  rm -f $(4); \
 	  rm -rf $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/ihp-sg13g2/$(1)/$(VARIANT)); \
 	  $(MAKE) --no-print-directory -j 1 $(2) VARIANT=$(VARIANT) || exit 1; \
-	  echo "$$digest" > $(call LEVEL_STAMP,$(1)); \
+	  echo "$$digest" > $(4); \
 	fi
 endef
 
 signoff-build-partition:
-	$(call BUILD_LEVEL,rfi_partition,partition-synth partition-place partition-cts partition-route partition-final partition-eco-final)
+	$(call BUILD_LEVEL,rfi_partition,partition-synth partition-place partition-cts partition-route partition-final partition-eco-final,,$(call LEVEL_STAMP,rfi_partition),6_final.gds)
 	@if [ -s $(VIEWS)/rfi_partition_fast.lib ] && [ $(VIEWS)/rfi_partition_fast.lib -nt $(call LEVEL_STAMP,rfi_partition) ]; then \
 	  echo "rfi_partition: views of $(VARIANT) are newer than its layout, kept"; \
 	else \
 	  $(MAKE) --no-print-directory partition-views VARIANT=$(VARIANT) VIEW_STAGE=6_final || exit 1; \
 	fi
 
-signoff-build-top: signoff-build-partition
-	$(call BUILD_LEVEL,gastropod_rfi,top-synth top-place top-cts top-route top-final top-eco-final)
+# The top's layout needs only the partition views in TOP_VIEWS, so it is routed beside
+# the partition's build. Its final stages follow once the partition's GDS is there; when
+# only that GDS changed, the top's GDS is merged again and its layout kept.
+TOP_LAYOUT_STAMP = $(BUILD)/gastropod_rfi/$(VARIANT).layout.inputs
+TOP_FINAL_STAMP = $(BUILD)/gastropod_rfi/$(VARIANT).final.inputs
+
+signoff-build-top-layout:
+	$(call BUILD_LEVEL,gastropod_rfi,top-synth top-place top-cts top-route,--layout --views $(TOP_VIEWS),$(TOP_LAYOUT_STAMP),5_route.odb)
+
+signoff-build-top: signoff-build-partition signoff-build-top-layout
+	@layout=$$(cat $(TOP_LAYOUT_STAMP)) || exit 1; \
+	digest=$$(python3 $(ROOT)/scripts/stage_inputs.py gastropod_rfi --variant $(VARIANT) --views $(TOP_VIEWS)) || exit 1; \
+	if [ "$$(cat $(call LEVEL_STAMP,gastropod_rfi) 2>/dev/null)" = "$$digest" ] && [ -s $(call RESULTS,gastropod_rfi)/6_final.gds ]; then \
+	  echo "gastropod_rfi: inputs unchanged since the last build of $(VARIANT), layout kept"; \
+	elif [ "$$(cat $(TOP_FINAL_STAMP) 2>/dev/null)" = "$$layout" ] && [ -s $(call RESULTS,gastropod_rfi)/6_final.def ]; then \
+	  echo "gastropod_rfi: only the partition's GDS changed, the top's GDS merged again"; \
+	  rm -f $(call LEVEL_STAMP,gastropod_rfi); \
+	  $(call ORFS,gastropod_rfi) do-gds || exit 1; \
+	  echo "$$digest" > $(call LEVEL_STAMP,gastropod_rfi); \
+	else \
+	  echo "gastropod_rfi: final stages of $(VARIANT)"; \
+	  rm -f $(call LEVEL_STAMP,gastropod_rfi) $(TOP_FINAL_STAMP); \
+	  $(MAKE) --no-print-directory -j 1 top-final top-eco-final VARIANT=$(VARIANT) || { rm -f $(TOP_LAYOUT_STAMP); exit 1; }; \
+	  echo "$$layout" > $(TOP_FINAL_STAMP); \
+	  echo "$$digest" > $(call LEVEL_STAMP,gastropod_rfi); \
+	fi
 
 # Sign-off of the partition first: the top's levels check reads its report
 signoff-partition: signoff-build-partition
@@ -82,13 +107,32 @@ signoff-eco-own: signoff-build-eco
 	  TOP_FINAL=$(ECO_RESULTS)/6_final TOP_SPEF=$(SIGNOFF_OUT)/gastropod_rfi_eco/parasitics/CORNER.spef \
 	  XCHECK_DESIGN=$(ECO_SRC)/design.json CLOCK_NAMED='$(ECO_CLOCK_NAMED)'
 
-# Run every part even when one fails, then fail if any did. The partition's sign-off
-# runs beside the top's build, which takes longer, so SIGNOFF_JOBS and NUM_CORES share
-# the machine (6 and 8 of 15 cores by default).
+# The partition's abstract against the one that the top was laid out on, and the ECO'd
+# top's DEF (from DIEAREA on, without the header) and netlist against release 1.4's, run
+# s14's (runs/s14_top_layout.sha256), since the ECO's frozen check compares only with
+# the base rebuilt here
+TOP_LAYOUT_SUMS ?= $(ROOT)/runs/s14_top_layout.sha256
+release-check:
+	@status=0; \
+	if diff -q $(TOP_VIEWS)/rfi_partition.lef $(VIEWS)/rfi_partition.lef; then \
+	  echo "PASS: the partition's abstract of $(VARIANT) equals $(TOP_VIEWS)/rfi_partition.lef"; \
+	else echo "FAIL: the partition's abstract of $(VARIANT) differs from $(TOP_VIEWS)/rfi_partition.lef"; status=1; fi; \
+	def=$$(sed -n '/^DIEAREA/,$$p' $(ECO_RESULTS)/6_final.def | sha256sum | cut -d' ' -f1); \
+	netlist=$$(cat $(ECO_RESULTS)/6_final.v | sha256sum | cut -d' ' -f1); \
+	for entry in "$$def 6_final.def" "$$netlist 6_final.v"; do \
+	  set -- $$entry; \
+	  if [ ! -s $(ECO_RESULTS)/$$2 ]; then echo "FAIL: no $(ECO_RESULTS)/$$2"; status=1; \
+	  elif grep -q "^$$1  $$2$$" $(TOP_LAYOUT_SUMS); then echo "PASS: the ECO'd top's $$2 equals release 1.4's"; \
+	  else echo "FAIL: the ECO'd top's $$2 differs from release 1.4's ($$1)"; status=1; fi; \
+	done; exit $$status
+
+# Run every part even when one fails, then fail if any did. The top's layout is routed
+# beside the partition's build, and the partition's sign-off runs beside the top's final
+# stages, so SIGNOFF_JOBS and NUM_CORES share the machine (6 and 8 of 15 cores by default).
 TOP_SIGNOFF = $(if $(filter 1,$(FUNCTIONAL_ECO)),gastropod_rfi_eco,gastropod_rfi)
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-build-partition VARIANT=$(VARIANT) || exit 1; \
+	$(MAKE) --no-print-directory -j 2 signoff-build-partition signoff-build-top-layout VARIANT=$(VARIANT) || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-partition signoff-build-top VARIANT=$(VARIANT) || status=1; \
 	if [ ! -s $(call LEVEL_STAMP,gastropod_rfi) ]; then \
 	  echo "gastropod_rfi: the top's build failed, so neither its sign-off nor the own checks ran"; status=1; \
@@ -96,6 +140,7 @@ signoff:
 	  if $(MAKE) --no-print-directory signoff-build-eco VARIANT=$(VARIANT); then \
 	    $(MAKE) --no-print-directory signoff-eco VARIANT=$(VARIANT) || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco-own VARIANT=$(VARIANT) || status=1; \
+	    $(MAKE) --no-print-directory release-check VARIANT=$(VARIANT) || status=1; \
 	  else \
 	    echo "gastropod_rfi: the ECO failed, so neither its sign-off nor the own checks ran"; status=1; \
 	  fi; \

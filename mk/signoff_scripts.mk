@@ -58,19 +58,24 @@ flat-timing: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	cat $(CHECKS)/flat_timing_summary.txt; exit $$status
 
 # Clock insertion and skew to every flop and SRAM, both levels at once, one corner a session.
-# CLOCK_NAMED lists clock pins whose insertion is printed one by one.
+# CLOCK_NAMED lists clock pins whose insertion is printed one by one. Each partition's own
+# latency must stay within 0.1 ns of the partition that the top was balanced to, release
+# 1.4's, measured by this report on run s14 (min, mean and max in ns at each corner).
 CLOCK_NAMED ?=
+PARTITION_LATENCY ?= slow {1.509 1.619 1.751} fast {0.715 0.760 0.835}
 clock-report: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do \
 	  echo "Clock report $$corner"; \
 	  $(FLAT) RFI_CORNER=$$corner RFI_SDC=$(CONSTRAINTS)/gastropod_rfi.func.sdc RFI_CLOCK_NAMED='$(CLOCK_NAMED)' \
+	    RFI_PARTITION_LATENCY='$(PARTITION_LATENCY)' \
 	    sta -no_init -threads $(STA_THREADS) -exit $(ROOT)/scripts/clock_report.tcl \
 	    > $(CHECKS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  log=$(CHECKS)/clock_report_$$corner.log; \
-	  sections="$$(grep -c "^CLOCK" $$log) $$(grep -c "^BOTH" $$log) $$(grep -c -e "^PASS" -e "^FAIL" $$log)"; \
-	  if [ "$$sections" = "2 1 1" ]; then sed -n '/^CLOCK/,$$p' $$log; \
-	  else tail -5 $$log; echo "FAIL: clock report $$corner: CLOCK, BOTH and verdict lines are $$sections, not 2 1 1"; status=1; fi; \
+	  sections="$$(grep -c "^CLOCK" $$log) $$(grep -c "^PARTITION" $$log) $$(grep -c "^REFERENCE" $$log) $$(grep -c "^BOTH" $$log) $$(grep -c -e "^PASS" -e "^FAIL" $$log)"; \
+	  wanted="2 4 $(if $(strip $(PARTITION_LATENCY)),1,0) 1 1"; \
+	  if [ "$$sections" = "$$wanted" ]; then sed -n '/^CLOCK/,$$p' $$log; \
+	  else tail -5 $$log; echo "FAIL: clock report $$corner: CLOCK, PARTITION, REFERENCE, BOTH and verdict lines are $$sections, not $$wanted"; status=1; fi; \
 	done; exit $$status
 
 # Manufacturability rules of each level, with the clock report beside them

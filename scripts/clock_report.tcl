@@ -95,6 +95,54 @@ foreach clock [lsort $clock_names] {
   }
 }
 
+# Latency inside each partition: its sinks' arrival less the arrival at the first cells
+# that its clock pin drives, the nearest timed point to the pin. RFI_PARTITION_LATENCY
+# gives a reference per corner as {corner {min mean max} ...}, such as the release whose
+# top is balanced to the partition, and each figure must stay within 0.1 ns of it.
+set inside [dict create]
+foreach instance $partitions {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_nets $instance/clk_core]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend inputs [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $inputs]} {
+    fail "no cell of $instance is on its clk_core pin"
+  }
+  set input [tcl::mathfunc::min {*}$inputs]
+  set values {}
+  dict for {clock entries} $latencies {
+    foreach entry $entries {
+      if {[string match $instance/* [lindex $entry 1]]} {
+        lappend values [expr {[lindex $entry 0] - $input}]
+      }
+    }
+  }
+  if {![llength $values]} {
+    fail "$instance has no clocked sink"
+  }
+  set figures [list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+  dict set inside $instance $figures
+  puts [format "PARTITION %s %s: clock input %.3f ns, sinks %d, latency min %.3f mean %.3f max %.3f ns" \
+    $instance $corner $input [llength $values] {*}$figures]
+}
+if {[info exists ::env(RFI_PARTITION_LATENCY)] && $::env(RFI_PARTITION_LATENCY) ne ""} {
+  if {![dict exists $::env(RFI_PARTITION_LATENCY) $corner]} {
+    fail "RFI_PARTITION_LATENCY has no reference for $corner"
+  }
+  set reference [dict get $::env(RFI_PARTITION_LATENCY) $corner]
+  dict for {instance figures} $inside {
+    foreach name {min mean max} value $figures wanted $reference {
+      if {abs($value - $wanted) > 0.1} {
+        lappend failures [format "%s latency %s %.3f ns, over 0.1 ns from the reference %.3f ns" $instance $name $value $wanted]
+      }
+    }
+  }
+  puts [format "REFERENCE %s: latency min %.3f mean %.3f max %.3f ns, each partition within 0.1 ns" $corner {*}$reference]
+}
+
 # Judge the skew over both clocks too. They leave one source with aligned edges, and
 # the chip balances its neighbours to one insertion figure for the block.
 set all {}

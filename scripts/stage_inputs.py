@@ -26,14 +26,14 @@ LEVELS = {
     ],
 }
 
-# Views of the partition that the top is built on
+# Views of the partition that the top is laid out on, and the GDS that its own GDS takes
 PARTITION_VIEWS = [
     "{views}/rfi_partition.lef",
     "{views}/rfi_partition_slow.lib",
     "{views}/rfi_partition_typ.lib",
     "{views}/rfi_partition_fast.lib",
-    "{results}/6_final.gds",
 ]
+PARTITION_GDS = "{results}/6_final.gds"
 
 TOOLS = [["openroad", "-version"], ["yosys", "-V"]]
 
@@ -50,7 +50,7 @@ def tool_versions():
     return lines
 
 
-def input_files(level, variant, build):
+def input_files(level, variant, build, views, layout_only):
     files = []
     for pattern in LEVELS[level]:
         matches = sorted(path for path in glob.glob(os.path.join(ROOT, pattern)) if os.path.isfile(path))
@@ -58,9 +58,9 @@ def input_files(level, variant, build):
             sys.exit(f"stage_inputs: nothing matches {pattern}")
         files.extend(matches)
     if level == "gastropod_rfi":
-        views = os.path.join(build, "rfi_partition", "views", variant)
         results = os.path.join(build, "rfi_partition", "results", "ihp-sg13g2", "rfi_partition", variant)
-        for pattern in PARTITION_VIEWS:
+        patterns = PARTITION_VIEWS if layout_only else PARTITION_VIEWS + [PARTITION_GDS]
+        for pattern in patterns:
             path = pattern.format(views=views, results=results)
             if not os.path.isfile(path):
                 sys.exit(f"stage_inputs: the partition view {path} is missing")
@@ -73,10 +73,13 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--variant", default="base")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "flow"))
+    parser.add_argument("--views", default=os.path.join(ROOT, "views", "rfi_partition_1.4"),
+                        help="partition views that the top is laid out on")
+    parser.add_argument("--layout", action="store_true", help="leave out the partition's GDS")
     parser.add_argument("--list", action="store_true", help="print the files instead of the digest")
     args = parser.parse_args()
 
-    files = input_files(args.level, args.variant, args.build)
+    files = input_files(args.level, args.variant, args.build, os.path.abspath(args.views), args.layout)
     if args.list:
         print("\n".join(os.path.relpath(path, ROOT) for path in files))
         return
