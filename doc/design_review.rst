@@ -178,6 +178,44 @@ Release 1.4 adds ``CONTROL.raw`` (the Gastropod-RFI specification, section Raw d
      - ``CONTROL`` reads 0 after the reset.
      - ``core_reset``
 
+Partition power recovery
+------------------------
+
+Release 1.5 rebuilds the partition with smaller clock tree cells and drops it into release 1.4's top, whose layout stays as released (``runs/power_recovery.rst``). The cases below were worked through the clock and timing budgets across the boundary. Each is covered by a check that ``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - No.
+     - Case
+     - Required outcome
+     - Covered by
+   * - 26
+     - Smaller leaf and branch buffers slow the partition's tree, while the top's taps stay padded to release 1.4's partition latency (1.68 ns at the slow corner from the pin). A late partition shortens setup at its outputs into the top and hold at its inputs from the top.
+     - Each partition's latency from its clock input, minimum, mean and maximum, within 0.1 ns of release 1.4's at both corners, flat insertion at most 5.1 ns and skew at most 0.7 ns.
+     - Own clock report (``PARTITION`` and ``REFERENCE`` lines against run s14's figures; fails on a reference shifted by 0.2 ns), flat timing of both modes and corners
+   * - 27
+     - The top is laid out on release 1.4's views while sign-off reads the new ones. A pin, obstruction or outline that differs leaves the top's routing wrong against the new GDS.
+     - The new abstract equals release 1.4's byte for byte.
+     - ``make release-check`` (diff of the two LEFs), sign-off's macros check of the ECO'd top (LEF against the layout it was made with), DRC and LVS of the top's GDS with the new partition
+   * - 28
+     - The top's build reads the new partition by mistake (``PARTITION_VIEWS`` follows the variant), so the top's repair and ECO see other timing and the layout moves.
+     - The ECO'd top's DEF from ``DIEAREA`` on and its netlist equal run s14's.
+     - ``make release-check`` against ``runs/s14_top_layout.sha256`` (fails on s14's top before the ECO)
+   * - 29
+     - A ``sg13g2_buf_2`` leaf drives eight flops over up to 100 um of wire, so the clock slew at the flops triples and the flops' setup and clock-to-output times grow.
+     - Setup at least +0.200 ns at the slow corner, every slew and capacitance limit met.
+     - Partition sign-off (``goals`` row for ``setup_slack_ns``, ``electrical``)
+   * - 30
+     - Sign-off's fast-corner hold came out 0.049 ns below the flow's last repair round at an SRAM data pin in release 1.4, and a slower leaf edge moves the SRAMs' clock against their data.
+     - Hold at least +0.030 ns at the fast corner.
+     - Partition sign-off (``goals`` row for ``hold_slack_ns``)
+   * - 31
+     - The power target is judged on the workload with the activity of the new netlist, not release 1.4's.
+     - ``power_mw`` at most 21.57 from the partition's own sign-off, with the same workload, mode and corner.
+     - Partition sign-off (``goals`` row for ``power_mw``, ``power``)
+
 Found sound
 -----------
 

@@ -1026,3 +1026,51 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 668,107
      - 86.9% (partitions counted as macros)
      - :doc:`functional_eco`
+   * - p15a
+     - partition, leaves ``sg13g2_buf_4``, branches ``sg13g2_buf_8``, hold margin 0.1 ns (working tree of 72eae08 before the sizing moved to ``clock_sizes.tcl``)
+     - 514b97b
+     - GDS and views; database deleted by a rebuild before its sign-off (``runs/power_recovery.rst``)
+     - +0.324 before the last ECO round (sign-off's extraction)
+     - not recorded
+     - -0.003 (fast) before the last round
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`power_recovery`
+   * - p15b
+     - partition, leaves ``sg13g2_buf_2``, branches ``sg13g2_buf_8``, hold margin 0.1 ns (same working tree as p15a)
+     - 514b97b
+     - GDS, ECO, whole sign-off: FAIL on record alone (``power_mw`` 18.73, ``cell_area_um2``), goals 4 of 4; DEF and netlist equal s15's
+     - +0.301
+     - 0.000
+     - +0.097 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 329,230
+     - 54.7%
+     - :doc:`power_recovery`
+   * - p15c
+     - partition, p15a's settings again with the committed files of 8d0e26b
+     - 514b97b
+     - GDS, ECO, whole sign-off: FAIL on record alone (``power_mw`` 19.37, ``cell_area_um2``), goals 4 of 4
+     - +0.263
+     - 0.000
+     - +0.102 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 332,975
+     - 54.9%
+     - :doc:`power_recovery`
+   * - s15 (partition)
+     - partition of ``make signoff`` (clean clone of 8d0e26b, release 1.5)
+     - 514b97b
+     - GDS, ECO, whole sign-off: FAIL on record alone, then the row renewed with ``--record`` and SIGNOFF PASS (29 passed) on the whole sign-off again; DEF and netlist equal p15b's, abstract equal s14's
+     - +0.301
+     - 0.000
+     - +0.097 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 329,230
+     - 54.7%
+     - :doc:`power_recovery`
