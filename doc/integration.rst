@@ -161,6 +161,59 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 Measured figures
 ----------------
 
+Release 1.5 is run s15 (``make signoff`` from a clean checkout of 8d0e26b). Its top is release 1.4's layout, rebuilt unchanged, with a new partition that draws 18.73 mW on the workload in place of 23.97 mW. The partition's pins, outline, obstructions (its abstract equals release 1.4's), supply pins and port budgets are unchanged, and so are the block's ports, pin order and SDC. What changes for you is the partition's GDS and timing views, and therefore the block's GDS, its Liberty models and its power:
+
+.. list-table:: Release 1.5 clock, timing and power figures
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Slow
+     - Fast
+     - Run
+   * - both, flat
+     - ``clk_core`` port to every flop and SRAM: min / mean / max, skew (ns)
+     - 3.126 / 3.351 / 3.577, 0.452
+     - 1.486 / 1.564 / 1.637, 0.151
+     - s15, clock report
+   * - both, flat
+     - ``clk_ctrl`` port to every flop: min / mean / max, skew (ns)
+     - 3.198 / 3.207 / 3.216, 0.018
+     - 1.389 / 1.392 / 1.397, 0.009
+     - s15, clock report
+   * - partition, in the chip
+     - its sinks after its clock input: min / mean / max (ns)
+     - 1.517 / 1.651 / 1.812 (s14: 1.509 / 1.619 / 1.751)
+     - 0.705 / 0.762 / 0.840 (s14: 0.715 / 0.760 / 0.835)
+     - s15, clock report
+   * - both, flat
+     - worst setup and hold slack, ``func`` (ns)
+     - setup +0.115
+     - hold +0.055
+     - s15, flat timing
+   * - top
+     - worst setup and hold slack at sign-off (ns)
+     - setup +0.115
+     - hold +0.065
+     - s15, sign-off
+   * - partition
+     - worst setup and hold slack at sign-off (ns)
+     - setup +0.301
+     - hold +0.097
+     - s15, sign-off
+   * - both
+     - power on the workload, typical corner
+     - 122.65 mW (each partition 18.73 mW)
+     -
+     - s15, sign-off
+   * - both
+     - static IR drop, worst rail
+     - partition 0.094%, top 0.152%
+     -
+     - s15, sign-off
+
+The scan chains are release 1.4's (chains 0 to 15 of 562, 561, 563 and 559 flops in each partition, 13,449 flops over both levels).
+
 Release 1.4 is run s14 (``make signoff`` from a clean checkout of d79f82e). Its partition is release 1.3's, rebuilt from unchanged inputs, and its top is release 1.3's with the raw visibility ECO, whose two new registers are clocked from existing leaves of the ``clk_core`` tree. The ECO adds no tree cell and changes no port, pin or clock trunk, so the figures at the ports are release 1.3's:
 
 .. list-table:: Release 1.4 clock, timing and scan figures

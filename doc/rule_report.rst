@@ -24,6 +24,11 @@ The rules and how they are measured
 
 The via stack is limited to 1 um because its cuts land on the track grids of Metal2, Metal3 and Metal4 (0.48, 0.42 and 0.48 um), which are offset from each other and from the pin's access point, and the trunk's Metal4 track can lie two tracks over, past a reserved track or the trunk's own spacing. Any piece below Metal4 that reaches farther from the pin is routing.
 
+Results of run s15 (release 1.5)
+--------------------------------
+
+Run s15 is ``make signoff`` from a clean checkout of 8d0e26b. Its partition is rebuilt with smaller leaf and branch buffers in its clock tree, and its top is release 1.4's ECO'd layout. The report reads 0 on every rule at both levels. In the partition 239 trunks are drawn with 0 violations and a pin access below Metal4 of 311.7 um, every piece within 1 um of a pin, 2,571 padded cells are checked (as in s14) and 53,629 shapes against the reserved tracks (s14: 53,538), all with 0 violations. The top's figures equal s14's (327 trunks, 6,523 padded cells, 64,684 shapes, 0 violations each). The clock lines that both reports copy give 3.126 to 3.577 ns with 0.452 ns of skew at the slow corner and 1.389 to 1.637 ns with 0.249 ns at the fast corner.
+
 Results of run s14 (release 1.4)
 --------------------------------
 

@@ -507,3 +507,36 @@ The worst hold path at the fast corner runs from a memory port input to the requ
                                            0.0973   slack (MET)
 
 The input delay counts from the mean register arrival (``_27309_`` is sign-off's reference register) with a minimum of 0 ns, the port budget of release 1.4. The worst SRAM pin is now ``u_sram2`` at +0.099 ns.
+
+In release 1.4's top
+--------------------
+
+The top's build and its ECO stages read the views that release 1.4 was closed with (``views/rfi_partition_1.4``, run s14), so the top's layout is release 1.4's: in s15 the DEF from ``DIEAREA`` on and the netlist of the top before the ECO and of the ECO'd top equal s14's (``make release-check`` for the ECO'd top). The top's GDS, its sign-off and the own checks take the new partition. The new abstract equals release 1.4's: ``diff views/rfi_partition_1.4/rfi_partition.lef build/flow/rfi_partition/views/s15/rfi_partition.lef`` prints nothing (and the same for p15a, p15b and p15c).
+
+The top's taps are padded to release 1.4's partition, so the partition's own latency must stay where it was. The clock report measures it in the chip as each sink's arrival less the arrival at the first cells on the partition's clock pin, at both corners, and compares it with s14's:
+
+.. list-table:: Partition latency from its clock input in the chip, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Corner
+     - s15
+     - s14
+     - Change
+   * - slow
+     - 1.517 / 1.651 / 1.812
+     - 1.509 / 1.619 / 1.751
+     - +0.008 / +0.032 / +0.061
+   * - fast
+     - 0.705 / 0.762 / 0.840
+     - 0.715 / 0.760 / 0.835
+     - -0.010 / +0.002 / +0.005
+
+The four partitions give the same figures to the picosecond. Alone, with sign-off's extraction and the clock pin driven as the partition's SDC drives it, the registers' latency is 1.672 / 1.806 / 1.967 ns at the slow corner and 0.746 / 0.803 / 0.881 ns at the fast corner, read on p15b, whose DEF s15 repeats (s14: 1.653 / 1.763 / 1.895 and 0.752 / 0.797 / 0.872; ``scripts/power_estimate.tcl`` with ``RFI_SPEF``). Over both levels the insertion is 3.126 to 3.577 ns with 0.452 ns of skew at the slow corner and 1.389 to 1.637 ns with 0.249 ns at the fast corner (s14: 3.112 to 3.577, 0.465; 1.389 to 1.629, 0.240), and flat timing passes in both modes at both corners. The worst paths across the boundary are in ``runs/make_signoff.rst``, Run s15.
+
+The whole block draws 122.65 mW on the workload (s14: 143.62 mW): the top's own cells and SRAM 47.73 mW, as in s14, and each partition 18.73 mW from its own run. The top's static drop fell from 0.195% to 0.152%.
+
+.. image:: ../doc/images/partition_routed.png
+   :width: 200
+   :alt: routed partition of s15: the SRAM column against the north edge, the side channel to the east, the logic region to the south
+
+The picture is s15's routed partition (``make pictures``): SRAMs in blue and the density of standard cells in orange.

@@ -32,7 +32,7 @@ gastropod_rfi_eco,exceptions,6
 gastropod_rfi_eco,hold_slack_ns,0.064929
 gastropod_rfi_eco,max_delays_ns,8.474
 gastropod_rfi_eco,period_ns,8.474
-gastropod_rfi_eco,power_mw,143.616
+gastropod_rfi_eco,power_mw,122.651
 gastropod_rfi_eco,setup_slack_ns,0.114763
 gastropod_rfi_eco,synth_cells,40832
 gastropod_rfi_eco,timed_endpoints,20521

@@ -92,6 +92,11 @@ Weaknesses
 
 The queue stalls rest on measured latencies (a table read reaches the memory port about 6 cycles after it starts), and the abort offsets on the measured lengths of the sequencer's states (read 7, reciprocal 21, gain 6 and write 1 cycle). The testbench cannot see inside the design, so if these latencies change, mutants 98, 101 and partition 19 can survive again with no run failing, and only a mutant run shows it. Some top branches stay uncovered: a gain write that is not taken at once (sequencer), normalization and gain-clamp arms, the corrector's saturation arms, and two bridge and one register branch.
 
+Release 1.5
+-----------
+
+Release 1.5 changes no RTL, testbench, model or case: the partition is rebuilt by the flow alone, and the top is release 1.4's layout (``runs/power_recovery.rst``). The testbench, its workload and the cases are the locked ones of release 1.4. In run s15 the partition's sign-off gave 100% of lines and branches (451 and 126) and 29 of 30 mutants with 19 of 20 control mutants, the same draw and survivors as release 1.4 (survivor 6, a clock gate's test enable stuck at 1, and control survivor 97, ``u_updater.intg_report_bank`` without its reset). No new line, branch or survivor needs a test. The ECO'd top's coverage is release 1.4's (99.2% and 97.3%). On its mutant draw, release 1.3's, the command set mutant 11 aside by its rule (it changes only a RAM's idle pins, unused reads or order of words, or scan mode) and redrew, and mutant 17 survived, so the score is 24 of 30 (80%); in s14 neither was set aside and the score was 23 of 30. Mutants 11 and 17 change no output under any input (the survivor table above), and the other survivors are release 1.3's 9, 10, 12, 13 and 14.
+
 Release 1.4
 -----------
 
