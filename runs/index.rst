@@ -1074,3 +1074,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 329,230
      - 54.7%
      - :doc:`power_recovery`
+   * - s15 (top)
+     - top of ``make signoff`` on release 1.4's partition views (DEF and netlist equal s14's before and after the ECO), GDS with the new partition, the raw visibility ECO into ``s15_eco`` and the ECO'd top's sign-off
+     - 56bc473 with both patches in ``eco/``
+     - ECO'd GDS, whole sign-off: SIGNOFF OPEN on mutants alone (80%, its pending row), 31 passed, record against the row renewed by a ``--record`` run beside it (122.65 mW); the whole sign-off again after ``make signoff``: the same verdict; own checks, ``release-check`` and ``make handoff`` pass
+     - +0.115
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 668,107
+     - 86.9% (partitions counted as macros)
+     - :doc:`make_signoff`

@@ -283,6 +283,8 @@ The sizes were judged on release 1.4's routed database before any build, with ``
 
 With ``buf_4`` branches the mean latency at the slow corner rises by 0.091 ns and the maximum by 0.100 ns, at the edge of what the top's balance allows, so the branches take ``buf_8``. A first trial in a scratch session, which swapped every buffer above the leaves to ``buf_8`` and the leaves to ``buf_4`` (18.82 mW), moved the slow latency by 0.12 ns at its maximum, so the trunk levels keep ``buf_16``.
 
+Sizing with power recovery on paths that have slack (``repair_timing -recover_power``) was not tried, because the tree alone met the target. It would act on the other logic and the repair buffers, 3.75 mW together.
+
 The flops' held edges are not fixed in this release. Clock gates on the memory port's request and write-back registers (``rfi_clock_gate``, open in scan shift) would save an estimated 1.5 to 2 mW more, but the flow's fix alone meets the target with margin, and an RTL change would bring a new synthesis, a new mutant draw and a new bench regression into a release whose top must stay as released. It is left for a later job with the figures above.
 
 Attempts

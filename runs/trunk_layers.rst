@@ -219,7 +219,7 @@ Those are sign-off's own lines (``signoff run --only routing,lvs,antenna,parasit
    :width: 300
    :alt: the partition's drawn clock trunks, Metal4 in blue and Metal5 in red, around the SRAM column
 
-The picture shows release 1.2's partition (run s11, whose trunk lengths of 19,029.0 um on Metal4 and 24,426.3 um on Metal5 equal d5's), drawn by ``scripts/trunk_picture.py`` from its ``6_final.odb``.
+The picture was drawn from release 1.2's partition (run s11, whose trunk lengths of 19,029.0 um on Metal4 and 24,426.3 um on Metal5 equal d5's) by ``scripts/trunk_picture.py`` from its ``6_final.odb``, and drawn again from release 1.3's (run s12) with ``make pictures``.
 
 **t5: the top with drawn trunks.** From s9's top ``4_1_cts.odb``, on s9's partition views. The stage drew 324 of 327 trunks in 305 s (24,107 um of Metal4, 33,555 um of Metal5; 26 tree cells mirrored or moved, five of them with the cells around them legalized). Three nets among the delay cells that pad the top's taps were left to the router: ``clk_pad_31/X`` (a ``sg13g2_buf_2``) found no stack that kept a way out of its entry, and ``clk_core_feed_0_run_2_net`` and ``clk_core_feed_2_run_1_net`` could not reach a driver shut in by its neighbours' stacks, in six attempts that put the failed pins first. Global route had no overflow (4 min), detailed route reached 0 markers (9 min; s9: 10.5 min), and the rule report on the routed database read 11 trunk violations, all on those three nets (Metal2 21.8 um, Metal3 22.6 um), against 420 at the same stage in t13 and 987 in s9's final layout. The first ECO stopped on RSZ-3006, because it held the partitions as cells of the drawn trunks; it now holds only the buffers, inverters and delay cells (b5bd66c). Run again, the first ECO round finished with no drawn trunk or cell changed (``Cells of drawn clock trunks as drawn: 1348``), but the extraction before it had found the four partition driver nets only partly joined: their wire marked no pin at the partitions' Metal5 clock pins. With the pin marked on its own layer (49ff409), an extraction of t5's routed top joined every net. The second ECO round was stopped, and t5 was not signed off.
 
