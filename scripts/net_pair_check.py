@@ -22,11 +22,14 @@ import os
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 MARGIN_UM = 2.0
 
 
 def window_and_labels(odb_path, net_a, net_b, out_dir):
     import odb
+    import odb_wires
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_path)
     block = database.getChip().getBlock()
@@ -54,27 +57,7 @@ def window_and_labels(odb_path, net_a, net_b, out_dir):
                                   max(low.x(), high.x()), max(low.y(), high.y())))
         return rects
 
-    def wire_rects(net):
-        rects = []
-        wire = net.getWire()
-        if wire is None:
-            return rects
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path, shape = odb.dbWirePath(), odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                item = shape.shape
-                if item.isVia():
-                    via = item.getTechVia() or item.getVia()
-                    x, y = item.getViaXY()
-                    for box in via.getBoxes():
-                        rects.append((box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
-                else:
-                    rects.append((item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-        return rects
-
-    b_rects = wire_rects(nets[net_b]) + [r[1:] for r in pin_rects(nets[net_b])]
+    b_rects = [box for _, box, _ in odb_wires.wire_shapes(nets[net_b])] + [r[1:] for r in pin_rects(nets[net_b])]
     if not b_rects:
         sys.exit(f"FAIL: {net_b} has no shape")
     margin = int(MARGIN_UM * dbu)

@@ -12,6 +12,9 @@ except ImportError:
     # Rerun inside OpenROAD, whose Python has the database module
     os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb_wires  # noqa: E402
+
 TRUNK_LAYERS = {"Metal4", "Metal5"}
 TRUNK_WIDTH = 0.4
 RESERVED = {"Metal4": (0.96, 2.4), "Metal5": (0.84, 2.1)}
@@ -56,71 +59,11 @@ def signal_pins(master):
     return sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
 
 
-def wire_shapes(net):
-    """(layer name, box, is_via, rule) of every shape in a net's routed wire."""
-    wire = net.getWire()
-    if wire is None:
-        return
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        rule = path.rule
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                for box in via_boxes(via, *item.getViaXY()):
-                    yield box.getTechLayer().getName(), box, True, rule
-            else:
-                yield item.getTechLayer().getName(), item, False, rule
-
-
-class Box:
-    """A via's metal on one layer, placed."""
-
-    def __init__(self, layer, x0, y0, x1, y1):
-        self.layer, self.box = layer, (x0, y0, x1, y1)
-
-    def getTechLayer(self):
-        return self.layer
-
-    def xMin(self):
-        return self.box[0]
-
-    def yMin(self):
-        return self.box[1]
-
-    def xMax(self):
-        return self.box[2]
-
-    def yMax(self):
-        return self.box[3]
-
-    def getDX(self):
-        return self.box[2] - self.box[0]
-
-    def getDY(self):
-        return self.box[3] - self.box[1]
-
-
-def via_boxes(via, x, y):
-    for box in via.getBoxes():
-        layer = box.getTechLayer()
+def routing_shapes(shapes):
+    """Layer name, rectangle and via flag of the shapes on routing layers, vias' cuts left out."""
+    for layer, box, is_via in shapes:
         if layer is not None and layer.getType() == "ROUTING":
-            yield Box(layer, box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-
-
-def special_shapes(net):
-    for swire in net.getSWires():
-        for box in swire.getWires():
-            if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                for part in via_boxes(via, *box.getViaXY()):
-                    yield part.getTechLayer().getName(), part
-            else:
-                yield box.getTechLayer().getName(), box
+            yield layer.getName(), box, is_via
 
 
 # Clock nets above the leaf level
@@ -183,18 +126,19 @@ def check_clock_rule(block, clocks, access):
         if net.getWire() is None:
             unrouted.append(name)
             continue
-        pins = [iterm.getBBox() for iterm in net.getITerms()]
-        pins += [box for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        pins = [odb_wires.corners(iterm.getBBox()) for iterm in net.getITerms()]
+        pins += [box for bterm in net.getBTerms() for _, box in odb_wires.pin_shapes(bterm)]
 
         def near_pin(box):
-            return any(box.xMin() >= pin.xMin() - reach and box.xMax() <= pin.xMax() + reach and
-                       box.yMin() >= pin.yMin() - reach and box.yMax() <= pin.yMax() + reach for pin in pins)
+            return any(box[0] >= pin[0] - reach and box[2] <= pin[2] + reach and
+                       box[1] >= pin[1] - reach and box[3] <= pin[3] + reach for pin in pins)
 
-        for layer, box, is_via, _ in wire_shapes(net):
+        for tech_layer, box, is_via in odb_wires.wire_shapes(net):
             if is_via:
                 continue
-            width = min(box.getDX(), box.getDY()) / dbu
-            length = max(box.getDX(), box.getDY()) / dbu
+            layer = tech_layer.getName()
+            width = min(box[2] - box[0], box[3] - box[1]) / dbu
+            length = max(box[2] - box[0], box[3] - box[1]) / dbu
             if layer in TRUNK_LAYERS:
                 if width < TRUNK_WIDTH - 1e-3:
                     rule.violate(f"{name}: {layer} wire {width:.2f} um wide at {box_text(box, dbu)}")
@@ -258,23 +202,23 @@ def check_reserved(block):
     def on_track(layer, box):
         first, step = tracks[layer]
         if layer == "Metal4":
-            low, high = box.xMin() - die.xMin(), box.xMax() - die.xMin()
+            low, high = box[0] - die.xMin(), box[2] - die.xMin()
         else:
-            low, high = box.yMin() - die.yMin(), box.yMax() - die.yMin()
+            low, high = box[1] - die.yMin(), box[3] - die.yMin()
         # Nearest reserved track at or above the shape's low edge minus the half width
         k = -(-(low - half - first) // step)
         track = first + k * step
         return track - half < high and track + half > low
 
     # Metal4 inside an SRAM belongs to the macro, which blocks that layer to routing
-    srams = [inst.getBBox() for inst in block.getInsts() if SRAM.match(inst.getMaster().getName())]
+    srams = [odb_wires.corners(inst.getBBox()) for inst in block.getInsts() if SRAM.match(inst.getMaster().getName())]
     inside = [0]
 
     def judge(what, layer, box):
         if layer not in tracks:
             return
-        if layer == "Metal4" and any(box.xMin() >= m.xMin() and box.xMax() <= m.xMax() and
-                                     box.yMin() >= m.yMin() and box.yMax() <= m.yMax() for m in srams):
+        if layer == "Metal4" and any(box[0] >= sram[0] and box[2] <= sram[2] and
+                                     box[1] >= sram[1] and box[3] <= sram[3] for sram in srams):
             inside[0] += 1
             return
         rule.checked += 1
@@ -282,21 +226,20 @@ def check_reserved(block):
             rule.violate(f"{what}: {layer} at {box_text(box, dbu)}")
 
     for net in block.getNets():
-        for layer, box, is_via, _ in wire_shapes(net):
+        for layer, box, is_via in routing_shapes(odb_wires.wire_shapes(net)):
             judge(f"{net.getName()} {'via' if is_via else 'wire'}", layer, box)
-        for layer, box in special_shapes(net):
+        for layer, box, _ in routing_shapes(odb_wires.special_shapes(net)):
             judge(f"{net.getName()} special wire", layer, box)
     for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                judge(f"pin {bterm.getName()}", box.getTechLayer().getName(), box)
+        for layer, box in odb_wires.pin_shapes(bterm):
+            judge(f"pin {bterm.getName()}", layer.getName(), box)
     rule.notes.append("tracks at x = 0.96 + 2.4k um (Metal4) and y = 0.84 + 2.1k um (Metal5), 0.2 um wide")
     rule.notes.append(f"{inside[0]} Metal4 shapes inside SRAMs left to the macro")
     return rule
 
 
 def box_text(box, dbu):
-    return f"({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f}) to ({box.xMax() / dbu:.2f}, {box.yMax() / dbu:.2f})"
+    return f"({box[0] / dbu:.2f}, {box[1] / dbu:.2f}) to ({box[2] / dbu:.2f}, {box[3] / dbu:.2f})"
 
 
 def clock_lines(paths):

@@ -17,6 +17,8 @@ WIDE = 5.0
 RUN = 50.0
 SPACE = 5.0
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 
 def stop(message):
     print(f"FAIL: {message}", flush=True)
@@ -26,6 +28,7 @@ def stop(message):
 def dump_odb(path):
     """Print the TopMetal2 rectangles of a database in um; runs in OpenROAD's Python."""
     import odb
+    import odb_wires
 
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
@@ -33,46 +36,24 @@ def dump_odb(path):
     dbu = block.getDbUnitsPerMicron()
     found = []
 
-    def keep(layer, x0, y0, x1, y1):
+    def keep(layer, box):
         if layer is not None and layer.getName() == "TopMetal2":
-            found.append([x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu])
-
-    def via(definition, x, y):
-        for box in definition.getBoxes():
-            keep(box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-
-    def shape(item):
-        if item.isVia():
-            via(item.getTechVia() or item.getBlockVia(), *item.getViaXY())
-        else:
-            keep(item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax())
+            found.append([value / dbu for value in box])
 
     # Special and signal wiring with their vias
     for net in block.getNets():
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                shape(box)
-        wire = net.getWire()
-        if wire is None:
-            continue
-        paths, path, step = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
-        paths.begin(wire)
-        while paths.getNextPath(path):
-            while paths.getNextShape(step):
-                item = step.shape
-                if item.isVia():
-                    via(item.getTechVia() or item.getVia(), *item.getViaXY())
-                else:
-                    keep(item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax())
+        for layer, box, _ in odb_wires.special_shapes(net):
+            keep(layer, box)
+        for layer, box, _ in odb_wires.wire_shapes(net):
+            keep(layer, box)
 
     # Pins, obstructions and the cells' own TopMetal2
     for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                keep(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        for layer, box in odb_wires.pin_shapes(bterm):
+            keep(layer, box)
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
-        keep(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        keep(box.getTechLayer(), odb_wires.corners(box))
     for inst in block.getInsts():
         master = inst.getMaster()
         boxes = list(master.getObstructions())
@@ -81,9 +62,12 @@ def dump_odb(path):
                 boxes += list(mpin.getGeometry())
         for box in boxes:
             if box.getTechLayer() is not None and box.getTechLayer().getName() == "TopMetal2":
-                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                inst.getTransform().apply(rect)
-                keep(box.getTechLayer(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                # Transform the corners: apply() takes no Rect in this OpenROAD's Python
+                points = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                for point in points:
+                    inst.getTransform().apply(point)
+                xs, ys = [point.x() for point in points], [point.y() for point in points]
+                keep(box.getTechLayer(), (min(xs), min(ys), max(xs), max(ys)))
     print("RECTANGLES " + json.dumps(found))
 
 
