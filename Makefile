@@ -131,3 +131,4 @@ include mk/signoff_scripts.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/power.mk
+include mk/load_shares.mk
