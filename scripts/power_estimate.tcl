@@ -44,14 +44,8 @@ set design [[ord::get_db_block] getName]
 
 # Try other tree cells on the database, leaves and branches as the level's flow sizes them
 if {[info exists ::env(RFI_TRY_LEAF_CELL)] && $::env(RFI_TRY_LEAF_CELL) ne ""} {
-  if {$design eq "gastropod_rfi"} {
-    set ::env(RFI_TOP_CLOCK_LEAF_CELL) $::env(RFI_TRY_LEAF_CELL)
-    set ::env(RFI_TOP_CLOCK_BRANCH_CELL) $::env(RFI_TRY_BRANCH_CELL)
-  } else {
-    set ::env(RFI_CLOCK_LEAF_CELL) $::env(RFI_TRY_LEAF_CELL)
-    set ::env(RFI_CLOCK_BRANCH_CELL) $::env(RFI_TRY_BRANCH_CELL)
-  }
-  source [file join [file dirname [info script]] .. flow $design clock_sizes.tcl]
+  source [file join [file dirname [info script]] .. flow common clock_sizes.tcl]
+  rfi_size_clock_tree $::env(RFI_TRY_LEAF_CELL) $::env(RFI_TRY_BRANCH_CELL)
 }
 
 # Time the functional mode on the built tree, without the on-chip variation derates

@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(RFI_SDC)
 set_propagated_clock [all_clocks]
 
+# Size the leaf trees first, so that the taps are padded on the sized tree. An empty
+# leaf cell leaves the tree as built, as in release 1.5.
+source $::env(RFI_FLOW_DIR)/common/clock_sizes.tcl
+if {$::env(RFI_TOP_CLOCK_LEAF_CELL) ne ""} {
+  rfi_size_clock_tree $::env(RFI_TOP_CLOCK_LEAF_CELL) $::env(RFI_TOP_CLOCK_BRANCH_CELL)
+}
+
 # Take flops off the trunks that the tree builder left them on
 source $::env(RFI_FLOW_DIR)/common/leaf_buffers.tcl
 set trunk_leaves 0
@@ -36,10 +43,7 @@ foreach net [$block getNets] {
 puts "Leaf buffers for flops left on trunks: $trunk_leaves"
 
 # Estimate clock wires as the double-width Metal4 and Metal5 that they are routed on
-# (0.103 ohm per square at 0.4 um). With the platform's clock wire, ten times as
-# resistive, the 700 um trunk runs read 0.6 ns slower than extracted, and the taps
-# were padded against a wrong partition arrival (clk_ctrl 0.7 ns after clk_core in t2).
-set_wire_rc -clock -resistance 2.6e-04 -capacitance 9.3e-05
+set_wire_rc -clock -resistance [lindex $::env(RFI_CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(RFI_CLOCK_WIRE_RC) 1]
 estimate_parasitics -placement
 
 # Late rising arrival at a pin of the database. Both corners are loaded, so this is the slow one.

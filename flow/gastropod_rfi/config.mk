@@ -95,6 +95,19 @@ export RFI_TRUNK_HEIGHT ?= 60
 export RFI_CLOCK_SECTIONS ?= 8
 export RFI_CLOCK_PAD_TOLERANCE ?= 0.04
 export POST_CTS_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/clock_post.tcl
+
+# Tree builder's leaves and the branches above them, sized to their loads in clock_post.tcl.
+# A leaf drives at most eight flops within the cluster's reach. With sg13g2_buf_16 at every
+# level the tree builder's buffers drew 22.6 of the top's own 47.3 mW on the workload
+# (estimated at the clock tree stage). An empty leaf cell leaves the tree as built.
+export RFI_TOP_CLOCK_LEAF_CELL ?= sg13g2_buf_2
+export RFI_TOP_CLOCK_BRANCH_CELL ?= sg13g2_buf_8
+
+# Clock wire estimate in ohm and pF per um: the double-width Metal4 and Metal5 of the
+# trunks (0.103 ohm per square at 0.4 um). With the platform's clock wire, ten times as
+# resistive, the 700 um trunk runs read 0.6 ns slower than extracted, and the taps were
+# padded against a wrong partition arrival (clk_ctrl 0.7 ns after clk_core in t2).
+export RFI_CLOCK_WIRE_RC ?= 2.6e-04 9.3e-05
 export RFI_SDC = $(SDC_FILE)
 
 # Mean register clock latency inside the partition at the slow corner, routed and
