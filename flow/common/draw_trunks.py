@@ -1041,11 +1041,11 @@ def place_stacks(layout, grid, order, owner_ids):
     return plans, plans_pins, failed
 
 
-def route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids):
-    """Route every trunk, the largest first; returns the pieces of each drawn net, the nets not
-    drawn, and the pins at both ends of each failed connection."""
+def route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, first_nets=()):
+    """Route every trunk, those in first_nets first, then the largest first; returns the pieces
+    of each drawn net, the nets not drawn, and the pins at both ends of each failed connection."""
     drawings, unrouted, trapped = {}, [], []
-    for net in sorted(trunks, key=lambda n: -len(plans[n.getName()])):
+    for net in sorted(trunks, key=lambda n: (n.getName() not in first_nets, -len(plans[n.getName()]))):
         owner = net.getName()
         accesses = plans[owner]
         if len(accesses) < 2:
@@ -1149,6 +1149,7 @@ def main():
     fixed_grid = (grid.m4.copy(), grid.m5.copy(), grid.node.copy())
     explain.owner_ids = owner_ids
     first = []
+    missed_nets = set()
     attempt = 0
     moved_apart = []
     tree_cells = {}
@@ -1169,11 +1170,13 @@ def main():
             order = sorted((entry for entry in pins if pin_label(entry[1]) in rank), key=lambda e: rank[pin_label(e[1])]) + \
                     [entry for entry in pins if pin_label(entry[1]) not in rank]
             plans, plans_pins, failed = place_stacks(layout, grid, order, owner_ids)
-            drawings, unrouted, trapped = route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids)
+            drawings, unrouted, trapped = route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, missed_nets)
             say(f"Attempt {attempt}: {len(failed)} pins without a stack, {len(unrouted)} trunks not drawn")
             if not failed and not unrouted:
                 break
-            # The pins that found no stack or could not be reached take their stacks first next time
+            # The pins that found no stack or could not be reached take their stacks first next
+            # time, and the trunks not drawn are routed first, before others wall them in
+            missed_nets.update(text.split(":")[0] for text in unrouted)
             first = [label for label in failed + trapped if label not in first] + first
             stuck = failed + trapped
         if (not failed and not unrouted) or round_ == rounds:
