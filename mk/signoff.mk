@@ -1,7 +1,7 @@
 # Whole sign-off: every level rebuilt to GDS, the sign-off of each, then the own checks
 
 .PHONY: signoff signoff-partition signoff-top signoff-build-partition signoff-build-top-layout signoff-build-top signoff-own \
-  release-check
+  release-check floorplan-check floorplan-check-selftest
 
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
 SIGNOFF_JOBS ?= 6
@@ -107,24 +107,28 @@ signoff-eco-own: signoff-build-eco
 	  TOP_FINAL=$(ECO_RESULTS)/6_final TOP_SPEF=$(SIGNOFF_OUT)/gastropod_rfi_eco/parasitics/CORNER.spef \
 	  XCHECK_DESIGN=$(ECO_SRC)/design.json CLOCK_NAMED='$(ECO_CLOCK_NAMED)'
 
-# The partition's abstract against the one that the top was laid out on, and the ECO'd
-# top's DEF (from DIEAREA on, without the header) and netlist against release 1.4's, run
-# s14's (runs/s14_top_layout.sha256), since the ECO's frozen check compares only with
-# the base rebuilt here
-TOP_LAYOUT_SUMS ?= $(ROOT)/runs/s14_top_layout.sha256
+# Release check for the next release, which lays the top out again from placement on: the
+# partition's abstract against release 1.4's, and the floorplan of the top of VARIANT
+# before the ECO against release 1.5's (run s15). The layout itself will change, so release
+# 1.5's sums of the ECO'd DEF and netlist (runs/s14_top_layout.sha256) are not read here.
+RELEASE_LEF ?= $(ROOT)/views/rfi_partition_1.4/rfi_partition.lef
 release-check:
 	@status=0; \
-	if diff -q $(TOP_VIEWS)/rfi_partition.lef $(VIEWS)/rfi_partition.lef; then \
-	  echo "PASS: the partition's abstract of $(VARIANT) equals $(TOP_VIEWS)/rfi_partition.lef"; \
-	else echo "FAIL: the partition's abstract of $(VARIANT) differs from $(TOP_VIEWS)/rfi_partition.lef"; status=1; fi; \
-	def=$$(sed -n '/^DIEAREA/,$$p' $(ECO_RESULTS)/6_final.def | sha256sum | cut -d' ' -f1); \
-	netlist=$$(cat $(ECO_RESULTS)/6_final.v | sha256sum | cut -d' ' -f1); \
-	for entry in "$$def 6_final.def" "$$netlist 6_final.v"; do \
-	  set -- $$entry; \
-	  if [ ! -s $(ECO_RESULTS)/$$2 ]; then echo "FAIL: no $(ECO_RESULTS)/$$2"; status=1; \
-	  elif grep -q "^$$1  $$2$$" $(TOP_LAYOUT_SUMS); then echo "PASS: the ECO'd top's $$2 equals release 1.4's"; \
-	  else echo "FAIL: the ECO'd top's $$2 differs from release 1.4's ($$1)"; status=1; fi; \
-	done; exit $$status
+	if diff -q $(RELEASE_LEF) $(VIEWS)/rfi_partition.lef; then \
+	  echo "PASS: the partition's abstract of $(VARIANT) equals $(RELEASE_LEF)"; \
+	else echo "FAIL: the partition's abstract of $(VARIANT) differs from $(RELEASE_LEF)"; status=1; fi; \
+	$(MAKE) --no-print-directory floorplan-check VARIANT=$(VARIANT) || status=1; \
+	exit $$status
+
+# Top floorplan of VARIANT against release 1.5's, and the same compare on planted defects
+TOP_FLOORPLAN_REF ?= $(ROOT)/runs/s15_top_floorplan.txt
+floorplan-check:
+	openroad -python -exit $(ROOT)/scripts/floorplan_compare.py $(call RESULTS,gastropod_rfi)/2_floorplan.odb \
+	  --compare $(TOP_FLOORPLAN_REF)
+
+floorplan-check-selftest:
+	openroad -python -exit $(ROOT)/scripts/floorplan_compare.py --self-test $(TOP_FLOORPLAN_REF) \
+	  $(call RESULTS,gastropod_rfi)/2_floorplan.odb
 
 # Run every part even when one fails, then fail if any did. The top's layout is routed
 # beside the partition's build, and the partition's sign-off runs beside the top's final
