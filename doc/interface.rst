@@ -243,7 +243,7 @@ Memory port
    * - ``mem_rsp_data``
      - out
      - 64
-     - Read data; zero for a write.
+     - Read data; zero for a write. Valid only while ``mem_rsp_valid`` is asserted, and held between responses.
 
 Only SRAM 3 can be written through the port. A write to SRAM 0, 1 or 2 is answered and changes nothing. A write to SRAM 3 with ``mem_req_addr[0]`` equal to ``GAIN_WORDS`` - 1 marks the channel's gains as written in that bank.
 

@@ -223,10 +223,14 @@ Correlator and updater
 
 The correlator computes the products of the previous sample and adds them into per-block flop accumulators. At a block's last sample the sums move into a shadow copy, and the accumulators restart. The correlator then hands the updater one shadow word per cycle: eight antenna words, then the lane words and the power. The updater reads the bank word, adds and writes it back, or writes without reading in the first frame. It needs at most 2 x (9 + ``LANES``) SRAM cycles of the block's 256, so the memory port's requests are served in the gaps.
 
+Between transfers the input stage zeroes the reference, so every product is zero and the sums hold. The products are therefore clocked through a clock gate on a sample's cycle and on the cycle after it, which loads the zero, and the sums through a second gate only on the cycle after a sample. A block's first sample always lies in those cycles. On the workload the link carries a sample on 88.9% of cycles, so the two gates close on about 11% of edges (``make load-shares``).
+
 Memory port
 ~~~~~~~~~~~
 
 The memory port queues up to four requests from the top, serves each when its SRAM is free of the updater and the canceller, and returns the responses in request order through a registered output.
+
+Its three register groups are clocked through clock gates, because the port is used a few times an integration. The queue entries load only on a transfer into the queue or a shift out of it, the written flags only on the write of a channel's last gain word or a clear, and the response word only on an answer. The response word then holds between answers, so ``mem_rsp_data`` is valid only while ``mem_rsp_valid`` is asserted. Each gate is open while ``scan_en`` or ``test_mode`` is asserted, and its flops stay on the scan chains.
 
 SRAM maps
 ~~~~~~~~~
