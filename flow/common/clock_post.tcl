@@ -221,6 +221,61 @@ foreach entry $::rfi_macro_clocks {
 }
 puts "Clock pins hung on copies of leaf buffers: $attached"
 
+# Split a clock buffer that drives more than eight loads, the kit's fanout limit, onto
+# copies of itself fed from its own input, eight loads a copy in order of position. The
+# tree builder gave the compact 64 flops behind one gate a root of 16 leaves (p16b), and
+# a leaf copy above can make a ninth load. Copies leave the latency as it was.
+set split 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } elseif {[$pin isInputSignal]} {
+        lassign [$pin getAvgXY] found x y
+        lappend loads [list $pin $x $y]
+      }
+    }
+    if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set loads [lsort -real -index 1 $loads]
+    for {set first 8} {$first < [llength $loads]} {incr first 8} {
+      set some [lrange $loads $first [expr {$first + 7}]]
+      set name [string map {. _ / _ \\ {} [ _ ] _} [$net getName]]_$first
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$name]
+      set part [odb::dbNet_create $block clknet_split_$name]
+      $part setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $part
+      set sum_x 0
+      set sum_y 0
+      foreach entry $some {
+        lassign $entry pin x y
+        $pin disconnect
+        $pin connect $part
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $buffer setLocation [expr {round($sum_x / [llength $some])}] [expr {round($sum_y / [llength $some])}]
+      $buffer setPlacementStatus PLACED
+      incr split
+      set changed 1
+    }
+  }
+}
+puts "Clock buffers split to eight loads: $split copies"
+global_connect
+estimate_parasitics -placement
+
 # Give clock nets above the leaf level double width on Metal4 and Metal5
 source $::env(RFI_FLOW_DIR)/common/clock_rule.tcl
 

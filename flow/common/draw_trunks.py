@@ -17,6 +17,9 @@ except ImportError:
 import numpy
 
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate|slgcp|lgcp)")
+# A clock gate keeps its orientation: in p16a and p16b a mirrored gate came back unmirrored
+# from the global route stage, by a step not found, and its stacks then missed its pins
+GATE_CELL = re.compile(r"sg13g2_s?lgcp")
 SRAM = re.compile(r"RM_IHPSG13_")
 PROPERTY = "rfi_trunk_wire"
 CELLS = "rfi_trunk_cells"
@@ -836,7 +839,7 @@ def place_for_stacks(layout, grid, trunks):
             if any(other.getPlacementStatus() != "PLACED" for other in blocking
                    if other.getBBox().xMin() < left + width and left < other.getBBox().xMax()):
                 continue
-            for candidate in (orient, mirror[orient]):
+            for candidate in (orient,) if GATE_CELL.match(inst.getMaster().getName()) else (orient, mirror[orient]):
                 if shift == 0 and candidate == orient:
                     continue
                 inst.setOrient(candidate)
@@ -927,7 +930,11 @@ def move_trapped(layout, grid, labels, names, tree_cells):
             pair = families.get(segments[0][2])
             if pair is None:
                 continue
-            for candidate in (pair[1], pair[0]) if mirrored else pair:
+            if GATE_CELL.match(inst.getMaster().getName()):
+                candidates = (orient,) if orient in pair else ()
+            else:
+                candidates = (pair[1], pair[0]) if mirrored else pair
+            for candidate in candidates:
                 inst.setPlacementStatus("PLACED")
                 inst.setOrient(candidate)
                 inst.setLocation(x, y)

@@ -275,36 +275,7 @@ proc trunks_to_signal {} {
     }
   }
   array unset ::rfi_trunk_held
-  trunk_cells_turned_back
   trunk_cells_unchanged
-}
-
-# Turn back a drawn trunk's cell that was only mirrored in its place since the drawing.
-# In p16a's global route stage a held clock gate came back unmirrored at its own site,
-# by a step not yet found, so its stacks would have missed its pins.
-proc trunk_cells_turned_back {} {
-  set block [ord::get_db_block]
-  set turned {}
-  foreach net [trunk_nets] {
-    set record [odb::dbStringProperty_find $net rfi_trunk_cells]
-    if {$record eq "NULL"} {
-      continue
-    }
-    foreach text [split [$record getValue] ";"] {
-      lassign [regexp -all -inline {\S+} [string trim $text]] name master x y orient
-      if {$name eq ""} {
-        continue
-      }
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y] && \
-          [$inst getOrient] ne $orient} {
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        lappend turned "$name [$inst getOrient]"
-      }
-    }
-  }
-  puts "Cells of drawn clock trunks turned back to their drawn orientation: [llength $turned] $turned"
 }
 
 # Stop where a cell of a drawn trunk was resized, moved or turned since the drawing, since
