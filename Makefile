@@ -12,10 +12,11 @@ RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT)
 LOGS = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(VARIANT)
 VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
 
-# The top is laid out on the partition views that release 1.4 was closed with, so that
-# its layout stays release 1.4's, and its GDS takes the partition of VARIANT.
+# The top is laid out on the committed partition views of the release (release 1.6's, from
+# the partition build that the release repeats), so that it can be routed beside the
+# partition's build, and its GDS takes the partition of VARIANT.
 # TOP_VIEWS = $(VIEWS) builds the top on the partition of VARIANT instead.
-TOP_VIEWS ?= $(ROOT)/views/rfi_partition_1.4
+TOP_VIEWS ?= $(ROOT)/views/rfi_partition_1.6
 TOP_PARTITION = PARTITION_VIEWS=$(TOP_VIEWS) PARTITION_GDS=$(call RESULTS,rfi_partition)/6_final.gds
 VIEW_STAGE ?= 3_place
 

@@ -2,7 +2,7 @@
 
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts partition-grt \
   partition-route partition-final partition-eco-final partition-clean partition-views partition-check partition-repair \
-  partition-ci-check partition-timing partition-clock partition-early check-selftest
+  partition-ci-check partition-views-release partition-timing partition-clock partition-early check-selftest
 
 # Stages, each saving its database under build/flow/rfi_partition
 partition-synth:
@@ -50,6 +50,17 @@ partition-views:
 	  test -s $(VIEWS)/rfi_partition_$$corner.lib || exit 1; \
 	done
 	test -s $(VIEWS)/rfi_partition.lef
+
+# Copy the views of VARIANT unchanged into views/ for the top's build of a release
+VIEWS_RELEASE ?=
+partition-views-release:
+	@test -n "$(VIEWS_RELEASE)" || { echo "FAIL: set VIEWS_RELEASE, e.g. 1.6"; exit 1; }
+	mkdir -p $(ROOT)/views/rfi_partition_$(VIEWS_RELEASE)
+	for file in rfi_partition.lef rfi_partition_slow.lib rfi_partition_typ.lib rfi_partition_fast.lib; do \
+	  test -s $(VIEWS)/$$file || { echo "FAIL: no $(VIEWS)/$$file"; exit 1; }; \
+	  cp $(VIEWS)/$$file $(ROOT)/views/rfi_partition_$(VIEWS_RELEASE)/$$file || exit 1; \
+	done
+	cd $(ROOT)/views/rfi_partition_$(VIEWS_RELEASE) && sha256sum rfi_partition.lef rfi_partition_*.lib
 
 partition-check:
 	python3 scripts/check_floorplan.py rfi_partition $(call RESULTS,rfi_partition)/3_place.odb

@@ -41,16 +41,16 @@ rfi_partition,bench_band_mhz,472
 rfi_partition,bench_beam_latency_max,5
 rfi_partition,bench_beam_latency_min,5
 rfi_partition,bench_vis_mhz,118
-rfi_partition,cell_area_um2,329230
+rfi_partition,cell_area_um2,324304
 rfi_partition,core_area_um2,1.70046e+06
 rfi_partition,die_area_um2,1.73159e+06
 rfi_partition,excepted_endpoints,8
 rfi_partition,exceptions,6
-rfi_partition,hold_slack_ns,0.097316
+rfi_partition,hold_slack_ns,0.094183
 rfi_partition,max_delays_ns,8.474
 rfi_partition,period_ns,8.474
-rfi_partition,power_mw,18.73
-rfi_partition,setup_slack_ns,0.30077
-rfi_partition,synth_cells,16103
-rfi_partition,timed_endpoints,10159
-rfi_partition,wire_length_um,1.21579e+06
+rfi_partition,power_mw,15.0876
+rfi_partition,setup_slack_ns,0.257081
+rfi_partition,synth_cells,16222
+rfi_partition,timed_endpoints,10174
+rfi_partition,wire_length_um,1.21767e+06

@@ -73,7 +73,7 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--variant", default="base")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "flow"))
-    parser.add_argument("--views", default=os.path.join(ROOT, "views", "rfi_partition_1.4"),
+    parser.add_argument("--views", default=os.path.join(ROOT, "views", "rfi_partition_1.6"),
                         help="partition views that the top is laid out on")
     parser.add_argument("--layout", action="store_true", help="leave out the partition's GDS")
     parser.add_argument("--list", action="store_true", help="print the files instead of the digest")

@@ -49,6 +49,27 @@ figure = "nets_rerouted"
 min = 464
 max = 464
 
+# Second power round (release 1.6) on the workload, mode and corner of release 1.5's
+# sign-off (122.65 mW, of it 47.73 mW the top's own, setup +0.115 ns, hold +0.065 ns, run s15)
+[[goal]]
+figure = "power_mw"
+max = 111.0
+
+# The top's own cells: macro_power_mw is the four partitions at their own run's figure and
+# the top's SRAM (0.002 mW in s15), so this leaves out the SRAM, which make power-breakdown counts
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - macro_power_mw"
+max = 43.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
 # The corrector's part of the patch reverted: the patched synthesis then differs from the layout
 [[fault]]
 patch = "tests/faults/eco_corrector_reverted.patch"

@@ -11,11 +11,11 @@ synth = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/1_2_
 odb = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/6_final.odb"
 gds = "build/flow/rfi_partition/results/ihp-sg13g2/rfi_partition/$variant/6_final.gds"
 
-# Power recovery of release 1.5 on the workload, mode and corner of release 1.4's
-# sign-off (23.97 mW, hold +0.011 ns at fast, setup +0.394 ns at slow, run s14)
+# Second power round (release 1.6) on the workload, mode and corner of release 1.5's
+# sign-off (18.73 mW, hold +0.097 ns at fast, setup +0.301 ns at slow, run s15)
 [[goal]]
 figure = "power_mw"
-max = 21.57
+max = 17.0
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -24,6 +24,15 @@ min = 0.030
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.200
+
+# The views that the top is laid out on, committed from build p16c, against this build's
+[[rebuilt]]
+committed = "views/rfi_partition_1.6/*.lef"
+built = "build/flow/rfi_partition/views/$variant/*.lef"
+
+[[rebuilt]]
+committed = "views/rfi_partition_1.6/*.lib"
+built = "build/flow/rfi_partition/views/$variant/*.lib"
 
 [[mode]]
 name = "func"
