@@ -133,3 +133,4 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/power.mk
 include mk/load_shares.mk
+include mk/formal.mk
