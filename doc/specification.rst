@@ -230,7 +230,7 @@ Memory port
 
 The memory port queues up to four requests from the top, serves each when its SRAM is free of the updater and the canceller, and returns the responses in request order through a registered output.
 
-Its three register groups are clocked through clock gates, because the port is used a few times an integration. The queue entries load only on a transfer into the queue or a shift out of it, the written flags only on the write of a channel's last gain word or a clear, and the response word only on an answer. The response word then holds between answers, so ``mem_rsp_data`` is valid only while ``mem_rsp_valid`` is asserted. Each gate is open while ``scan_en`` or ``test_mode`` is asserted, and its flops stay on the scan chains.
+Its three register groups are clocked through clock gates, because the port is used a few times an integration. The queue entries load only on a transfer into the queue or a shift out of it, the written flags only on the write of a channel's last gain word or a clear, and the response word only on an answer. The response word then holds between answers, so ``mem_rsp_data`` is valid only while ``mem_rsp_valid`` is asserted. Each gate is open while ``scan_en`` or ``test_mode`` is asserted, and its flops stay on the scan chains. A full queue's head then takes the request inputs at each edge, so requests are served only with both low.
 
 SRAM maps
 ~~~~~~~~~
