@@ -60,9 +60,11 @@ flat-timing: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 # Clock insertion and skew to every flop and SRAM, both levels at once, one corner a session.
 # CLOCK_NAMED lists clock pins whose insertion is printed one by one. Each partition's own
 # latency must stay within 0.1 ns of the partition that the top was balanced to, release
-# 1.4's, measured by this report on run s14 (min, mean and max in ns at each corner).
+# 1.6's, measured by this report with build p16c's partition in release 1.5's top (run
+# s15) and both levels' sign-off extraction (min, mean and max in ns at each corner). The
+# top's taps are padded to its slow mean (RFI_PARTITION_LATENCY_SLOW).
 CLOCK_NAMED ?=
-PARTITION_LATENCY ?= slow {1.509 1.619 1.751} fast {0.715 0.760 0.835}
+PARTITION_LATENCY ?= slow {1.538 1.713 1.950} fast {0.704 0.779 0.899}
 clock-report: spef-corners $(PARTITION_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do \

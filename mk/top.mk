@@ -1,7 +1,7 @@
 # Top stages and checks
 
 .PHONY: top-synth top-floorplan top-global top-place top-repair top-cts top-grt top-route top-final \
-  top-eco top-eco-final top-clean top-check top-ci-check top-clock top-timing top-early
+  top-eco top-eco-final top-eco-round top-clean top-check top-ci-check top-clock top-timing top-early
 
 # Stages on the partition's views
 top-synth:
@@ -53,13 +53,19 @@ top-eco:
 	test -s $(call RESULTS,gastropod_rfi)/6_1_fill.odb
 	$(call ORFS,gastropod_rfi) do-6_report do-gds
 
-# The ECO in place, the top's last stage in make signoff, in two rounds. The repair
+# The ECO in place, the top's last stage in make signoff, in three rounds. The repair
 # times each net that it changes or makes by wire load, since sign-off's extraction no
 # longer holds for it, so one round can leave misses behind its own changes (s6: a
 # fanout buffer of the ECO, sg13g2_buf_1, drove 165 fF once routed, and setup missed
-# by 0.248 ns behind it). The second round repairs on the extraction of the first.
-top-eco-final:
+# by 0.248 ns behind it). Each round repairs on the extraction of the one before. On
+# release 1.6's top (p16c) the second round's own fanout buffer did the same (205 fF,
+# 1.16 ns, -0.777 ns at u_vis_corrector.head[9]), hence the third.
+top-eco-final: top-eco-round
 	$(call ECO_FINAL,gastropod_rfi,-D partition=$(VARIANT))
+	$(call ECO_FINAL,gastropod_rfi,-D partition=$(VARIANT))
+
+# One more round of it on the top's final database
+top-eco-round:
 	$(call ECO_FINAL,gastropod_rfi,-D partition=$(VARIANT))
 
 # Restart from a stage: make top-clean STAGE=cts (synth, floorplan, place, cts, route, finish)

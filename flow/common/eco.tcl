@@ -199,7 +199,11 @@ foreach line [split $slew_report "\n"] {
 }
 puts "Buffers at macro pins over the slew limit: $pin_buffers"
 
-# Repair on the extracted parasitics
+# Repair on the extracted parasitics. A level can bar its weakest buffers here
+# (RFI_ECO_DONT_USE, the top's), because a buffer that this repair adds is timed by wire load.
+if {[info exists ::env(RFI_ECO_DONT_USE)] && $::env(RFI_ECO_DONT_USE) ne ""} {
+  set_dont_use $::env(RFI_ECO_DONT_USE)
+}
 repair_design_helper
 
 # Resize alone first. A pin swap or a new buffer changes a net that the SPEF no longer

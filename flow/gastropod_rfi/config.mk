@@ -76,8 +76,11 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
-# Repair margins, as in the partition, since sign-off times one corner a session
-export SETUP_SLACK_MARGIN ?= 0.1
+# Repair margins. Setup aims 0.4 ns above zero at the top: its goal of +0.1 ns and the gap
+# between the flow and sign-off's extraction, which on release 1.6's first top (p16c) was
+# +0.196 ns at global route against -0.053 ns extracted before the final rounds. Hold as
+# in the partition, since sign-off times one corner a session.
+export SETUP_SLACK_MARGIN ?= 0.4
 export HOLD_SLACK_MARGIN ?= 0.06
 export TNS_END_PERCENT ?= 100
 export CAP_MARGIN ?= 30
@@ -110,9 +113,16 @@ export RFI_TOP_CLOCK_BRANCH_CELL ?= sg13g2_buf_8
 export RFI_CLOCK_WIRE_RC ?= 2.6e-04 9.3e-05
 export RFI_SDC = $(SDC_FILE)
 
-# Mean register clock latency inside the partition at the slow corner, routed and
-# extracted, which the top's own registers are padded to follow
-export RFI_PARTITION_LATENCY_SLOW ?= 1.68
+# Mean register clock latency inside the partition from its clock input at the slow
+# corner, which the top's own registers are padded to follow. Release 1.6's partition
+# (p16c) measures 1.538 / 1.713 / 1.950 ns (min, mean, max) in release 1.5's top with
+# sign-off's extraction (clock report), against 1.68 ns for the partitions before.
+export RFI_PARTITION_LATENCY_SLOW ?= 1.713
+
+# Final rounds on sign-off's extraction: no sg13g2_buf_1 in their repair, which times its
+# new nets by wire load. On release 1.6's first top (p16c) those rounds' sg13g2_buf_1 fanout
+# buffers drove 160 to 207 fF once routed, 0.9 to 1.1 ns each, and setup missed by 0.42 ns.
+export RFI_ECO_DONT_USE ?= sg13g2_buf_1
 
 # Global route: padding, layers and antenna diodes at the partition pins, and the clock rule again after it
 export PRE_GLOBAL_ROUTE_TCL = $(RFI_FLOW_DIR)/gastropod_rfi/global_route_pre.tcl

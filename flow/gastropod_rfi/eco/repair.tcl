@@ -90,8 +90,24 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_capacitance -max_slew -max_fanout -violators
 repair_design_helper
-repair_timing_helper -setup
+
+# Keep the released cells on the ECO's nets at their size for the timing repair, and swap
+# no pins. On release 1.6's top the repair sized up a released buffer beside locked cells,
+# which the legalizer then could not place (DPL-0033), and a swap on an ECO gate with a
+# held input net stopped it (ODB-0372).
+set sized_held {}
+dict for {name found} $touching {
+  set inst [$block findInst $name]
+  if {[dict exists $cells_before $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend sized_held $inst
+  }
+}
+repair_timing_helper -setup -skip_pin_swap
 repair_timing_helper -hold
+foreach inst $sized_held {
+  $inst setDoNotTouch 0
+}
 puts "After the ECO's repair:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

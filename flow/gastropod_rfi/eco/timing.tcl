@@ -66,8 +66,8 @@ hold_for_repair $held_cells $held_nets
 
 # Size up the ECO's gates alone. Buffering would need global routes for nets that the
 # first round routed in detail, which the incremental global route does not rebuild
-# (RSZ-0074 on a new load's net).
-repair_timing_helper -setup -sequence sizeup,swap
+# (RSZ-0074 on a new load's net). Pins are not swapped, as in the first round.
+repair_timing_helper -setup -sequence sizeup
 repair_timing_helper -hold
 puts "After the ECO's timing round, on the extracted parasitics of unchanged nets:"
 report_worst_slack -max -digits 3
