@@ -202,7 +202,7 @@ Release 1.5 rebuilds the partition with smaller clock tree cells and drops it in
    * - 28
      - The top's build reads the new partition by mistake (``PARTITION_VIEWS`` follows the variant), so the top's repair and ECO see other timing and the layout moves.
      - The ECO'd top's DEF from ``DIEAREA`` on and its netlist equal run s14's.
-     - ``make release-check`` against ``runs/s14_top_layout.sha256`` (fails on s14's top before the ECO)
+     - In release 1.5, ``make release-check`` against ``runs/s14_top_layout.sha256`` (fails on s14's top before the ECO); from release 1.6 the top is laid out again and row 37 applies
    * - 29
      - A ``sg13g2_buf_2`` leaf drives eight flops over up to 100 um of wire, so the clock slew at the flops triples and the flops' setup and clock-to-output times grow.
      - Setup at least +0.200 ns at the slow corner, every slew and capacitance limit met.
@@ -215,6 +215,30 @@ Release 1.5 rebuilds the partition with smaller clock tree cells and drops it in
      - The power target is judged on the workload with the activity of the new netlist, not release 1.4's.
      - ``power_mw`` at most 21.57 from the partition's own sign-off, with the same workload, mode and corner.
      - Partition sign-off (``goals`` row for ``power_mw``, ``power``)
+   * - 32
+     - A clock gate on a group's load condition stays open where that condition is true on most cycles (the request queue's head loaded whenever there was room, 99.98% of cycles).
+     - Each gate's enable is the narrowed load condition or a proven superset of it, and the gated unit equals release 1.5's at its outputs in every cycle from reset.
+     - ``make formal-units`` (unbounded proofs of the memory port and the correlator), ``make formal-units-selftest`` (five enables that miss a load each fail), ``make load-shares`` (the shares before the change)
+   * - 33
+     - The response word no longer loads between answers, so a reader that samples ``mem_rsp_data`` without its valid sees a stale word.
+     - Every top reader takes the word only under ``mem_rsp_valid``.
+     - The memory port's proof compares the word only under its valid, the three readers' lines are listed in ``tests/formal/README.rst``, and the locked testbench's twelve runs pass bit-exactly
+   * - 34
+     - With a gate forced open in test mode, a full queue's head takes the request inputs.
+     - Requests are served only with ``scan_en`` and ``test_mode`` low.
+     - The specification's memory port section, the memory port's proof in functional mode (its counterexample in test mode is recorded)
+   * - 35
+     - A gated subtree is built apart from the rest of the tree, so its root can exceed the kit's fanout limit and its flops' clock can move away from the mean.
+     - No clock pin over 8 loads, the port registers near the mean.
+     - Partition sign-off (``electrical`` fanout, ``clocks``); the flow splits a clock buffer over eight loads onto copies
+   * - 36
+     - The top's smaller leaves slow its own registers' clocks, while its taps are padded to the partition.
+     - Flat insertion at most 5.1 ns and skew at most 0.7 ns on both clocks at both corners, and each partition within 0.1 ns of the latency that the taps are padded to.
+     - ``make clock-report`` (``PARTITION_LATENCY`` is release 1.6's partition in the chip), sign-off's ``clocks`` check of the ECO'd top
+   * - 37
+     - The top is laid out again, so a macro, a pin or the grid can move.
+     - The floorplan stage equals release 1.5's.
+     - ``make floorplan-check`` (fails on a macro moved one site and ten other planted faults), run by ``make release-check``
 
 Found sound
 -----------

@@ -413,7 +413,7 @@ The stacks need room beside each tree cell. When the tree is legalized, every bu
 
 A Metal4 piece that touches a gate pin and reaches the driver only over Metal5 is at most one row pitch long, so its antenna ratio stays far below the limit of 200. A longer Metal4 run that joins gate pins also joins the driver on Metal4, whose diffusion protects it. The drawing reports each gate pin's ratio, and the antenna check confirms it.
 
-The drawn trunks follow the tree builder's topology with short detours. In the partition of release 1.2 (run s11) the registers' mean clock arrival from the pin, with its driver ``sg13g2_buf_4``, is 1.776 ns at the slow corner with 0.239 ns of skew (release 1.1: 1.790 ns and 0.329 ns), and the mean from the pin alone, extracted before the ECO, moved from 1.840 to 1.825 ns (run d5), so the top's taps keep their padding target of 1.68 ns. Partition 1's driver net now runs on one Metal4 column, which removes the 0.2 ns by which its pin was late. Over both levels release 1.1 had 3.05 to 3.73 ns of insertion at the slow corner and 0.677 ns of skew against the limit of 0.7 ns; the flat figures of release 1.2 come from its own checks. In release 1.3 (run s13, 513100d) the partition's registers clock at a mean of 1.763 ns from the pin with 0.242 ns of skew (sign-off's clocks check), and over both levels the insertion is 3.112 to 3.577 ns with 0.465 ns of skew at the slow corner and 1.389 to 1.629 ns with 0.240 ns at the fast corner (the own clock report). In release 1.4 (run s14, d79f82e) the ECO clocks its two new registers from existing ``clk_core`` leaves, at 3.558 and 3.477 ns at the slow corner and 1.608 and 1.574 ns at the fast corner, inside release 1.3's range, which the flat clock report of s14 gives unchanged. In release 1.5 (run s15, 8d0e26b) the partition's tree keeps its topology and trunk cells, and its 400 leaf buffers and 102 branch buffers are ``sg13g2_buf_2`` and ``sg13g2_buf_8`` for the clock power, and 123 trunk buffers stay ``sg13g2_buf_16``. Its registers then clock at a mean of 1.807 ns from the pin at the slow corner with 0.294 ns of skew and a clock slew of up to 0.113 ns (sign-off's clocks check), against 1.763 ns, 0.242 ns and 0.027 ns before. The top keeps release 1.4's layout, padded to release 1.4's partition, so each partition's own latency in the chip must stay within 0.1 ns of release 1.4's at both corners (the own clock report). The scan shift mode uses the same tree at 50 ns, so the drawn trunks serve both modes.
+The drawn trunks follow the tree builder's topology with short detours. In the partition of release 1.2 (run s11) the registers' mean clock arrival from the pin, with its driver ``sg13g2_buf_4``, is 1.776 ns at the slow corner with 0.239 ns of skew (release 1.1: 1.790 ns and 0.329 ns), and the mean from the pin alone, extracted before the ECO, moved from 1.840 to 1.825 ns (run d5), so the top's taps keep their padding target of 1.68 ns. Partition 1's driver net now runs on one Metal4 column, which removes the 0.2 ns by which its pin was late. Over both levels release 1.1 had 3.05 to 3.73 ns of insertion at the slow corner and 0.677 ns of skew against the limit of 0.7 ns; the flat figures of release 1.2 come from its own checks. In release 1.3 (run s13, 513100d) the partition's registers clock at a mean of 1.763 ns from the pin with 0.242 ns of skew (sign-off's clocks check), and over both levels the insertion is 3.112 to 3.577 ns with 0.465 ns of skew at the slow corner and 1.389 to 1.629 ns with 0.240 ns at the fast corner (the own clock report). In release 1.4 (run s14, d79f82e) the ECO clocks its two new registers from existing ``clk_core`` leaves, at 3.558 and 3.477 ns at the slow corner and 1.608 and 1.574 ns at the fast corner, inside release 1.3's range, which the flat clock report of s14 gives unchanged. In release 1.5 (run s15, 8d0e26b) the partition's tree keeps its topology and trunk cells, and its 400 leaf buffers and 102 branch buffers are ``sg13g2_buf_2`` and ``sg13g2_buf_8`` for the clock power, and 123 trunk buffers stay ``sg13g2_buf_16``. Its registers then clock at a mean of 1.807 ns from the pin at the slow corner with 0.294 ns of skew and a clock slew of up to 0.113 ns (sign-off's clocks check), against 1.763 ns, 0.242 ns and 0.027 ns before. The top keeps release 1.4's layout, padded to release 1.4's partition, so each partition's own latency in the chip must stay within 0.1 ns of release 1.4's at both corners (the own clock report). In release 1.6 the partition's held register groups are clocked through five more gates (Memory port, Correlator and updater), and the top's tree builder's leaves and branches are sized as the partition's, its scripted trunk, H, feeds and taps staying ``sg13g2_buf_16``. The partition of release 1.6 (build p16c) clocks its registers 1.538 / 1.713 / 1.950 ns (min, mean, max) after its clock input at the slow corner and 0.704 / 0.779 / 0.899 ns at the fast corner in the chip, so the top's taps are padded to 1.713 ns (``RFI_PARTITION_LATENCY_SLOW``) and each partition must stay within 0.1 ns of those figures. The scan shift mode uses the same tree at 50 ns, so the drawn trunks serve both modes.
 
 Pin order
 ~~~~~~~~~
