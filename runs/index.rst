@@ -1086,3 +1086,75 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 668,107
      - 86.9% (partitions counted as macros)
      - :doc:`make_signoff`
+   * - p16a
+     - partition with release 1.6's clock gates
+     - uncommitted: 9eae0c3's units with the queue's free entry written on ``push`` only
+     - global route: stopped by FLW-0902 (``u_sram3.u_read_gate`` found unmirrored after the drawing) with one trunk left to the router (``clknet_3_3_0_clk_core_regs`` walled in for 15 attempts)
+     - +0.124 (global route)
+     - 0.000
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - 54%
+     - :doc:`power_recovery`
+   * - p16b
+     - partition, p16a's RTL, trunk drawing that routes a failed trunk first, gate turned back after the global route stage
+     - as p16a
+     - GDS, sign-off: FAIL on routing, DRC, LVS and parasitics at ``u_sram3.u_read_gate`` (its enable pins misrouted after the turn-back), fanout (16 and 9 loads on two clock buffers of the new gates) and the setup goal (+0.133 from ``mem_req_valid`` into the queue's entry select); 15.69 mW, hold +0.079
+     - +0.133
+     - 0.000
+     - +0.079 (fast)
+     - 0
+     - M1.b at the gate (kit's deck)
+     - 326,660
+     - 55%
+     - :doc:`power_recovery`
+   * - p16c
+     - partition of release 1.6: the queue writes the free entry on every edge of its gated clock, clock buffers over eight loads split, gates never mirrored by the trunk drawing
+     - 9eae0c3
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS (30 passed), 15.09 mW, mutants 96.7%, coverage 100/100; views copied to ``views/rfi_partition_1.6``
+     - +0.257
+     - 0.000
+     - +0.094 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 324,304
+     - 54%
+     - :doc:`power_recovery`
+   * - p16c (top)
+     - top laid out again on ``views/rfi_partition_1.6`` (sized tree, taps at 1.713 ns), two final rounds, the ECO into ``p16c_eco``
+     - 56bc473 with both patches in ``eco/``
+     - ECO'd GDS; first ECO stopped (ODB-0372, a pin swap on a held net), then DPL-0033 (a resized released buffer), then through; sign-off subset (frozen, parasitics, slack, power, goals, clocks, electrical): FAIL on setup (-0.423 ns at ``u_vis_corrector.s1_b_im[8]``, behind the final rounds' ``sg13g2_buf_1`` fanout buffers), frozen and the ECO goals (release 1.5's names and counts); 95.83 mW, the top's own cells 35.48 mW; a third final round gave -0.252 ns at extraction and the ECO's timing round an estimate of -0.240 ns (not signed off)
+     - -0.423
+     - -0.590
+     - +0.061 (fast)
+     - 0
+     - not run
+     - n/a
+     - 87%
+     - :doc:`power_recovery`
+   * - p16c (top, second try)
+     - the same placement and tree, finished again with three final rounds that bar ``sg13g2_buf_1``, the ECO again
+     - as above
+     - ECO'd GDS; the rounds started at -0.053, -0.121 and -0.252 ns on sign-off's extraction, and the ECO's timing round estimated -0.240 ns on ``u_vis_corrector.head[9]``; not signed off
+     - -0.240 (flow's estimate)
+     - n/a
+     - +0.061 (flow's estimate)
+     - 0
+     - not run
+     - n/a
+     - 87%
+     - :doc:`power_recovery`
+   * - p16d (top)
+     - p16c's top placement, tree built and routed again with the top's setup margin of 0.4 ns, three final rounds without ``sg13g2_buf_1``, the ECO into ``p16d_eco`` (on p16c's partition)
+     - 56bc473 with both patches in ``eco/``
+     - ECO'd GDS; the rounds started at +0.154, +0.119 and +0.536 ns on sign-off's extraction; sign-off subset: FAIL on setup (-0.943 ns, the ECO's cone from ``u_vis_corrector.head[64]`` to ``dump_passed``, 11 endpoints), frozen and the ECO goals (release 1.5's names and counts: 206 added, 15 removed, 474 nets rerouted); 95.86 mW, the top's own cells 35.51 mW, hold +0.063 ns, clocks and electrical pass
+     - -0.943
+     - -1.805
+     - +0.063 (fast)
+     - 0
+     - not run
+     - n/a
+     - 87%
+     - :doc:`power_recovery`

@@ -542,3 +542,316 @@ The whole block draws 122.65 mW on the workload (s14: 143.62 mW): the top's own 
    :alt: routed partition of s15: the SRAM column against the north edge, the side channel to the east, the logic region to the south
 
 The picture is s15's routed partition (``make pictures``): SRAMs in blue and the density of standard cells in orange.
+
+Release 1.6: clock gates and the top's tree
+-------------------------------------------
+
+Release 1.6 is the block's second power round on the same workload, mode and corner. The partition's held register groups get clock gates in its RTL, the top's flow sizes its clock tree, and the top is laid out again from placement on, on the new partition's views, with release 1.4's ECO applied again by its stages. The lock, the top's RTL and patches, both outlines, the pins and the port budgets stay as released. The targets are the ``[[goal]]`` rows of both sign-off configurations: the partition at most 17.0 mW with setup at least +0.200 ns and hold at least +0.030 ns, the whole block at most 111.0 mW with setup at least +0.100 ns and hold at least +0.030 ns, and the top's own cells at most 43.0 mW.
+
+Where the partition's power went in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables of release 1.5's partition above stand. ``make load-shares`` (``scripts/load_shares.py`` with ``scripts/load_shares_monitor.sv`` bound into every partition) runs the workload on release 1.5's RTL (``LOAD_SHARES_REVISION=5b1ebb7``) and counts, for each register group, the cycles on which its load condition is true and the cycles on which its value changes. It stops on a missing or empty log, a signal it cannot find or a run that did not reach the workload's end, and its self-test refuses nine broken logs. Partition 0 over 111,419 edges (the other three agree within 0.1 point):
+
+.. list-table:: Load conditions of release 1.5, partition 0
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Load condition
+     - Condition true
+     - Value changes
+   * - ``entry_*[0]`` (head of the request queue, ``sram_wdata`` after synthesis)
+     - 76
+     - ``issue || (mem_req_ready && push_slot == 0)``
+     - 99.98%
+     - 1.91%
+   * - ``entry_*[3:1]``
+     - 228
+     - ``issue || (mem_req_ready && push_slot != 0)``
+     - 1.92%
+     - 0%
+   * - ``gain_written``
+     - 128
+     - ``gain_flag_set || gain_clear``
+     - 0.18%
+     - 0.17%
+   * - ``mem_rsp_data``
+     - 64
+     - every edge
+     - 100%
+     - 1.92%
+   * - ``ant_product_re`` / ``_im``
+     - 72 / 72
+     - every edge
+     - 100%
+     - 88.91%
+   * - ``ant_acc_re`` / ``_im``
+     - 136 / 136
+     - every edge
+     - 100%
+     - 87.83%
+   * - ``u_input.sample_ant``
+     - 64
+     - every edge
+     - 100%
+     - 88.92%
+   * - ``u_canceller.stage_beam``
+     - 48
+     - every edge
+     - 100%
+     - 88.92%
+
+A transfer into the queue comes on 1.92% of cycles, and the queue never held more than one request on this workload, yet its head loaded on every cycle with room. The response word loaded on every edge for an answer on 1.92% of them. The correlator's registers change on almost every cycle of the stream: the link carries a sample on 88.92% of cycles, and between transfers the input stage zeroes the reference, so the products are zero and the sums hold on the other 11.08%. Their held share of 87% comes from the sums' upper bits, which change on under 1% of edges (bits 11 to 16), while bits 0 to 4 change on 30% to 41%. A gate on the sample can therefore close on about 11% of the correlator's edges only.
+
+Where the top's power went in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown POWER_LEVEL=gastropod_rfi_eco`` on s15's ECO'd top counts each partition with its own run's 18.73 mW (the top's power table lists them at zero, and its report names the partition report's SHA-256, which the script checks), and its classes add up to sign-off's 122.65 mW exactly. Its self-test catches 17 broken inputs of the top, and a copy with the total check switched off failed it.
+
+.. list-table:: ECO'd top of s15 by cell class
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mW
+     - Share
+   * - Partitions (4 x 18.73)
+     - 4
+     - 74.92
+     - 61.1%
+   * - Clock tree buffers (every one ``sg13g2_buf_16``)
+     - 934
+     - 22.74
+     - 18.5%
+   * - Flops
+     - 4,469
+     - 20.44
+     - 16.7%
+   * - Other logic
+     - 31,017
+     - 1.92
+     - 1.6%
+   * - Scripted trunk and H
+     - 45
+     - 1.26
+     - 1.0%
+   * - Repair and fanout buffers
+     - 5,563
+     - 1.17
+     - 1.0%
+   * - Tree padding and delay cells
+     - 40
+     - 0.17
+     - 0.1%
+   * - Hold buffers, SRAM
+     - 268
+     - 0.03
+     - 0.0%
+
+The top's own 47.73 mW were half clock tree (24.17 mW). Its 693 leaves, 6.4 sinks each, drew 15.18 mW and the 241 buffers above them 7.56 mW, all at ``sg13g2_buf_16``, while the scripted trunk and H took only 1.26 mW. The flops drew 20.44 mW, 95.8% of it on edges where they hold, the visibility corrector's 3,043 flops 14.39 mW of it (its ``buffer``, 648 flops, 2.74 mW and 98.6% held; ``cache_re`` and ``cache_im``, 256 each, 1.06 mW each and 99.8% held). The top has no clock gate and its RTL is locked, so the fix chosen there is the tree's size; by unit the visibility corrector drew 29.21 mW, of which 12.27 mW in tree buffers.
+
+Partition RTL
+~~~~~~~~~~~~~
+
+Each gate is ``rfi_clock_gate`` (``sg13g2_slgcp_1``), open while ``scan_en`` or ``test_mode`` is asserted.
+
+.. list-table:: Gates of release 1.6's partition
+   :header-rows: 1
+
+   * - Gate
+     - Group
+     - Enable
+     - Estimated saving (mW)
+   * - ``u_memory_port.u_queue_gate``
+     - the four queue entries (304 flops)
+     - ``issue | push``
+     - 1.22
+   * - ``u_memory_port.u_gain_gate``
+     - ``gain_written`` (128)
+     - ``gain_flag_set | gain_clear``
+     - 0.49
+   * - ``u_memory_port.u_response_gate``
+     - ``mem_rsp_data`` (64)
+     - ``answer_valid``
+     - 0.27
+   * - ``u_correlator.u_product_gate``
+     - every product (208)
+     - ``sample_valid | !product_idle``
+     - 0.09
+   * - ``u_correlator.u_sum_gate``
+     - every sum (338)
+     - ``!product_idle``
+     - 0.14
+
+The estimate is each group's flop power in release 1.5's breakdown times the share of cycles on which its gate is closed; the gates' own power (0.03 mW for all eleven in p16c) is not subtracted, and the tree buffers below each gate, which now toggle only when it opens, are not counted. The queue's entries are clocked only on a shift or a transfer, and each edge writes the request into the entry that is free after it. In p16a and p16b the fill was narrowed to ``push``, and ``mem_req_valid``, whose input delay is 4.5 ns, then selected 304 flops' inputs and missed the setup goal (+0.133 ns in p16b's sign-off). The response word loads only on an answer, so ``mem_rsp_data`` now holds between responses and is valid only with ``mem_rsp_valid``; the top's three readers (``rfi_registers``, ``rfi_sequencer``, ``rfi_vis_corrector``) take it only under that valid. The new register ``product_idle`` marks the cycle after a gap in the stream; a block's first sample always lies where it is low.
+
+The locked testbench's twelve runs pass on the new RTL with 100% line and branch coverage.
+
+Flow of both levels
+~~~~~~~~~~~~~~~~~~~
+
+The sizing procedure moved to ``flow/common/clock_sizes.tcl``, which the partition calls with its own cells as before and the top with ``RFI_TOP_CLOCK_LEAF_CELL`` and ``RFI_TOP_CLOCK_BRANCH_CELL`` (``sg13g2_buf_2`` and ``sg13g2_buf_8``), before its taps are padded. The top's scripted trunk, H, feeds and taps are not the tree builder's cells and keep ``sg13g2_buf_16``. The choice was judged on s15's clock tree database with ``make power-estimate POWER_ESTIMATE_LEVEL=gastropod_rfi`` and the workload's activity:
+
+.. list-table:: Top's own power and flat clock at the clock tree stage, s15's database (estimate)
+   :header-rows: 1
+
+   * - Leaf / branch
+     - Own power (mW)
+     - Of it tree buffers (mW)
+     - Slow flat insertion, skew (ns)
+     - Fast flat insertion, skew (ns)
+   * - as built (``sg13g2_buf_16``)
+     - 47.35
+     - 22.60
+     - 2.923 to 3.171, 0.248
+     - 1.330 to 1.648, 0.318
+   * - ``buf_2`` / ``buf_8``
+     - 33.77
+     - 9.41
+     - 2.923 to 3.190, 0.267
+     - 1.316 to 1.648, 0.332
+   * - ``buf_4`` / ``buf_8``
+     - 35.46
+     - 10.88
+     - 2.923 to 3.171, 0.248
+     - 1.328 to 1.648, 0.321
+   * - ``buf_2`` / ``buf_4``
+     - 32.99
+     - 8.62
+     - 2.923 to 3.247, 0.324
+     - 1.334 to 1.648, 0.315
+
+The as-built estimate (47.35 mW) is within 1% of sign-off's 47.73 mW. ``repair_timing -recover_power 100 -setup_margin 0.25`` on the same database resized 629 cells and saved 0.01 mW, and the hold and repair buffers draw 0.02 and 0.69 mW, so neither was taken up. Two partition builds failed on the flow before p16c (runs p16a and p16b in ``runs/index.rst``), and each failure led to a change that p16c carries: a trunk that an attempt cannot draw is routed first in the next, a clock buffer over the fanout limit of 8 is split onto copies of itself, and the trunk drawing never mirrors a clock gate.
+
+Partition of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Build p16c signs off: ``SIGNOFF PASS rfi_partition: 30 passed`` (``build/signoff_dev/p16c``, whose figures renewed the record row with ``--record``).
+
+.. list-table:: Partition, s15 against p16c
+   :header-rows: 1
+
+   * - Figure
+     - s15
+     - p16c
+   * - Power (mW)
+     - 18.73
+     - 15.09 (-19.4%)
+   * - Flops (mW)
+     - 9.30
+     - 6.86
+   * - Clock tree buffers (mW)
+     - 5.17 (625 cells)
+     - 3.75 (656)
+   * - Clock gates, padding and delay cells (mW)
+     - 0.17
+     - 0.39
+   * - Memory port unit (mW)
+     - 3.00
+     - 0.25
+   * - Setup, slow (ns)
+     - +0.301
+     - +0.257
+   * - Hold, fast (ns)
+     - +0.097
+     - +0.094
+   * - Cell area (um2)
+     - 329,230
+     - 324,304
+   * - Wire (um)
+     - 1,215,791
+     - 1,217,665
+   * - Coverage, lines and branches
+     - 100% / 100%
+     - 100% / 100%
+   * - Mutants
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+
+The measured saving, 3.64 mW, is larger than the 2.2 mW estimated from the gated groups' flop power, because the 2,246 flops' clock power below the gates falls with them, and so do the gated subtrees' tree buffers. By unit the correlator draws 7.51 mW (49.8%) and is now the largest share, with its sums' upper bits held on most edges. The one surviving mutant of the ``all`` draw (survivor 5) inverts the test enable at ``u_correlator.u_sum_gate``, which only opens the gate on more edges. The same draw's ``control`` survivors are 90, 93 and 97 (85%, at least 70).
+
+The abstract equals release 1.4's byte for byte, and the partition's latency from its clock input, read with sign-off's extraction, is:
+
+.. list-table:: Partition latency from its clock input, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Alone, p16c
+     - Alone, p15b (s15)
+     - In release 1.5's top, p16c
+     - In release 1.5's top, s15
+   * - slow
+     - 1.627 / 1.802 / 2.038
+     - 1.672 / 1.806 / 1.967
+     - 1.538 / 1.713 / 1.950
+     - 1.517 / 1.651 / 1.812
+   * - fast
+     - 0.724 / 0.799 / 0.918
+     - 0.746 / 0.803 / 0.881
+     - 0.704 / 0.779 / 0.899
+     - 0.705 / 0.762 / 0.840
+
+Alone is ``scripts/power_estimate.tcl`` with ``RFI_SPEF`` on p16c's final database. In the chip is ``make clock-report`` on s15's ECO'd top with p16c's partition (``build/checks/lat16``). The slow maximum rose by 0.138 ns against s15, past the 0.1 ns that release 1.5's reference allows, so the top must be padded to the new partition: ``RFI_PARTITION_LATENCY_SLOW`` is now 1.713 ns, the slow mean in the chip, and the clock report's reference is that measurement.
+
+p16c's worst setup path at the slow corner runs inside the input stage, from ``u_input.block_chan[0]`` to ``u_input.gain_clear_bank``, +0.257 ns (s15: +0.301 ns on a path of the same stage). Its worst hold at the fast corner runs from ``u_updater.update_chan[1]`` to SRAM 0's pins, +0.094 ns (``build/signoff_dev/p16c/timing/func``).
+
+The top laid out again
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built on ``views/rfi_partition_1.6`` in the dev variant p16c (partition p16c beneath it) and again from its placement in p16d, and release 1.4's ECO was applied to each by its stages. Its floorplan stage equals release 1.5's (``make floorplan-check VARIANT=p16c``: PASS in all 12 sections), and its synthesis equals s15's but for the source paths in the netlist's attributes (``diff`` with the ``src`` lines left out is empty), since the top's RTL and flow settings before placement are unchanged. In p16c the tree builder's 981 buffers draw 10.52 mW, its leaves ``sg13g2_buf_2`` and its branches ``sg13g2_buf_8``, and sign-off's clocks check passes on both ECO'd tops (16 of 16).
+
+.. list-table:: ECO'd top, s15 against the dev tops (sign-off subsets for p16c and p16d)
+   :header-rows: 1
+
+   * - Figure
+     - s15
+     - p16c
+     - p16d
+   * - Whole block (mW)
+     - 122.65
+     - 95.83
+     - 95.86
+   * - Top's own cells (mW)
+     - 47.73
+     - 35.48
+     - 35.51
+   * - Of it tree buffers (mW)
+     - 22.74 (934 cells)
+     - 10.52 (981)
+     - not broken down
+   * - Flops (mW)
+     - 20.44
+     - 20.07
+     - not broken down
+   * - Visibility corrector (mW)
+     - 29.21
+     - 21.90
+     - not broken down
+   * - Setup, slow (ns)
+     - +0.115
+     - -0.423
+     - -0.943
+   * - Hold, fast (ns)
+     - +0.065
+     - +0.061
+     - +0.063
+
+Both power targets are met on the dev tops: the whole block at most 111.0 mW and the top's own cells at most 43.0 mW. Setup is not. The top's own ECO rounds, which repair on sign-off's extraction after routing, timed their own new buffers by wire load: on p16c their ``sg13g2_buf_1`` fanout buffers drove up to 207 fF once routed (1.1 ns each) and the extraction after the first round read -0.774 ns, from -0.053 ns before it. Barring ``sg13g2_buf_1`` there and adding a third round (p16c's second try) left -0.252 ns at the third round's start. The top's setup margin of 0.4 ns in p16d, the goal plus the 0.25 ns seen between global route and extraction, then gave +0.154, +0.119 and +0.536 ns at the three rounds' starts, so the released logic now closes. What misses in p16d is the ECO's own cone into ``u_vis_corrector.dump_passed`` (release 1.5: +0.115 ns), at -0.943 ns on sign-off's extraction:
+
+.. code-block:: text
+
+   Startpoint: u_vis_corrector.head[64]$_DFFE_PP_
+   Endpoint: u_vis_corrector.dump_passed$_DFF_PN0_
+        6  174.6426    1.1027    0.9629    5.1635 ^ place18079/X (sg13g2_buf_1)
+        8  173.8040    0.5591    0.8320    5.9955 ^ place18075/X (sg13g2_buf_2)
+        1  104.2077    1.5923    0.6992    8.4212 ^ eco_raw_136/Y (sg13g2_o21ai_1)
+        1   31.7689    0.5458    0.8830    9.3042 v eco_raw_137/Y (sg13g2_xnor2_1)
+        1  103.5809    0.7208    0.6062   11.7119 ^ eco_raw_154/Y (sg13g2_a21oi_2)
+        1  190.9939    0.1146    0.3793   12.0912 ^ wire20294/X (sg13g2_buf_16)
+                                          12.1652   data arrival time
+                                          -0.9432   slack (VIOLATED)
+
+The cone's gates lie at the mean of their fan-in pins, so its nets run 100 to 190 fF towards the register, and the released buffers ahead of it (``place18079``, ``place18075``), which the ECO may not resize, carry its new loads. The next step is the one the ECO's stages allow: place the cone's last gates beside ``dump_passed`` and size its under-sized drivers (``eco_raw_136``), then sign off the ECO'd top and take its ``[frozen]`` names and goals from that run. On p16d those figures are 206 cells added, 15 removed and 474 nets rerouted (release 1.5's configuration: 174, 17 and 464), and the frozen check names the removed cells ``place15953`` and ``place15954``.
+
+Release 1.6's ``make signoff`` from a clean checkout was not run, because the ECO'd top did not close in the dev runs. The partition's power, setup and hold targets and both power targets of the whole block are met on dev runs. The ECO'd top's setup goal (+0.100 ns) is missed by the two attempts on the new base (p16c at -0.423 ns, p16d at -0.943 ns), so its ``[[goal]]`` row keeps its bound and the miss is listed in ``signoff/pending``, as are the frozen names and the ECO's counts, which still describe release 1.5's base.
