@@ -10,7 +10,9 @@ FORMAL_WORK = $(FORMAL_BUILD)/work
 # Model and task of each job in tests/formal. A self task compares release 1.5 with itself.
 # The whole partition (partition:self, partition:proof, partition:queue_issue) is left out
 # of the defaults, because its proof stays undecided after the hour that its task allows.
-FORMAL_PROOFS ?= memory_port:self memory_port:proof correlator:self correlator:proof
+# correlator:sum_test_inverted proves that the partition's mutant draw's survivor 5 (the
+# test enable inverted at the sum gate's SCE pin) changes no output in functional mode.
+FORMAL_PROOFS ?= memory_port:self memory_port:proof correlator:self correlator:proof correlator:sum_test_inverted
 FORMAL_MUTANTS ?= memory_port:queue_issue memory_port:gain_flag memory_port:response_reply \
   correlator:sum_sample correlator:product_sample
 
@@ -66,6 +68,11 @@ formal-source:
 	$(call FORMAL_MUTANT,response_reply,rfi_memory_port.sv,(answer_valid),(reply_valid))
 	$(call FORMAL_MUTANT,sum_sample,rfi_correlator.sv,(!product_idle),(sample_valid))
 	$(call FORMAL_MUTANT,product_sample,rfi_correlator.sv,(sample_valid | !product_idle),(sample_valid))
+	mkdir -p $(FORMAL_SOURCE)/sum_test_inverted
+	sed '/u_sum_gate (/,/);/ s/\(\.test_enable *\)(test_enable)/\1(!test_enable)/' $(ROOT)/rtl/partition/rfi_correlator.sv \
+	  > $(FORMAL_SOURCE)/sum_test_inverted/rfi_correlator.sv
+	@changed=$$(diff $(ROOT)/rtl/partition/rfi_correlator.sv $(FORMAL_SOURCE)/sum_test_inverted/rfi_correlator.sv | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "FAIL: survivor sum_test_inverted changed $$changed lines of rfi_correlator.sv, not 1"; exit 1; fi
 
 # Unbounded proofs of the working tree's units against release 1.5's
 formal-units: formal-source
