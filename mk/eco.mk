@@ -36,8 +36,13 @@ eco-synth: eco-source
 
 # The ECO's routes repeat exactly only at a fixed thread count
 ECO_CORES ?= 4
+# Signal wire resistance and capacitance per micron of the first round's repair estimate:
+# the platform's resistance, and its 0.173 fF/um capacitance times 1.3, the ratio that
+# sign-off's extraction gave the ECO's nets in run p17a (flow/gastropod_rfi/eco/repair.tcl)
+ECO_WIRE_RC ?= 2.07259E-03 2.25E-04
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_CORES) WORK_HOME=$(BUILD)/gastropod_rfi \
-  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) $(TOP_PARTITION)
+  DESIGN_CONFIG=$(ROOT)/flow/gastropod_rfi/config.mk FLOW_VARIANT=$(ECO_VARIANT) $(TOP_PARTITION) \
+  "RFI_ECO_WIRE_RC=$(ECO_WIRE_RC)"
 ECO_STAGE = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/gastropod_rfi/eco/$(1).tcl RUN_LOG_NAME_STEM=eco_$(2)
 ECO_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \

@@ -23,31 +23,36 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # Clock tree: the two added registers (CONTROL.raw and the dump's latched mode), each on an existing clk_core leaf
   "u_registers.raw$_DFFE_PN0P_", "u_vis_corrector.dump_raw$_DFFE_PN0P_",
-  # Placement: the released gates that drove only the old D inputs of rsp_rdata[1], s1_correct, dump_passed and dumps_corrected_inc, removed by the sweep
-  "_53294_", "_53383_", "_53384_", "_53385_", "_65627_", "_65628_", "_65629_", "_65630_", "_65631_",
-  "_65632_", "_65633_", "_65634_", "_65635_", "_65636_", "place15467", "place15964", "place15974",
+  # Placement: the released gates that drove only the old D inputs of rsp_rdata[1], s1_correct, dump_passed and
+  # dumps_corrected_inc, removed by the sweep on release 1.6's layout (run p17b, the ECO's eco_removed.csv):
+  # synthesis gates and the two placement buffers place15953 and place15954 on those nets
+  "_53383_", "_53384_", "_53385_", "_65627_", "_65628_", "_65629_", "_65630_", "_65631_", "_65632_",
+  "_65633_", "_65634_", "_65635_", "_65636_", "place15953", "place15954",
 ]
 reason = "the raw visibility ECO adds two registers and the changed registers' cones in free sites, and removes only the gates that then drive nothing"
 
-# The ECO's own figures, as the first run of its flow gave them (run eco3)
+# The ECO's own figures on release 1.6's layout, as the first run of its flow there gave them
+# (run p17b on the dev top p16d): the cones' 160 gates and 2 registers, 95 tap buffers (one
+# for each released signal that the cones read) and the repair's buffers; the 15 gates of the
+# sweep; the new nets, the nets whose pins changed and those routed again beside new cells
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 174
-max = 174
+min = 278
+max = 278
 
 [[goal]]
 figure = "cells_removed"
-min = 17
-max = 17
+min = 15
+max = 15
 
 [[goal]]
 figure = "nets_rerouted"
-min = 464
-max = 464
+min = 542
+max = 542
 
 # Second power round (release 1.6) on the workload, mode and corner of release 1.5's
 # sign-off (122.65 mW, of it 47.73 mW the top's own, setup +0.115 ns, hold +0.065 ns, run s15)

@@ -58,24 +58,50 @@ foreach register $patch_registers {
   puts "Added register $name ($scan_master), reset from [$reset getName]"
 }
 
-# The nets that a net's buffers drive, all carrying the same signal
+# The nets that a net's buffers drive, all carrying the same signal, each with its depth
+# in buffers from the source, nearest the source first
 proc eco_copies {net} {
-  set copies [list $net]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
+  set copies [list $net 0]
+  for {set index 0} {$index < [llength $copies]} {incr index 2} {
+    set depth [lindex $copies [expr {$index + 1}]]
     foreach iterm [[lindex $copies $index] getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
-        lappend copies [[$inst findITerm X] getNet]
+        lappend copies [[$inst findITerm X] getNet] [expr {$depth + 1}]
       }
     }
   }
   return $copies
 }
 
+# New loads of each released signal (register, macro or input port) that the patch reads
+set eco_loads [dict create]
+foreach cell $patch_cells {
+  foreach {pin reference} [lindex $cell 3] {
+    if {[lindex $reference 0] ne "net"} {
+      dict incr eco_loads $reference
+    }
+  }
+}
+foreach register $patch_registers {
+  set reference [lindex $register 3]
+  if {[lindex $reference 0] ne "net"} {
+    dict incr eco_loads $reference
+  }
+}
+set eco_chosen [dict create]
+set eco_taps 0
+
 # Net of a reference in the patch: a new net, or an existing register's, macro's or input
-# port's signal. The first of the signal's buffered copies, nearest the source first, that
-# has room under the fanout limit of 8 takes the new load, and a port's own net only when
-# it has no buffer.
+# port's signal. A released signal's new loads all go on one new net behind a tap buffer
+# of their own, on the first of the signal's copies with room under the fanout limit of 8,
+# nearest the source first, so that the released net gains one load and the cone starts
+# beside the signal's source. A port's own net is taken only when it has no buffer. On
+# release 1.6's dev top p16d, spreading the loads over the copies' free room put the cone
+# of u_vis_corrector.dump_passed on a copy of u_vis_corrector.head[64] four buffers and
+# 1.5 mm from the register (3.9 ns from its clock pin to the cone's first gate, setup
+# -0.943 ns), and in run p17a four loads on u_vis_corrector.head[78]'s own net, up to
+# 660 um away, gave its sg13g2_sdfrbpq_1 188 fF and a released path -0.102 ns.
 proc eco_net {reference} {
   set block [ord::get_db_block]
   lassign $reference kind name pin
@@ -85,6 +111,9 @@ proc eco_net {reference} {
       set net [odb::dbNet_create $block $name]
     }
     return $net
+  }
+  if {[dict exists $::eco_chosen $reference]} {
+    return [dict get $::eco_chosen $reference]
   }
   if {$kind eq "pin"} {
     set inst [eco_find_inst $name]
@@ -99,18 +128,30 @@ proc eco_net {reference} {
   } elseif {$kind eq "port"} {
     set net [[$block findBTerm $name] getNet]
     set copies [eco_copies $net]
-    if {[llength $copies] > 1} {
-      set copies [lrange $copies 1 end]
+    if {[llength $copies] > 2} {
+      set copies [lrange $copies 2 end]
     }
   } else {
     utl::error FLW 914 "Reference $reference is not a net, pin or port"
   }
-  foreach copy $copies {
+  set needed [dict get $::eco_loads $reference]
+  set source [lindex $copies 0]
+  foreach {copy depth} $copies {
     if {[load_count $copy] < 8} {
-      return $copy
+      set source $copy
+      break
     }
   }
-  return [lindex $copies 0]
+  incr ::eco_taps
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_raw_tap_$::eco_taps]
+  set tapped [odb::dbNet_create $block eco_raw_tap_net_$::eco_taps]
+  [$tap findITerm A] connect $source
+  [$tap findITerm X] connect $tapped
+  odb::dbStringProperty_create $tap rfi_eco_role tap
+  lappend ::added [list [$tap getName] sg13g2_buf_2 tap]
+  puts "Tap: $needed new loads of [$source getName] behind [$tap getName]"
+  dict set ::eco_chosen $reference $tapped
+  return $tapped
 }
 
 # Add the cones' cells
@@ -123,7 +164,7 @@ foreach cell $patch_cells {
   }
   lappend added [list $name $master $role]
 }
-puts "Added cone cells: [llength $patch_cells]"
+puts "Added cone cells: [llength $patch_cells], tap buffers: $eco_taps"
 
 # Drive each register's D from its new cone, and note the old nets
 set old_nets {}

@@ -84,6 +84,16 @@ hold_for_repair $held_cells $held_nets
 set ::clock_tree_built 1
 read_sdc $::env(RFI_SDC)
 set_propagated_clock [all_clocks]
+
+# Estimate signal wires at the capacitance per micron that sign-off's extraction gives
+# the ECO's nets. In run p17a the extraction of the first round's routes gave the ECO's
+# nets over 5 fF 1.26 times the wire capacitance of this placement estimate at the
+# platform's 0.173 fF/um (1.29 on those over 40 fF), and the cone into
+# u_vis_corrector.dump_passed, estimated here at +0.423 ns, read -0.862 ns extracted.
+if {![info exists ::env(RFI_ECO_WIRE_RC)] || [llength $::env(RFI_ECO_WIRE_RC)] != 2} {
+  utl::error FLW 942 "RFI_ECO_WIRE_RC must give the signal wires' resistance and capacitance per micron"
+}
+set_wire_rc -signal -resistance [lindex $::env(RFI_ECO_WIRE_RC) 0] -capacitance [lindex $::env(RFI_ECO_WIRE_RC) 1]
 estimate_parasitics -placement
 puts "Before the ECO's repair:"
 report_worst_slack -max -digits 3
