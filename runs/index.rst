@@ -1158,3 +1158,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - n/a
      - 87%
      - :doc:`power_recovery`
+   * - p17a (ECO)
+     - ECO on p16d's top: a released signal's new loads on one copy within one buffer of its source with room for all, else behind a tap buffer (7 taps)
+     - 56bc473 with both patches in ``eco/``
+     - ECO'd GDS; sign-off subset (frozen, parasitics, slack, power, goals, clocks, electrical): FAIL on setup (-0.102 ns, the released path ``u_vis_corrector.head[78]`` to ``head[9]`` behind four new loads on the register's own net; ``dump_passed`` -0.02 ns), frozen and the ECO goals; 95.85 mW, the top's own cells 35.50 mW, hold +0.063
+     - -0.102
+     - -0.561
+     - +0.063 (fast)
+     - 0
+     - not run
+     - n/a
+     - 87%
+     - :doc:`power_recovery`
+   * - p17b (ECO)
+     - ECO on p16d's top: every released signal's new loads behind a tap buffer of their own (95 taps), the first round's repair estimating wires at 1.3 times the platform's capacitance
+     - 56bc473 with both patches in ``eco/``
+     - ECO'd GDS; sign-off subset: setup, hold, power, clocks, electrical pass (+0.359 ns, +0.062 ns, 95.85 mW, the top's own cells 35.50 mW); the ECO's goals and frozen names then taken from this run (278 added, 15 removed, 542 nets rerouted)
+     - +0.359
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - not run
+     - n/a
+     - 87%
+     - :doc:`power_recovery`

@@ -852,6 +852,39 @@ Both power targets are met on the dev tops: the whole block at most 111.0 mW and
                                           12.1652   data arrival time
                                           -0.9432   slack (VIOLATED)
 
-The cone's gates lie at the mean of their fan-in pins, so its nets run 100 to 190 fF towards the register, and the released buffers ahead of it (``place18079``, ``place18075``), which the ECO may not resize, carry its new loads. The next step is the one the ECO's stages allow: place the cone's last gates beside ``dump_passed`` and size its under-sized drivers (``eco_raw_136``), then sign off the ECO'd top and take its ``[frozen]`` names and goals from that run. On p16d those figures are 206 cells added, 15 removed and 474 nets rerouted (release 1.5's configuration: 174, 17 and 464), and the frozen check names the removed cells ``place15953`` and ``place15954``.
+The cone's gates lie at the mean of their fan-in pins, so its nets run 100 to 190 fF towards the register, and the released buffers ahead of it (``place18079``, ``place18075``), which the ECO may not resize, carry its new loads. Reading the layout (``u_vis_corrector.head[64]`` at x = 2,658 um, ``dump_passed`` at x = 898 um) showed where the time went: the netlist stage had put each new load of a released signal on the first of the signal's buffered copies with room under the fanout limit, and ``head[64]``'s copies near the register were full, so the cone's load went on ``place18058``'s net, four buffers and 1.5 mm west of the register, 3.9 ns after its clock pin; the cone then ran back east to the other ``head`` bits and west again to ``dump_passed``.
 
-Release 1.6's ``make signoff`` from a clean checkout was not run, because the ECO'd top did not close in the dev runs. The partition's power, setup and hold targets and both power targets of the whole block are met on dev runs. The ECO'd top's setup goal (+0.100 ns) is missed by the two attempts on the new base (p16c at -0.423 ns, p16d at -0.943 ns), so its ``[[goal]]`` row keeps its bound and the miss is listed in ``signoff/pending``, as are the frozen names and the ECO's counts, which still describe release 1.5's base.
+ECO on the new base
+~~~~~~~~~~~~~~~~~~~
+
+Two more ECO runs on p16d's layout, each read at sign-off with the same subset (frozen, parasitics, slack, power, goals, clocks, electrical):
+
+.. list-table:: ECO runs on the dev top p16d
+   :header-rows: 1
+
+   * - Run
+     - Change in the ECO's stages
+     - First round's repair (estimate)
+     - Extraction before the timing round
+     - Sign-off setup / hold (ns)
+     - Cells added / removed, nets rerouted
+   * - p16d_eco
+     - release 1.5's stages
+     - -0.629
+     - -1.162
+     - -0.943 / +0.063
+     - 206 / 15, 474
+   * - p17a
+     - a released signal's new loads on one copy within one buffer of its source that has room for all, else behind a new tap buffer (7 taps)
+     - +0.422
+     - -0.862
+     - -0.102 / +0.063
+     - 178 / 15, 432
+   * - p17b
+     - every released signal's new loads behind a tap buffer of their own (95 taps); the first round's repair estimates wires at 1.3 times the platform's capacitance
+     - -0.278 (on released paths that it may not touch)
+     - +0.350
+     - +0.359 / +0.062
+     - 278 / 15, 542
+
+In p17a the cone into ``dump_passed`` came to -0.02 ns at sign-off, and the worst path was a released one, ``u_vis_corrector.head[78]`` to ``head[9]`` at -0.102 ns: the rule had put four of the cone's loads on ``head[78]``'s own net, whose three released loads left room, and they lay up to 660 um away, so the register's ``sg13g2_sdfrbpq_1`` drove 188 fF (1.18 ns). Every released signal that a cone reads now gets a tap buffer of its own (``sg13g2_buf_2``, sized by the repair), so that a released net gains one load and the cone starts beside the signal's source. On p17a's routes, sign-off's extraction gave the ECO's nets over 5 fF 1.26 times the wire capacitance of the placement estimate (32 nets; 1.29 on the 8 over 40 fF), and the cone into ``dump_passed``, estimated at +0.423 ns after the first round's repair, read -0.862 ns extracted: every stage's load was 20 to 40% higher. The first round's repair therefore estimates signal wires at 1.3 times the platform's capacitance (``ECO_WIRE_RC`` in ``mk/eco.mk``). This also makes the released paths, which the repair may not touch, look slower, so its own log ends at -0.278 ns on ``u_fetch_router.mem_req_sram[6]``; on sign-off's extraction p17b read +0.350 ns before the timing round and +0.359 ns at sign-off. The ECO's ``[frozen]`` names and goals are now p17b's: 278 cells added, 15 removed (13 synthesis gates and the placement buffers ``place15953`` and ``place15954``, all on the old D nets), none moved, 542 nets rerouted.

@@ -23,20 +23,21 @@ gastropod_rfi_eco,bench_band_mhz,472
 gastropod_rfi_eco,bench_beam_latency_max,5
 gastropod_rfi_eco,bench_beam_latency_min,5
 gastropod_rfi_eco,bench_vis_mhz,118
-gastropod_rfi_eco,cell_area_um2,668107
+gastropod_rfi_eco,cell_area_um2,647868
 gastropod_rfi_eco,core_area_um2,8.7953e+06
 gastropod_rfi_eco,die_area_um2,8.92109e+06
 gastropod_rfi_eco,die_aspect,2
 gastropod_rfi_eco,excepted_endpoints,68
 gastropod_rfi_eco,exceptions,6
-gastropod_rfi_eco,hold_slack_ns,0.064929
+gastropod_rfi_eco,hold_slack_ns,0.062293
 gastropod_rfi_eco,max_delays_ns,8.474
 gastropod_rfi_eco,period_ns,8.474
-gastropod_rfi_eco,power_mw,122.651
-gastropod_rfi_eco,setup_slack_ns,0.114763
+gastropod_rfi_eco,power_mw,95.8488
+gastropod_rfi_eco,setup_slack_ns,0.358803
 gastropod_rfi_eco,synth_cells,40832
 gastropod_rfi_eco,timed_endpoints,20521
-gastropod_rfi_eco,wire_length_um,3.05144e+06
+gastropod_rfi_eco,top_power_mw,35.4964
+gastropod_rfi_eco,wire_length_um,3.05824e+06
 rfi_partition,bench_band_mhz,472
 rfi_partition,bench_beam_latency_max,5
 rfi_partition,bench_beam_latency_min,5

@@ -92,6 +92,45 @@ Weaknesses
 
 The queue stalls rest on measured latencies (a table read reaches the memory port about 6 cycles after it starts), and the abort offsets on the measured lengths of the sequencer's states (read 7, reciprocal 21, gain 6 and write 1 cycle). The testbench cannot see inside the design, so if these latencies change, mutants 98, 101 and partition 19 can survive again with no run failing, and only a mutant run shows it. Some top branches stay uncovered: a gain write that is not taken at once (sequencer), normalization and gain-clamp arms, the corrector's saturation arms, and two bridge and one register branch.
 
+Release 1.6
+-----------
+
+Release 1.6 puts five clock gates into the partition's RTL (the Gastropod-RFI specification, partition units) and changes no testbench, model or case; the ECO's bench patch is the locked one. Each changed unit is proved equal to release 1.5's at its outputs by ``make formal-units`` (``tests/formal/README.rst``), and every mutated enable of ``make formal-units-selftest`` gives a counterexample.
+
+On the partition (dev build p16c, whole sign-off) coverage is 100% of lines and branches and 29 of 30 mutants are caught (96.7%). The survivor, 5, inverts the test enable at pin ``SCE`` of ``u_correlator.u_sum_gate.u_gate``, which holds the sum gate open in functional mode. The bench is locked and an added bench does not count at a release, so ``correlator:sum_test_inverted`` in ``make formal-units`` proves, unbounded, that the correlator with that pin inverted gives release 1.5's outputs in every cycle from reset, with ``scan_en`` free and ``test_mode`` low (PASS, 40 s). The command's count stays at 29 of 30, since it does not read the project's proofs.
+
+The partition's RTL change gives the ECO'd top a new draw of 30 mutants (dev run p17b, whole sign-off of the ECO'd top on p16d's layout). 23 are caught (76.7%, bar 85%), and the seven survivors are release 1.3's 9 to 14 under new numbers, less release 1.3's 17, plus one in a new gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Reason
+   * - 9
+     - ``u_partition3.u_input.block_good`` stuck at 1 in the block end
+     - release 1.3's top 9 (above, proved by ``tb/rfi_input_props.sby``)
+   * - 10
+     - bit 6 of ``u_partition2.u_updater.reports_pending``'s sum stuck at 0
+     - release 1.3's top 10
+   * - 11
+     - pin ``SCE`` of ``u_partition2.u_correlator.u_sum_gate.u_gate`` stuck at 1
+     - the sum gate held open: with the test enable high the gate is open anyway, and in functional mode the pin then acts as the partition's survivor 5 above, which ``correlator:sum_test_inverted`` proves changes no output
+   * - 12
+     - ``u_partition1.u_sram2.read_pending`` stuck at 1
+     - release 1.3's top 11 (no output changes under any input)
+   * - 13
+     - ``u_control_bridge.ctrl_req_valid`` stuck at 1 in the request word's load
+     - release 1.3's top 12
+   * - 14
+     - ``frame_error_q`` without its reset
+     - release 1.3's top 13
+   * - 15
+     - ``u_partition0.scan_en`` stuck at 0 in ``scan_en | test_mode``
+     - release 1.3's top 14 (needs ``scan_en`` at 1 with ``test_mode`` at 0)
+
+No input within the interface's rules reaches any survivor, and 11 and 12 change no output under any input, so the bar is not met on this draw and the item stays in ``signoff/pending``.
+
 Release 1.5
 -----------
 
