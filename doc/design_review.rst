@@ -239,6 +239,18 @@ Release 1.5 rebuilds the partition with smaller clock tree cells and drops it in
      - The top is laid out again, so a macro, a pin or the grid can move.
      - The floorplan stage equals release 1.5's.
      - ``make floorplan-check`` (fails on a macro moved one site and ten other planted faults), run by ``make release-check``
+   * - 38
+     - The ECO's cones read released signals whose buffered copies near the source are full, so a new load can land on a copy far from its register, and loads put on a register's own net slow its released paths.
+     - The ECO'd top's setup at least +0.100 ns at the slow corner, with no released cell resized or moved.
+     - The ECO's netlist stage hangs each released signal's new loads behind a tap buffer of their own; the ECO's sign-off (``goals`` row for ``setup_slack_ns``, ``frozen``) and ``make eco-report``
+   * - 39
+     - The ECO's first repair times its new nets by placement estimate, which read 1.26 times less wire capacitance than sign-off's extraction on them, so a path it leaves with margin can miss once routed.
+     - The same setup goal on sign-off's extraction of the ECO'd layout.
+     - The ECO's repair estimates wires at 1.3 times the platform's capacitance (``ECO_WIRE_RC``), its timing round repairs on sign-off's extraction, and the ECO's sign-off judges the routed result
+   * - 40
+     - A mutant that holds a new clock gate open survives the locked bench, and an added bench does not count at a release.
+     - Every surviving mutant changes no output, or needs an input outside the interface's rules, with its reason written down.
+     - ``make formal-units`` (``correlator:sum_test_inverted``, unbounded); the survivors' table in ``runs/verification.rst``
 
 Found sound
 -----------

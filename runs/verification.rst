@@ -131,6 +131,8 @@ The partition's RTL change gives the ECO'd top a new draw of 30 mutants (dev run
 
 No input within the interface's rules reaches any survivor, and 11 and 12 change no output under any input, so the bar is not met on this draw and the item stays in ``signoff/pending``.
 
+The top without the ECO (``signoff/gastropod_rfi.toml``, CI's ``ci-verif``) draws the same 30 mutants. In CI's run on c0f185d the command set mutant 12 aside by its rule (a change that reaches only a RAM's idle pins or unused reads), so the score there was 24 of 30 (80%) with survivors 9 to 11 and 13 to 15.
+
 Release 1.5
 -----------
 
