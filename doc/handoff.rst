@@ -37,7 +37,7 @@ Each level needs its routed database and GDS (``6_final.odb`` and ``6_final.gds`
      - 4
      - threads of each OpenROAD session
 
-``make handoff-partition`` and ``make handoff-top`` build one level (the top builds the partition first), and ``make handoff-check`` checks views that are already built. The build of both levels took about 3 minutes. For release 1.5, ``make handoff VARIANT=s15`` (run s15, 8d0e26b) built and checked the new partition's views and the ECO'd top's in 3 minutes and ended ``PASS: hand-off views of both levels``. The partition's abstract equals release 1.4's, and its Liberty gives a mean clock insertion of 1.569 ns slow, 1.025 ns typical and 0.727 ns fast (s14: 1.540, 1.015 and 0.727 ns). The top's Liberty is release 1.4's in its clocks (``clk_core`` 3.442 and 1.567 ns, ``clk_ctrl`` 3.140 and 1.370 ns), and its GDS holds the new partition. For release 1.4, ``make handoff VARIANT=s14`` (run s14, d79f82e) built and checked the partition's views and the ECO'd top's in 4 minutes and ended ``PASS: hand-off views of both levels``. The ECO'd top's Liberty gives release 1.3's clock insertion: registers' mean ``clk_core`` 3.442 ns slow and 1.567 ns fast, ``clk_ctrl`` 3.140 and 1.370 ns.
+``make handoff-partition`` and ``make handoff-top`` build one level (the top builds the partition first), and ``make handoff-check`` checks views that are already built. The build of both levels took about 3 minutes. For release 1.6, ``make handoff VARIANT=s16`` (run s16, f965b7d) built and checked the partition's views and the ECO'd top's in 3 minutes (04:54 to 04:57) and ended ``PASS: hand-off views of both levels``. The partition's abstract equals release 1.4's, and its Liberty gives a mean clock insertion of 1.642 ns slow, 1.066 ns typical and 0.746 ns fast; the ECO'd top's gives ``clk_core`` 3.390, 2.195 and 1.535 ns and ``clk_ctrl`` 3.032, 1.922 and 1.318 ns at the slow, typical and fast corners. For release 1.5, ``make handoff VARIANT=s15`` (run s15, 8d0e26b) built and checked the new partition's views and the ECO'd top's in 3 minutes and ended ``PASS: hand-off views of both levels``. The partition's abstract equals release 1.4's, and its Liberty gives a mean clock insertion of 1.569 ns slow, 1.025 ns typical and 0.727 ns fast (s14: 1.540, 1.015 and 0.727 ns). The top's Liberty is release 1.4's in its clocks (``clk_core`` 3.442 and 1.567 ns, ``clk_ctrl`` 3.140 and 1.370 ns), and its GDS holds the new partition. For release 1.4, ``make handoff VARIANT=s14`` (run s14, d79f82e) built and checked the partition's views and the ECO'd top's in 4 minutes and ended ``PASS: hand-off views of both levels``. The ECO'd top's Liberty gives release 1.3's clock insertion: registers' mean ``clk_core`` 3.442 ns slow and 1.567 ns fast, ``clk_ctrl`` 3.140 and 1.370 ns.
 
 Views
 -----

@@ -52,7 +52,7 @@ Clocks
 
 Both clocks must come from one source. The SDC creates each at its port with its rising edge at 0, and the crossings between them are timed as synchronous paths, so the block assumes that the edges reach its two ports aligned. Any offset that your tree leaves between the ports comes off the slack of those crossings.
 
-Inside the block, ``clk_core`` runs from the west edge along the strip to an H that drives each partition's clock pin alone and the tap buffers of the top's registers. The top's register taps, its SRAM and the ``clk_ctrl`` tap are padded with delay cells until their registers' mean arrival is within 0.04 ns of the partition pins' arrival plus 1.68 ns, the flow's setting for the partition's mean register latency at the slow corner (``RFI_PARTITION_LATENCY_SLOW``). The specification's limits are 5.1 ns of insertion to every flop and SRAM clock pin and 0.7 ns of skew over both levels. The insertion at each clock port and the skew are given under Measured figures.
+Inside the block, ``clk_core`` runs from the west edge along the strip to an H that drives each partition's clock pin alone and the tap buffers of the top's registers. The top's register taps, its SRAM and the ``clk_ctrl`` tap are padded with delay cells until their registers' mean arrival is within 0.04 ns of the partition pins' arrival plus 1.713 ns, the flow's setting for the partition's mean register latency at the slow corner (``RFI_PARTITION_LATENCY_SLOW``; 1.68 ns up to release 1.5). The specification's limits are 5.1 ns of insertion to every flop and SRAM clock pin and 0.7 ns of skew over both levels. The insertion at each clock port and the skew are given under Measured figures.
 
 The port budgets count from the mean clock arrival at the block's registers (see Port budgets). Balance every register of yours that drives or receives a port of the block to that figure, so that its clock edge comes at the arrival at the block's clock port plus the mean insertion given under Measured figures, at each corner. Do not retime the paths through the ports, and do not skew those registers to borrow time across the boundary, because the budgets assume no offset.
 
@@ -160,6 +160,74 @@ Every flop is a scan flop. The chains are stitched by location after global plac
 
 Measured figures
 ----------------
+
+Release 1.6 is run s16 (``make signoff`` from a clean checkout of f965b7d). Its partition has clock gates on five register groups and draws 15.09 mW on the workload, and its top is laid out again from placement on, with a smaller clock tree and the raw visibility ECO applied again; the whole block draws 95.85 mW (release 1.5: 122.65 mW). The block's ports, pin order, pin places, outline, SDC and port budgets are unchanged, and so are the partition's pins and abstract. What changes for you is the GDS, the Liberty models (the clocks' insertion moved, below), the power and the scan chains. Balance your registers to the new mean insertion at each corner: ``clk_ctrl``'s fell by about 0.1 ns at the slow corner.
+
+.. list-table:: Release 1.6 clock, timing and power figures
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Slow
+     - Fast
+     - Run
+   * - both, flat
+     - ``clk_core`` port to every flop and SRAM: min / mean / max, skew (ns)
+     - 3.110 / 3.353 / 3.558, 0.448
+     - 1.457 / 1.548 / 1.670, 0.213
+     - s16, clock report
+   * - both, flat
+     - ``clk_ctrl`` port to every flop: min / mean / max, skew (ns)
+     - 3.058 / 3.100 / 3.131, 0.074
+     - 1.324 / 1.341 / 1.354, 0.030
+     - s16, clock report
+   * - both, flat
+     - insertion over both clocks, skew (ns)
+     - 3.058 to 3.558, 0.501
+     - 1.324 to 1.670, 0.346
+     - s16, clock report
+   * - partition, in the chip
+     - its sinks after its clock input: min / mean / max (ns)
+     - 1.538 / 1.713 / 1.950 (s15: 1.517 / 1.651 / 1.812)
+     - 0.704 / 0.779 / 0.899 (s15: 0.705 / 0.762 / 0.840)
+     - s16, clock report
+   * - top, hand-off Liberty
+     - registers' mean insertion, ``clk_core`` and ``clk_ctrl`` (ns)
+     - 3.390 and 3.032 (s15: 3.442 and 3.140)
+     - 1.535 and 1.318 (s15: 1.567 and 1.370)
+     - s16, ``make handoff``
+   * - partition, hand-off Liberty
+     - registers' mean insertion (ns)
+     - 1.642 (s15: 1.569)
+     - 0.746 (s15: 0.727)
+     - s16, ``make handoff``
+   * - both, flat
+     - worst setup and hold slack, ``func`` (ns)
+     - setup +0.257
+     - hold +0.062
+     - s16, flat timing
+   * - top
+     - worst setup and hold slack at sign-off (ns)
+     - setup +0.359
+     - hold +0.062
+     - s16, sign-off
+   * - partition
+     - worst setup and hold slack at sign-off (ns)
+     - setup +0.257
+     - hold +0.094
+     - s16, sign-off
+   * - both
+     - power on the workload, typical corner
+     - 95.85 mW (each partition 15.09 mW, the top's own cells 35.50 mW)
+     -
+     - s16, sign-off
+   * - both
+     - static IR drop, worst rail
+     - partition 0.063%, top 0.123%
+     -
+     - s16, sign-off
+
+The scan chains were stitched again with the new layouts: each partition's four chains hold 562, 561, 562 and 561 flops (2,246, one more than before, the correlator's ``product_idle``), the top's ``clk_core`` chains 16 to 23 hold 531, 531, 530, 531, 536, 526, 530 and 530 flops, and chain 24 (``clk_ctrl``) 224, 13,453 flops over both levels. The ECO's two registers are in chains 19 (``u_vis_corrector.dump_raw``) and 20 (``u_registers.raw``). ``make handoff VARIANT=s16`` wrote and checked the views of both levels (``PASS: hand-off views of both levels``).
 
 Release 1.5 is run s15 (``make signoff`` from a clean checkout of 8d0e26b). Its top is release 1.4's layout, rebuilt unchanged, with a new partition that draws 18.73 mW on the workload in place of 23.97 mW. The partition's pins, outline, obstructions (its abstract equals release 1.4's), supply pins and port budgets are unchanged, and so are the block's ports, pin order and SDC. What changes for you is the partition's GDS and timing views, and therefore the block's GDS, its Liberty models and its power:
 

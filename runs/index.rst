@@ -1182,3 +1182,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - n/a
      - 87%
      - :doc:`power_recovery`
+   * - p17t (top)
+     - the top built from synthesis on ``views/rfi_partition_1.6`` with HEAD's top flow (p16c's partition beneath it), to see whether a clean build repeats p16d
+     - 56bc473
+     - GDS after three final rounds (starts +0.154, +0.119, +0.536 ns on sign-off's extraction); its route and final databases equal p16d's (instances, places and wires by digest; DEF from ``DIEAREA`` on and netlist by SHA-256)
+     - +0.154 (first round's start)
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - 87%
+     - :doc:`make_signoff`
+   * - s16
+     - release 1.6: ``make signoff VARIANT=s16`` from a clean clone of f965b7d, both levels, the ECO, both sign-offs, own checks, then ``make handoff``
+     - f965b7d (the ECO'd top: both patches in ``eco/``)
+     - partition SIGNOFF PASS (30 passed, 15.09 mW); ECO'd top SIGNOFF OPEN on its mutant row alone (31 passed, 95.85 mW, the top's own cells 35.50 mW, setup +0.359, hold +0.062); own checks, release-check and hand-off pass; layouts equal p16c, p16d and p17b
+     - +0.257 (partition), +0.359 (ECO'd top)
+     - 0.000
+     - +0.094 / +0.062 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 324,304 / 647,868
+     - 54% / 87%
+     - :doc:`make_signoff`

@@ -888,3 +888,187 @@ Two more ECO runs on p16d's layout, each read at sign-off with the same subset (
      - 278 / 15, 542
 
 In p17a the cone into ``dump_passed`` came to -0.02 ns at sign-off, and the worst path was a released one, ``u_vis_corrector.head[78]`` to ``head[9]`` at -0.102 ns: the rule had put four of the cone's loads on ``head[78]``'s own net, whose three released loads left room, and they lay up to 660 um away, so the register's ``sg13g2_sdfrbpq_1`` drove 188 fF (1.18 ns). Every released signal that a cone reads now gets a tap buffer of its own (``sg13g2_buf_2``, sized by the repair), so that a released net gains one load and the cone starts beside the signal's source. On p17a's routes, sign-off's extraction gave the ECO's nets over 5 fF 1.26 times the wire capacitance of the placement estimate (32 nets; 1.29 on the 8 over 40 fF), and the cone into ``dump_passed``, estimated at +0.423 ns after the first round's repair, read -0.862 ns extracted: every stage's load was 20 to 40% higher. The first round's repair therefore estimates signal wires at 1.3 times the platform's capacitance (``ECO_WIRE_RC`` in ``mk/eco.mk``). This also makes the released paths, which the repair may not touch, look slower, so its own log ends at -0.278 ns on ``u_fetch_router.mem_req_sram[6]``; on sign-off's extraction p17b read +0.350 ns before the timing round and +0.359 ns at sign-off. The ECO's ``[frozen]`` names and goals are now p17b's: 278 cells added, 15 removed (13 synthesis gates and the placement buffers ``place15953`` and ``place15954``, all on the old D nets), none moved, 542 nets rerouted.
+
+Release 1.6's build
+~~~~~~~~~~~~~~~~~~~
+
+Run s16 is release 1.6 (``runs/make_signoff.rst``). Its partition equals p16c (DEF and netlist), its top before the ECO equals p16d, and its ECO'd top equals p17b, so the dev figures above are the release's. ``make power-breakdown`` on s16's sign-offs gives, against s15:
+
+.. list-table:: Both levels by cell class, s15 against s16 (mW, cells in brackets)
+   :header-rows: 1
+
+   * - Class
+     - Partition s15
+     - Partition s16
+     - ECO'd top s15 (own cells)
+     - ECO'd top s16 (own cells)
+   * - Clock tree buffers
+     - 5.17 (625)
+     - 3.75 (656)
+     - 22.74 (934)
+     - 10.51 (981)
+   * - Scripted trunk and H
+     - n/a
+     - n/a
+     - 1.26 (45)
+     - 1.25 (46)
+   * - Clock gates, padding and delay cells
+     - 0.17 (13)
+     - 0.39 (26)
+     - 0.17 (40)
+     - 0.17 (38)
+   * - Flops
+     - 9.30 (2,245)
+     - 6.86 (2,246)
+     - 20.44 (4,469)
+     - 20.07 (4,469)
+   * - Hold buffers
+     - 0.23 (794)
+     - 0.16 (460)
+     - 0.02 (267)
+     - 0.39 (536)
+   * - Repair and fanout buffers
+     - 0.76 (2,212)
+     - 0.84 (2,180)
+     - 1.17 (5,563)
+     - 1.18 (5,592)
+   * - Other logic
+     - 2.98 (15,547)
+     - 2.97 (15,678)
+     - 1.92 (31,017)
+     - 1.93 (31,107)
+   * - SRAM macros
+     - 0.12 (4)
+     - 0.11 (4)
+     - 0.002 (1)
+     - 0.002 (1)
+   * - Total
+     - 18.73
+     - 15.09
+     - 47.73
+     - 35.50
+   * - Whole block
+     - 
+     - 
+     - 122.65
+     - 95.85
+
+.. list-table:: Both levels by unit, s15 against s16 (mW; a unit's row holds the cells whose output cones reach only that unit's registers and pins)
+   :header-rows: 1
+
+   * - Partition unit
+     - s15
+     - s16
+     - Top unit
+     - s15
+     - s16
+   * - input
+     - 1.51
+     - 1.59
+     - registers
+     - 1.43
+     - 1.24
+   * - correlator
+     - 7.34
+     - 7.51
+     - AXI4-Lite slave
+     - 0.55
+     - 0.42
+   * - updater
+     - 0.69
+     - 0.69
+     - control bridge
+     - 0.99
+     - 0.75
+   * - canceller
+     - 2.72
+     - 2.65
+     - sequencer
+     - 2.62
+     - 2.17
+   * - memory port
+     - 3.00
+     - 0.25
+     - reciprocal
+     - 1.09
+     - 0.88
+   * - SRAMs
+     - 0.35
+     - 0.34
+     - fetch router
+     - 1.22
+     - 1.05
+   * - partition registers
+     - 0.01
+     - 0.01
+     - visibility corrector
+     - 29.21
+     - 21.91
+   * - two or more units
+     - 3.04
+     - 1.88
+     - reciprocal SRAM
+     - 0.21
+     - 0.19
+   * - no register
+     - 0.07
+     - 0.16
+     - top registers, two or more units, no register
+     - 9.99
+     - 6.13
+   * - 
+     - 
+     - 
+     - partitions (their own runs and the cells that feed only their pins)
+     - 75.35
+     - 61.11
+
+The partition's saving is the memory port's (3.00 to 0.25 mW, its four gated groups) and the tree above the gated flops; the correlator's own gates pay for little, since its products and sums were loaded on most cycles by samples (``sample_valid`` high on 88.9% of them). The top's saving is its tree (22.74 to 10.51 mW, the leaves and branches now ``sg13g2_buf_2`` and ``sg13g2_buf_8``), most of it in the visibility corrector's subtree (12.27 to 5.23 mW of tree buffers). The ECO's 95 tap buffers and its repair's cells sit in other logic and in the repair and fanout buffers, which together moved by 0.02 mW.
+
+.. list-table:: Partition latency from its clock input, min / mean / max (ns), s16
+   :header-rows: 1
+
+   * - Corner
+     - Alone (p16c, the same layout)
+     - In the chip, s16 (partitions 0 to 2; partition 3)
+     - Reference of the clock report and the taps' padding (p16c in s15's top)
+     - In the chip, release 1.5 (s15)
+   * - slow
+     - 1.627 / 1.802 / 2.038
+     - 1.538 / 1.713 / 1.950; 1.534 / 1.709 / 1.946
+     - 1.538 / 1.713 / 1.950
+     - 1.517 / 1.651 / 1.812
+   * - fast
+     - 0.724 / 0.799 / 0.918
+     - 0.704 / 0.779 / 0.899; 0.702 / 0.777 / 0.896
+     - 0.704 / 0.779 / 0.899
+     - 0.705 / 0.762 / 0.840
+
+.. list-table:: Flat clock insertion by clock (ns, ``make clock-report``), s15 against s16
+   :header-rows: 1
+
+   * - Clock, corner
+     - s15
+     - s16
+   * - ``clk_core``, slow
+     - 3.126 to 3.577
+     - 3.110 / 3.353 / 3.558, skew 0.448
+   * - ``clk_ctrl``, slow
+     - 3.198 to 3.216
+     - 3.058 / 3.100 / 3.131, skew 0.074
+   * - both, slow
+     - 3.126 to 3.577, skew 0.452
+     - 3.058 to 3.558, skew 0.501
+   * - ``clk_core``, fast
+     - within 1.389 to 1.637 over both clocks
+     - 1.457 / 1.548 / 1.670, skew 0.213
+   * - ``clk_ctrl``, fast
+     - within 1.389 to 1.637 over both clocks
+     - 1.324 / 1.341 / 1.354, skew 0.030
+   * - both, fast
+     - 1.389 to 1.637, skew 0.249
+     - 1.324 to 1.670, skew 0.346
+
+The partitions' latency in the chip equals the reference to the picosecond (partition 3 is 4 ps early), so the taps' padding to 1.713 ns holds. The skew over both clocks rose from 0.452 to 0.501 ns at the slow corner (limit 0.7 ns), because ``clk_ctrl``'s registers, on their own tap, now arrive 0.1 ns earlier than in s15 while ``clk_core``'s range is nearly unchanged. The worst setup and hold paths of both levels and the worst paths across the boundary are in ``runs/make_signoff.rst`` (Release 1.6). The new pictures of both routed levels and of the top's trunks are ``doc/images/top_routed.png``, ``partition_routed.png``, ``top_trunks.png`` and ``partition_trunks.png`` (``make pictures`` on s16's layouts).
+
+Targets of release 1.6, all measured on s16's sign-offs: partition 15.09 mW (at most 17.0), setup +0.257 ns (at least +0.200), hold +0.094 ns (at least +0.030); whole block 95.85 mW (at most 111.0), setup +0.359 ns (at least +0.100), hold +0.062 ns (at least +0.030); the top's own cells 35.50 mW (at most 43.0). Every target is met. The ECO'd top's verdict is SIGNOFF OPEN on its mutant row alone.
