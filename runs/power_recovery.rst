@@ -857,7 +857,7 @@ The cone's gates lie at the mean of their fan-in pins, so its nets run 100 to 19
 ECO on the new base
 ~~~~~~~~~~~~~~~~~~~
 
-Two more ECO runs on p16d's layout, each read at sign-off with the same subset (frozen, parasitics, slack, power, goals, clocks, electrical):
+Two more ECO runs on p16d's layout, each read at sign-off with the same subset (frozen, parasitics, slack, power, goals, clocks, electrical). Cells are the ECO'd top's standard cells other than fill, decap, tap and antenna cells, and wire is the routed length in its database (``dbWire``), both counted by a short OpenROAD script on each ``6_final.odb``; sign-off's own figures for p17b (s16) are 44,561 placed cells and 3,058,236 um:
 
 .. list-table:: ECO runs on the dev top p16d
    :header-rows: 1
@@ -868,24 +868,32 @@ Two more ECO runs on p16d's layout, each read at sign-off with the same subset (
      - Extraction before the timing round
      - Sign-off setup / hold (ns)
      - Cells added / removed, nets rerouted
+     - Power, whole block / the top's own (mW)
+     - Cells, wire (um)
    * - p16d_eco
      - release 1.5's stages
      - -0.629
      - -1.162
      - -0.943 / +0.063
      - 206 / 15, 474
+     - 95.86 / 35.51
+     - 42,702, 3,088,743
    * - p17a
      - a released signal's new loads on one copy within one buffer of its source that has room for all, else behind a new tap buffer (7 taps)
      - +0.422
      - -0.862
      - -0.102 / +0.063
      - 178 / 15, 432
+     - 95.85 / 35.50
+     - 42,674, 3,073,162
    * - p17b
      - every released signal's new loads behind a tap buffer of their own (95 taps); the first round's repair estimates wires at 1.3 times the platform's capacitance
      - -0.278 (on released paths that it may not touch)
      - +0.350
      - +0.359 / +0.062
      - 278 / 15, 542
+     - 95.85 / 35.50
+     - 42,774, 3,076,670
 
 In p17a the cone into ``dump_passed`` came to -0.02 ns at sign-off, and the worst path was a released one, ``u_vis_corrector.head[78]`` to ``head[9]`` at -0.102 ns: the rule had put four of the cone's loads on ``head[78]``'s own net, whose three released loads left room, and they lay up to 660 um away, so the register's ``sg13g2_sdfrbpq_1`` drove 188 fF (1.18 ns). Every released signal that a cone reads now gets a tap buffer of its own (``sg13g2_buf_2``, sized by the repair), so that a released net gains one load and the cone starts beside the signal's source. On p17a's routes, sign-off's extraction gave the ECO's nets over 5 fF 1.26 times the wire capacitance of the placement estimate (32 nets; 1.29 on the 8 over 40 fF), and the cone into ``dump_passed``, estimated at +0.423 ns after the first round's repair, read -0.862 ns extracted: every stage's load was 20 to 40% higher. The first round's repair therefore estimates signal wires at 1.3 times the platform's capacitance (``ECO_WIRE_RC`` in ``mk/eco.mk``). This also makes the released paths, which the repair may not touch, look slower, so its own log ends at -0.278 ns on ``u_fetch_router.mem_req_sram[6]``; on sign-off's extraction p17b read +0.350 ns before the timing round and +0.359 ns at sign-off. The ECO's ``[frozen]`` names and goals are now p17b's: 278 cells added, 15 removed (13 synthesis gates and the placement buffers ``place15953`` and ``place15954``, all on the old D nets), none moved, 542 nets rerouted.
 
