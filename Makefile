@@ -7,7 +7,7 @@ NUM_CORES ?= 8
 export TMPDIR ?= /tmp
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(BUILD)/$(1) \
-  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=$(VARIANT) $(if $(filter gastropod_rfi,$(1)),$(TOP_PARTITION))
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=$(VARIANT) $(if $(filter gastropod_rfi,$(1)),$(TOP_PARTITION) RTL_DIR=$(TOP_RTL))
 RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT)
 LOGS = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(VARIANT)
 VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
@@ -19,6 +19,9 @@ VIEWS = $(BUILD)/rfi_partition/views/$(VARIANT)
 TOP_VIEWS ?= $(ROOT)/views/rfi_partition_1.6
 TOP_PARTITION = PARTITION_VIEWS=$(TOP_VIEWS) PARTITION_GDS=$(call RESULTS,rfi_partition)/6_final.gds
 VIEW_STAGE ?= 3_place
+
+# The top is built from the patched copy of its frozen RTL (mk/eco.mk, eco-source)
+TOP_RTL ?= $(ECO_SRC)/rtl
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies
 STAGE_ODB ?= 3_3_place_gp

@@ -251,6 +251,18 @@ Release 1.5 rebuilds the partition with smaller clock tree cells and drops it in
      - A mutant that holds a new clock gate open survives the locked bench, and an added bench does not count at a release.
      - Every surviving mutant changes no output, or needs an input outside the interface's rules, with its reason written down.
      - ``make formal-units`` (``correlator:sum_test_inverted``, unbounded); the survivors' table in ``runs/verification.rst``
+   * - 41
+     - An abort taken after the sequencer has the four channel-63 reports of n and before their updates are written leaves the reports' flags set, so the next arm completes the armed number at once.
+     - An abort ends every integration that has not ended with its updates done, and no integration is done or counted that has not started.
+     - The top's sign-off ``bench`` (``abort_last_update``, after ``missed``; it fails on the copy without the repair, sign-off's ``faults`` row)
+   * - 42
+     - The corrector pairs a dump at the boundary and again at its input queue's head, where the started mask has moved on, so a dump offered as its integration starts passes its first visibility and holds the rest.
+     - One pairing for the whole dump, taken in the cycle before ``vin_ready`` rises, and an older integration that becomes done while the dump streams is kept.
+     - ``dump_boundary`` (after ``ctrl_reset``), swept from 3 cycles before to 5 after partition 0's first sample
+   * - 43
+     - The dump's end follows its last visibility's advance, which waits for output room, so a stalled ``vout`` holds the bank, the count and the four sample links.
+     - Bank release, count, ``STATE`` and the sequencer's resumption a few cycles after ``vin_last`` whatever ``vout_ready`` does, with the queued visibilities' operands kept until they leave.
+     - ``dump_end_stall`` (after ``queues``), corrected and raw, with ``vout_ready`` low from before the dump to 3,000 cycles after ``vin_last``
 
 Found sound
 -----------

@@ -1,7 +1,7 @@
 Gastropod-RFI interface
 =======================
 
-Gastropod-RFI has two levels. The top level ``gastropod_rfi`` is what the chip instantiates. It contains four copies of the hardened partition ``rfi_partition`` (``u_partition0`` to ``u_partition3``). This document gives every port and register of both levels, what a reset of each clock domain does, and the outcome wherever two requests can meet on one address or resource. Widths that depend on ``LANES`` (``rfi_pkg``, 2 in this release) are written with ``L``.
+Gastropod-RFI has two levels. The top level ``gastropod_rfi`` is what the chip instantiates. It contains four copies of the hardened partition ``rfi_partition`` (``u_partition0`` to ``u_partition3``). This document gives every port and register of both levels, what a reset of each clock domain does, and the outcome wherever two requests can meet on one address or resource. Widths that depend on ``LANES`` (``rfi_pkg``, 1 in this release) are written with ``L``.
 
 This document describes release 1.4, which adds bit 1 of ``CONTROL``, ``raw``. In release 1.3 that bit reads as zero and ignores writes, and every dump that the pairing table pairs with a done integration is corrected. Everything else in this document holds for both releases.
 
@@ -59,7 +59,7 @@ Clocks, resets and test
 AXI4-Lite slave (``clk_ctrl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave follows the AXI4-Lite protocol with 18-bit byte addresses and 32-bit data. It handles one access at a time. A write needs both its address and its data, which may come in either order or together. If a write and a read are both waiting when the engine is idle, the write is taken first. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
+The slave follows the AXI4-Lite protocol with 18-bit byte addresses and 32-bit data. It handles one access at a time. A write needs both its address and its data, which may come in either order or together. It holds one address and one data word of each kind, also while it serves another access. When it is idle, it serves a write whose address and data are both held before a read. ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
 
 .. list-table::
    :header-rows: 1
@@ -425,13 +425,13 @@ Registers are 32 bits wide and live in the ``clk_core`` domain. Bits not listed 
      - a partition reports a framing error
    * - 2
      - ``ref_zero``
-     - a channel ends an integration with reference power zero
+     - a channel ends an integration with reference power zero, set when the sequencer computes the channel's reciprocal
    * - 3
      - ``beam_saturation``
      - a cleaned beam sample saturates
    * - 4
      - ``vis_saturation``
-     - a corrected visibility saturates, which never happens in a raw dump
+     - a corrected visibility saturates, which never happens in a raw dump. It is set when the saturated visibility leaves the correction pipeline, before it reaches ``vout``
    * - 5
      - ``dump_uncorrected``
      - a dump passes uncorrected under the pairing table, raw or not (a raw dump of a done integration does not set it)
@@ -505,7 +505,7 @@ No port accepts a transfer while the logic behind it is in reset: ``smp<p>_ready
    * - ``rst_core_n`` alone
      - Partitions, registers, sequencer, corrector and router return to their reset state. ``run`` and ``raw`` are 0, ``FRAMES`` is 2 and both gain banks read as zero, so beams pass through uncleaned until the first integration after the next start has ended. A dump after the reset passes uncorrected. The control side answers every AXI access with SLVERR while the core domain is in reset, and an access that was waiting on the core side ends with SLVERR. An access whose response had waited its 3 ``clk_ctrl`` cycles on the control side before that side saw the reset completes with the response and read data that the registers gave before the reset.
    * - ``rst_ctrl_n`` alone
-     - Only the AXI4-Lite engine and its half of the bridge are reset. Configuration, status and the datapath keep running. A table read in flight is dropped when it returns, and the core side takes no new request until it has returned.
+     - Only the AXI4-Lite engine and its half of the bridge are reset. Configuration, status and the datapath keep running. A table read in flight is dropped when it returns, and the core side takes no new request until it has returned. A write in flight takes effect at most once, or not at all, and gets no response.
    * - both
      - Both of the above.
 

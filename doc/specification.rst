@@ -7,7 +7,7 @@ The block is built in IHP SG13G2 for a 118 MHz core clock. It has four identical
 
 The RTL is frozen at commit 56bc473, and the outline with it (see Outline). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason.
 
-This document describes release 1.4. It adds one functional change to release 1.3, the raw visibility mode (section Raw dumps), which is made as an ECO on the frozen RTL and the released layout. In release 1.3 ``CONTROL`` has no ``raw`` bit and every dump that the pairing table pairs with a done integration is corrected. Everything else is the same in both releases. The RTL, testbench, model and cases of release 1.4 are the frozen files with the patches under ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``.
+This document describes release 1.7. Its RTL, testbench, model and cases are the frozen files with the patches under ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``, and the top is synthesized and laid out from that copy. The patches add the raw visibility mode (section Raw dumps, release 1.4) and repair the dump pairing, the dump's end and the abort (release 1.7). The frozen RTL alone has no ``raw`` bit in ``CONTROL`` and is no longer built.
 
 Stream and integrations
 -----------------------
@@ -39,12 +39,12 @@ If any partition reports ``stat_missed``, the sequencer sets ``STATUS.start_miss
 Running
 ~~~~~~~
 
-A started partition counts frames. Integration n ends in the partition when its last frame's channel 63 block has been written into the bank. The next transferred sample must be the step to n+1 on channel 0. It starts integration n+1 at once, so the links run without a gap. Any step before that point, a missing step at that point, or a framing error while started is an error: the partition pulses ``stat_step_error`` or ``stat_frame_error``, pulses ``stat_abort`` and becomes idle.
+A started partition counts frames. Integration n ends in the partition when its last frame's channel 63 block has been written into the bank. The next transferred sample must be the step to n+1 on channel 0. It starts integration n+1 at once, so the links run without a gap. Any step before that point, a missing step at that point, or a framing error while started is an error: the partition pulses ``stat_step_error`` or ``stat_frame_error``, pulses ``stat_abort`` and becomes idle. A sample that is both a framing error and a misplaced step pulses ``stat_frame_error`` only.
 
 Abort
 ~~~~~
 
-An abort ends every integration that has not ended in all four partitions with its updates done. The sequencer aborts when a partition pulses ``stat_abort`` or ``stat_missed``, or when ``run`` is cleared. It stops its updates, waits for its memory requests to return, pulses ``cfg_abort`` to all four partitions, and releases both accumulator banks in every partition except the bank of an integration that is done and awaits its dump. It sets ``STATUS.aborted``. If ``run`` is still 1 it then arms a new start.
+An abort ends every integration that has not ended in all four partitions with its updates done. The sequencer aborts when a partition pulses ``stat_abort`` or ``stat_missed``, or when ``run`` is cleared. It stops its updates, waits for its memory requests to return, pulses ``cfg_abort`` to all four partitions, and releases both accumulator banks in every partition except the bank of an integration that is done and awaits its dump. It sets ``STATUS.aborted``. If ``run`` is still 1 it then arms a new start. Clearing ``run`` when no start has been armed since the last abort or core reset does nothing, and ``STATUS.aborted`` stays clear.
 
 On ``cfg_abort`` a partition becomes idle, frees the bank it was accumulating, and drops the integration's remaining reports. A partition that aborts on its own error does the same. It keeps its current gain bank. A partition whose part of the aborted integration had already ended normally has already swapped banks, so it cleans with the gains of that integration that were written before the abort, and passes the other channels uncleaned because their flags are clear. A dump of an aborted integration passes uncorrected.
 
@@ -56,7 +56,7 @@ Gain banks
 SRAM 3 holds two gain banks. The canceller reads the clean bank. Gains are written into the other bank, the target bank. After a core reset the clean bank is bank 0. Every (bank, channel) pair has a written flag in flops. A core reset clears all flags, and a flag is set by the write of the channel's last gain word in that bank. A channel whose reference power is zero gets zero gains, which are written like any others and set the flag.
 
 * At the start of every integration the target bank's flags are cleared.
-* At the start that follows a normal end, the banks swap first: the old target bank, which holds the gains of the integration that has just ended, becomes the clean bank.
+* At the start that follows a normal end, the banks swap first: the old target bank, which holds the gains of the integration that has just ended, becomes the clean bank. A start armed by ``cfg_arm`` never swaps the banks.
 * Every report of integration n carries the target bank of n (``intg_report_bank``), and the sequencer writes n's gains there, even if they arrive after the swap.
 * The canceller uses the gain of a channel only if its flag in the clean bank is set, and uses zero otherwise. So after a core reset, and for channels whose gains were not written before an abort, beams pass through uncleaned.
 
@@ -100,9 +100,9 @@ The corrector pairs each dump by ``vin_intg`` = m with these rules, checked at t
    * - any other m, including a number that is armed but has not started anywhere
      - Passed uncorrected. ``STATUS.dump_uncorrected`` is set and ``DUMPS_PASSED`` counts up.
 
-At a dump boundary ``vin_ready`` stays low until the offered first visibility can stream, which means its integration is done and its channel is cached, or it is to be passed. No visibility of a waiting dump is taken before then. ``STATUS.dump_uncorrected`` is set at the first visibility of a passed dump. An integration counts as started once it runs on any link, and stays so until it is done or aborted.
+At a dump boundary ``vin_ready`` stays low until the offered first visibility can stream, which means its integration is done and its channel is cached, or it is to be passed. No visibility of a waiting dump is taken before then. ``STATUS.dump_uncorrected`` is set at the first visibility of a passed dump. An integration counts as started once it runs on any link, from the 5th core cycle after its first sample is transferred, and stays so until it is done or aborted. A dump whose first visibility is taken before then is passed.
 
-If another integration is done and awaits its dump when the dump of m begins, and m is not that integration, the waiting one is dropped: its bank is released uncorrected and ``STATUS.dump_skipped`` is set. So a dump of a later integration is never blocked by one that the X-engine skipped, and the partitions are never held for good.
+If another integration is done and awaits its dump when the dump of m begins (its first visibility is offered), or becomes done while that first visibility is held at the boundary, and m is not that integration, the waiting one is dropped: its bank is released uncorrected and ``STATUS.dump_skipped`` is set. So a dump of a later integration is never blocked by one that the X-engine skipped, and the partitions are never held for good.
 
 Raw dumps
 ~~~~~~~~~
@@ -162,7 +162,7 @@ A gain is 16+16-bit fixed point with 6 fraction bits. For lane b with integrated
    G_re = sat_16(shift(m_re * R, s - 2 - e))
    G_im = sat_16(shift(m_im * R, s - 2 - e))
 
-This is round(2^14 x Y_b / P) to within the mantissa's precision. The factor 2^14 is 2^6 for the fraction bits times 2^8 for the block sum's shift. A gain word holds lane 2w in bits 31:0 and lane 2w+1 in bits 63:32, each with the real part in the low 16 bits.
+This is round(2^14 x Y_b / P) to within the mantissa's precision. The factor 2^14 is 2^6 for the fraction bits times 2^8 for the block sum's shift. A gain word holds lane 2w in bits 31:0 and lane 2w+1 in bits 63:32, each with the real part in the low 16 bits, and zero for a lane that is not built.
 
 Canceller
 ~~~~~~~~~
@@ -241,23 +241,23 @@ SRAM maps
    * - SRAM
      - Content
      - Address
-     - Words used (``LANES`` 2 / 3)
+     - Words used (``LANES`` = 1)
    * - 0
      - antenna cross-powers of bank 0
      - {channel[5:0], antenna[2:0]}
-     - 512 / 512
+     - 512
    * - 1
      - antenna cross-powers of bank 1
      - {channel[5:0], antenna[2:0]}
-     - 512 / 512
+     - 512
    * - 2
      - beam cross-powers (slot 0 to ``LANES``-1) and reference power (slot ``LANES``), both banks
      - {bank, channel[5:0], slot[1:0]}
-     - 384 / 512
+     - 256
    * - 3
      - gains, both gain banks, two gains a word
      - {0, bank, channel[5:0], word}
-     - 128 / 256
+     - 128
 
 The reference power word holds P in bits 31:0 and zero in bits 63:32. The top's reciprocal SRAM (256 x 32) holds one reciprocal word per global channel.
 
@@ -267,7 +267,9 @@ Top
 Visibility corrector
 ~~~~~~~~~~~~~~~~~~~~
 
-The corrector keeps an operand cache of two channels: the current one and the next. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. A visibility of a channel that is neither cached nor the next one stalls the input until its operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word. The corrector latches ``raw`` into its dump mode (``dump_raw``) at the transfer of a dump's first visibility, and in a raw dump the pipeline subtracts nothing but runs as in a corrected one.
+The corrector keeps an operand cache of two channels: the current one and the next, one in the slot of even and one in the slot of odd channels. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. The next channel is the current one plus one, so a dump streams at one visibility per cycle when its channels come in increasing order, each channel's 36 visibilities together. Any other order stalls at each change of channel until the operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word. The corrector latches ``raw`` into its dump mode (``dump_raw``) at the transfer of a dump's first visibility, and in a raw dump the pipeline subtracts nothing but runs as in a corrected one. The pairing (pass or correct) is taken once, in the cycle before ``vin_ready`` rises at the boundary, and kept for the whole dump.
+
+A dump of a done integration ends a few cycles after its ``vin_last`` is transferred, once every visibility still queued (at most three: the input register, the head and the tail) has its channel cached and no fetch is running. The bank is then released, the count and ``STATE`` change and the sequencer resumes, while ``vout_ready`` may still hold the queued visibilities. The cache keeps their operands until the queue has drained, and the next dump's boundary stays closed until then. Only when the queued visibilities need two channels of one parity does the later one's fetch wait for the earlier one to leave the queue, and so for ``vout_ready``.
 
 Fetch router
 ~~~~~~~~~~~~

@@ -1,12 +1,18 @@
-# Functional ECO of the top on the released layout
+# Patched copy of the top's frozen RTL, and the functional ECO of releases 1.4 to 1.6
 
 .PHONY: eco-source eco-synth
 
-# The frozen release's layout is VARIANT. The ECO's own variant holds the patched
-# RTL's synthesis and every ECO stage's result.
-ECO_VARIANT ?= $(VARIANT)_eco
 ECO_SRC ?= $(ROOT)/build/eco/src
-ECO_PATCHES ?= $(sort $(wildcard $(ROOT)/eco/*.patch))
+
+# Release 1.4's raw visibility mode, then release 1.7's repair of the dump and abort faults
+ECO_PATCH_ORDER = raw_dumps_rtl raw_dumps_bench dump_abort_rtl dump_abort_bench
+ECO_PATCHES ?= $(foreach name,$(ECO_PATCH_ORDER),$(wildcard $(ROOT)/eco/$(name).patch))
+
+# The functional ECO below is no longer part of the build: it runs as released at commit
+# 9d97694 (release 1.6), where the patches gave the raw visibility mode alone. The frozen
+# release's layout is VARIANT, and the ECO's own variant holds the patched RTL's synthesis
+# and every ECO stage's result.
+ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS = $(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(ECO_VARIANT)
 ECO_LOGS = $(BUILD)/gastropod_rfi/logs/ihp-sg13g2/gastropod_rfi/$(ECO_VARIANT)
 ECO_BASE = $(call RESULTS,gastropod_rfi)

@@ -19,9 +19,9 @@ define HANDOFF_SESSION
 	grep -h -e "^Wrote" -e "^Lifted" -e "^Clock insertion" -e "now on the hand-off" -e "^clk_" $(HANDOFF_WORK)/$(1)/$(4).log || true
 endef
 
-# The top's layout and sign-off: the ECO'd top of release 1.4 unless FUNCTIONAL_ECO is 0
-HANDOFF_TOP_VARIANT ?= $(if $(filter 1,$(FUNCTIONAL_ECO)),$(ECO_VARIANT),$(VARIANT))
-HANDOFF_TOP_SIGNOFF ?= $(if $(filter 1,$(FUNCTIONAL_ECO)),gastropod_rfi_eco,gastropod_rfi)
+# The top's layout and sign-off
+HANDOFF_TOP_VARIANT ?= $(VARIANT)
+HANDOFF_TOP_SIGNOFF ?= gastropod_rfi
 HANDOFF_RESULTS = $(if $(filter gastropod_rfi,$(1)),$(BUILD)/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$(HANDOFF_TOP_VARIANT),$(call RESULTS,$(1)))
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/$(if $(filter gastropod_rfi,$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
 

@@ -2,8 +2,7 @@
 
 .PHONY: power-breakdown power-breakdown-selftest power-estimate
 
-# POWER_LEVEL is the sign-off run to break down (rfi_partition, gastropod_rfi or
-# gastropod_rfi_eco). At the top each partition counts with the partition's own run,
+# POWER_LEVEL is the sign-off run to break down (rfi_partition or gastropod_rfi). At the top each partition counts with the partition's own run,
 # POWER_PARTITION_SIGNOFF, and its pins are read from the views of VARIANT.
 POWER_LEVEL ?= rfi_partition
 POWER_SIGNOFF ?= $(ROOT)/build/signoff/$(POWER_LEVEL)
@@ -12,7 +11,7 @@ POWER_NETLIST ?= $(call RESULTS,rfi_partition)/6_final.v
 POWER_OUT ?= $(ROOT)/build/checks/$(VARIANT)/power_breakdown.rst
 POWER_INPUTS = --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST)
 else
-POWER_NETLIST ?= $(if $(filter %_eco,$(POWER_LEVEL)),$(ECO_RESULTS),$(call RESULTS,gastropod_rfi))/6_final.v
+POWER_NETLIST ?= $(call RESULTS,gastropod_rfi)/6_final.v
 POWER_PARTITION_SIGNOFF ?= $(ROOT)/build/signoff/rfi_partition
 POWER_LIBERTY ?= $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
@@ -38,7 +37,7 @@ power-breakdown-selftest:
 POWER_ESTIMATE_LEVEL ?= rfi_partition
 ifeq ($(POWER_ESTIMATE_LEVEL),gastropod_rfi)
 POWER_ODB ?= $(call RESULTS,gastropod_rfi)/4_cts.odb
-POWER_ACTIVITY ?= $(ROOT)/build/signoff/gastropod_rfi_eco/activity/activity.tcl
+POWER_ACTIVITY ?= $(ROOT)/build/signoff/gastropod_rfi/activity/activity.tcl
 POWER_ESTIMATE ?= $(ROOT)/build/checks/$(VARIANT)/power_estimate_top
 POWER_TOP_SETTING = $(shell sed -n 's/^export $(1) ?= //p' $(ROOT)/flow/gastropod_rfi/config.mk)
 POWER_ESTIMATE_ENV = RFI_BLOCK_VIEWS=$(TOP_VIEWS) RFI_PARTITION_LATENCY_SLOW="$(call POWER_TOP_SETTING,RFI_PARTITION_LATENCY_SLOW)" \

@@ -4,7 +4,7 @@
   top-eco top-eco-final top-eco-round top-clean top-check top-ci-check top-clock top-timing top-early
 
 # Stages on the partition's views
-top-synth:
+top-synth: eco-source
 	$(call ORFS,gastropod_rfi) synth
 
 top-floorplan:

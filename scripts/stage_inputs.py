@@ -21,6 +21,8 @@ LEVELS = {
     "gastropod_rfi": COMMON + [
         "mk/top.mk",
         "rtl/top/*.sv",
+        "eco/*_rtl.patch",
+        "mk/eco.mk",
         "flow/gastropod_rfi/*",
         "constraints/gastropod_rfi.*",
     ],

@@ -1,6 +1,7 @@
 # Gastropod-RFI top level
 include = "signoff/gastropod_rfi.limits.toml"
-design = "design.json"
+# The top is built from the patched copy of its frozen RTL (make eco-source)
+design = "build/eco/src/design.json"
 
 # Every tool at the top works on the whole die with four partitions
 patience = 3
@@ -14,6 +15,33 @@ partition = "base"
 synth = "build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$variant/1_2_yosys.v"
 odb = "build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$variant/6_final.odb"
 gds = "build/flow/gastropod_rfi/results/ihp-sg13g2/gastropod_rfi/$variant/6_final.gds"
+
+# Power and slack targets of the second power round (release 1.6), on the workload, mode
+# and corner of release 1.5's sign-off (122.65 mW, of it 47.73 mW the top's own, run s15)
+[[goal]]
+figure = "power_mw"
+max = 111.0
+
+# The top's own cells: macro_power_mw is the four partitions at their own run's figure and
+# the top's SRAM, so this leaves out the SRAM, which make power-breakdown counts
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - macro_power_mw"
+max = 43.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
+# The patched copy without the repair of the dump and abort faults
+[[fault]]
+patch = "tests/faults/dump_abort_unmended.patch"
+build = "make eco-source"
+fails = "bench"
 
 [[mode]]
 name = "func"
