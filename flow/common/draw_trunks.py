@@ -997,8 +997,9 @@ def escape_path(grid, owner_id, entry, gate, distance=2, limit=400):
     return None
 
 
-def place_stacks(layout, grid, order, owner_ids):
+def place_stacks(layout, grid, order, owner_ids, avoided=None):
     plans, plans_pins, failed = {}, {}, []
+    avoided = avoided or {}
     for net, pin, centre in order:
         owner = net.getName()
         plans.setdefault(owner, [])
@@ -1021,6 +1022,8 @@ def place_stacks(layout, grid, order, owner_ids):
         chosen = None
         for wide in (False, True):
             for access in pin_accesses(layout, grid, owner, boxes, centre, port_layer, wide):
+                if access.entry in avoided.get(pin_label(pin), ()):
+                    continue
                 layer, c, r = access.entry
                 # Keep a way of a few grid steps out of the entry free for this net, so that
                 # later stacks cannot close it in
@@ -1048,10 +1051,12 @@ def place_stacks(layout, grid, order, owner_ids):
     return plans, plans_pins, failed
 
 
-def route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, first_nets=()):
+def route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, first_nets=(), avoided=None):
     """Route every trunk, those in first_nets first, then the largest first; returns the pieces
-    of each drawn net, the nets not drawn, and the pins at both ends of each failed connection."""
+    of each drawn net, the nets not drawn, and the pins at both ends of each failed connection.
+    The entries of those pins go into avoided, so that they take other stacks next time."""
     drawings, unrouted, trapped = {}, [], []
+    avoided = {} if avoided is None else avoided
     for net in sorted(trunks, key=lambda n: (n.getName() not in first_nets, -len(plans[n.getName()]))):
         owner = net.getName()
         accesses = plans[owner]
@@ -1065,6 +1070,7 @@ def route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, first_nets=
             for pin, access in plans_pins[owner]:
                 if access.entry in (missed, entries[0]):
                     trapped.append(pin_label(pin))
+                    avoided.setdefault(pin_label(pin), set()).add(access.entry)
             if os.environ.get("RFI_TRUNK_DEBUG"):
                 for layer, c, r in [missed, entries[0]]:
                     say(f"    {owner} ({owner_ids[owner]}) at {(layer, c, r)}: node {grid.node[c, r]}, "
@@ -1157,6 +1163,7 @@ def main():
     explain.owner_ids = owner_ids
     first = []
     missed_nets = set()
+    avoided = {}
     attempt = 0
     moved_apart = []
     tree_cells = {}
@@ -1176,8 +1183,9 @@ def main():
             rank = {label: index for index, label in enumerate(first)}
             order = sorted((entry for entry in pins if pin_label(entry[1]) in rank), key=lambda e: rank[pin_label(e[1])]) + \
                     [entry for entry in pins if pin_label(entry[1]) not in rank]
-            plans, plans_pins, failed = place_stacks(layout, grid, order, owner_ids)
-            drawings, unrouted, trapped = route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, missed_nets)
+            plans, plans_pins, failed = place_stacks(layout, grid, order, owner_ids, avoided)
+            drawings, unrouted, trapped = route_trunks(layout, grid, trunks, plans, plans_pins, owner_ids, missed_nets,
+                                                       avoided)
             say(f"Attempt {attempt}: {len(failed)} pins without a stack, {len(unrouted)} trunks not drawn")
             if not failed and not unrouted:
                 break
