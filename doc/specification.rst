@@ -315,7 +315,7 @@ Four partitions with 24 um channels between them and 12 um margins need 4 x 1032
 Side-channel track budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Metal2 and Metal4 run north-south at a 0.48 um pitch, and one Metal4 track in five is reserved for the chip's test and reset routing. A 195 um side channel therefore has 406 Metal2 tracks and 325 usable Metal4 tracks, about 420 after the router's derating. The nets that cross the SRAM rows are the memory port, report, release, configuration and status ports to the north edge (about 180 with ``LANES`` = 2), the updater's shadow word (about 80), and the cleaned-beam outputs (57). Where the budget does not close, signals may cross the column on TopMetal1 between the supply straps.
+Metal2 and Metal4 run north-south at a 0.48 um pitch, and one Metal4 track in five is reserved for the chip's test and reset routing. A 195 um side channel therefore has 406 Metal2 tracks and 325 Metal4 tracks outside the reserved ones. The grid's Metal4 straps, 1.6 um wide every 24 um, each cover the four tracks between two reserved ones, so they take 32 to 36 of them and leave 289 to 293 Metal4 tracks for signals, about 390 tracks in all after the router's derating (0.65 on Metal2, 0.15 on Metal4). As built (x = 794.1 to 1027.2 um) the channel has 389 Metal4 tracks outside the reserved ones, of which the straps cover 38. The nets that cross the SRAM rows are the memory port, report, release, configuration and status ports to the north edge (185 with ``LANES`` = 1), the updater's shadow word (about 80), and the cleaned-beam outputs (32). Where the budget does not close, signals may cross the column on TopMetal1 between the supply straps.
 
 Clock insertion estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +425,7 @@ The pins of each level are placed from a written list that gives every group of 
 Power
 ~~~~~
 
-Each partition has a grid of Metal5 and TopMetal1, with Metal5 stripes across the SRAMs' Metal4 supply pins, and its supply pins on TopMetal1. The top's TopMetal1 straps continue the partitions' at the same pitch and offset, so that the chip's TopMetal2 can reach every strap. The block draws nothing on TopMetal2. The static drop limit of 2% per rail is split as 1% in the partition and 1% in the top, because the drops of the two levels add.
+Each partition's grid has the Metal1 rails, Metal4 strap pairs (1.6 um wide, a pair every 48 um, VDD and VSS 24 um apart) that join the rails, Metal5 straps and TopMetal1 straps, with Metal5 stripes across the SRAMs' Metal4 supply pins, and its supply pins on TopMetal1. The requirements ask for a partition grid of Metal5 and TopMetal1 alone, so the Metal4 straps depart from them. A grid without them, whose rails reach TopMetal1 through via stacks, did not finish global routing (the README, Open items). The top's TopMetal1 straps continue the partitions' at the same pitch and offset, so that the chip's TopMetal2 can reach every strap. The block draws nothing on TopMetal2. The static drop limit of 2% per rail is split as 1% in the partition and 1% in the top, because the drops of the two levels add.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

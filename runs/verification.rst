@@ -92,6 +92,47 @@ Weaknesses
 
 The queue stalls rest on measured latencies (a table read reaches the memory port about 6 cycles after it starts), and the abort offsets on the measured lengths of the sequencer's states (read 7, reciprocal 21, gain 6 and write 1 cycle). The testbench cannot see inside the design, so if these latencies change, mutants 98, 101 and partition 19 can survive again with no run failing, and only a mutant run shows it. Some top branches stay uncovered: a gain write that is not taken at once (sequencer), normalization and gain-clamp arms, the corrector's saturation arms, and two bridge and one register branch.
 
+Release 1.7
+-----------
+
+Release 1.7 repairs three faults of the top's sequencer and visibility corrector (the Gastropod-RFI specification, sections Abort, Sequencer, Dump pairing and Visibility corrector) and builds the top from the patched RTL. The top's RTL and testbench stay frozen, and the repair is two more patches under ``eco/``, applied after release 1.4's: ``dump_abort_rtl.patch`` for ``rfi_sequencer`` and ``rfi_vis_corrector``, and ``dump_abort_bench.patch`` for three tests. The bench may hold at most twelve runs, so each test runs after an existing test of the same run (``+then=NAME``), and each also runs alone with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test
+     - What it drives and checks
+   * - ``+test=missed +then=abort_last_update``
+     - abort during the last updates
+     - With ``FRAMES`` = 2 and the links stopped after integration n, an abort at swept offsets after the last sample: ``CONTROL`` = 0 at 110 to 190 cycles (steps of 10), then a step or framing error on one link with ``run`` still 1 at 131 to 191 cycles (links and error kinds in turn). After the next arm, ``STATE`` must not show the armed number done, ``INTEGRATIONS`` must not count, and a dump of the armed number before it starts must pass unchanged with ``STATUS.dump_uncorrected`` and ``DUMPS_PASSED``.
+   * - ``+test=ctrl_reset +then=dump_boundary``
+     - dump at its integration's start
+     - Back-to-back integrations with ``vout_ready`` high. A 40-visibility dump of m is offered with ``vin_valid`` held from 3 cycles before to 5 cycles after partition 0's first sample of m. Either the whole dump streams within 48 cycles of its first visibility, unchanged, and the older integration n is not dropped (its own dump later corrected), or no visibility is taken before m is done and the dump is then corrected with m's operands. The test fails unless the offsets cover -1 to +3.
+   * - ``+test=queues +then=dump_end_stall``
+     - dump end with ``vout`` stalled
+     - With n done, the links held for its late dump and ``vout_ready`` low, a 12-visibility dump of n, corrected and then raw. ``STATE`` and ``DUMPS_CORRECTED`` (``DUMPS_PASSED`` for the raw dump) within 64 cycles of ``vin_last``, all four ``smp<p>_ready`` within 400 and the next integration counted within 16,000, while ``vout_ready`` stays low; then exactly the 12 expected visibilities once it rises.
+
+Each test fails on the copy without ``dump_abort_rtl.patch`` and passes with it (``signoff run --only design,bench`` on each copy: 13 of 16 bench items without the repair, only the three runs above failing, 16 of 16 with it). The failures name the faults:
+
+.. code-block:: text
+
+   BENCH FAIL: [cycle 394060] run cleared 140 cycles after the last sample of 3: once 2 is armed, STATE reads 00000450 and shows it done and awaiting its dump before it started
+   BENCH FAIL: [cycle 101114] step error on link 2 141 cycles after the last sample of 1: once 3 is armed, STATE reads 00000870 and shows it done and awaiting its dump before it started
+   BENCH FAIL: [cycle 165249] dump of 2 offered 0 cycles from its first sample on link 0: 3 of its 40 visibilities passed, then the next waited 45 cycles inside the dump
+   BENCH FAIL: [cycle 211890] corrected dump of 2 with vout_ready low: STATE reads 0000044f 90 cycles after vin_last, still showing 2 awaiting its dump
+
+The second line comes from the abort sweep on its own, with the first sweep skipped in a scratch copy, since a run stops at its first failure. Without the repair the fault shows for aborts 141 to 181 cycles after the last sample (132 to 170 for the ``CONTROL`` write, which passes through ``clk_ctrl``); the sweeps reach past both ends. With the repair the dump of m is passed whole when its first visibility is taken up to the 4th core cycle after m's first sample is transferred on a link, and held until m is done from the 5th on (offsets -2 to +2 and +3 to +6 of the sweep, counted from partition 0's sample). A dump's end comes 2 to 4 cycles after ``vin_last`` once its queued visibilities are cached, and the links resumed 45 to 159 cycles after ``vin_last`` in ``dump_end_stall``. The top's sign-off plants the fault (``tests/faults/dump_abort_unmended.patch``, the patch order without the repair), whose bench must fail.
+
+The tests' known limits:
+
+* A dump held at the boundary drops an integration that becomes done while it waits, because the sequencer could not otherwise finish the held dump's integration. ``dump_boundary`` allows that drop in the held case only.
+* The end of a dump still waits for ``vout_ready`` when its queued visibilities (at most three) need two channels of one parity, which the two-slot cache cannot hold at once (the specification, section Visibility corrector). No test drives that case.
+* ``abort_last_update`` judges from ``STATE`` alone whether n was done before a link's error, since the sequencer arms again within a few tens of cycles, so a design that marked n done on an abort would pass there. It faults one link a round, and no test checks the cleaned beams of the faulted blocks.
+* The whole bench's twelve runs took 59 to 61 s of simulation in ``signoff`` (up to 39 s on an idle machine), over the command's 40 s note, which slows gatesim and mutants.
+
+The patched top's coverage is 99.3% of lines and 97.5% of branches (1,503 of 1,513 and 548 of 562, dev run of ``--only lock,design,bench,coverage,mutants`` on 571aa41's patches), and its mutant draw is release 1.6's ECO'd top's: 23 of 30 caught, survivors 9 to 15 of the table below, none of them in the raw visibility logic or the repaired units.
+
 Release 1.6
 -----------
 
