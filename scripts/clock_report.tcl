@@ -205,6 +205,7 @@ foreach clock [lsort $clock_names] {
 # gives a reference per corner as {corner {min mean max} ...}, such as the release whose
 # top is balanced to the partition, and each figure must stay within 0.1 ns of it.
 unset_timing_derate
+report_checks -path_delay max -group_path_count 1 > /dev/null
 set nominal {}
 dict for {clock entries} $latencies {
   foreach entry $entries {
