@@ -263,6 +263,14 @@ Release 1.5 rebuilds the partition with smaller clock tree cells and drops it in
      - The dump's end follows its last visibility's advance, which waits for output room, so a stalled ``vout`` holds the bank, the count and the four sample links.
      - Bank release, count, ``STATE`` and the sequencer's resumption a few cycles after ``vin_last`` whatever ``vout_ready`` does, with the queued visibilities' operands kept until they leave.
      - ``dump_end_stall`` (after ``queues``), corrected and raw, with ``vout_ready`` low from before the dump to 3,000 cycles after ``vin_last``
+   * - 44
+     - The partition's grid joins its rails through Metal4 straps, which the requirements leave out of the partition grid and which take 32 to 36 of a 195 um side channel's Metal4 tracks that the budget had counted as free.
+     - A grid of Metal5 and TopMetal1 alone, or the departure listed with its cause, and a track budget that counts the straps.
+     - The specification's Power and floorplan sections; runs g1 to g3 (``runs/partition_grid.rst``), whose stacked grids did not finish global routing, so the departure stands in ``signoff/pending``
+   * - 45
+     - Insertion and skew measured without the constraints' derates read 0.501 ns of skew where the derated arrivals spread by about 0.8 ns.
+     - Insertion and skew at the slow corner with the derates of 0.95 and 1.05, skew as late less early arrival with the shared path's derate difference credited, and the treatment stated.
+     - ``make clock-report`` (``scripts/clock_report.tcl``); on release 1.7 it reads 0.757 ns on ``clk_core``, listed in ``signoff/pending``
 
 Found sound
 -----------

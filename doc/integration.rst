@@ -52,7 +52,7 @@ Clocks
 
 Both clocks must come from one source. The SDC creates each at its port with its rising edge at 0, and the crossings between them are timed as synchronous paths, so the block assumes that the edges reach its two ports aligned. Any offset that your tree leaves between the ports comes off the slack of those crossings.
 
-Inside the block, ``clk_core`` runs from the west edge along the strip to an H that drives each partition's clock pin alone and the tap buffers of the top's registers. The top's register taps, its SRAM and the ``clk_ctrl`` tap are padded with delay cells until their registers' mean arrival is within 0.04 ns of the partition pins' arrival plus 1.713 ns, the flow's setting for the partition's mean register latency at the slow corner (``RFI_PARTITION_LATENCY_SLOW``; 1.68 ns up to release 1.5). The specification's limits are 5.1 ns of insertion to every flop and SRAM clock pin and 0.7 ns of skew over both levels. The insertion at each clock port and the skew are given under Measured figures.
+Inside the block, ``clk_core`` runs from the west edge along the strip to an H that drives each partition's clock pin alone and the tap buffers of the top's registers. The top's register taps, its SRAM and the ``clk_ctrl`` tap are padded with delay cells until their registers' mean arrival is within 0.04 ns of the partition pins' arrival plus 1.713 ns, the flow's setting for the partition's mean register latency at the slow corner (``RFI_PARTITION_LATENCY_SLOW``; 1.68 ns up to release 1.5). The specification's limits are 5.1 ns of insertion to every flop and SRAM clock pin and 0.7 ns of skew over both levels, at the slow corner with on-chip variation. The clock report (``make clock-report``) measures both with the SDC's derates (0.95 early, 1.05 late on cell and net delays). Insertion is the late arrival at each sink. Skew is the worst late arrival at one sink less the early arrival at another, over every pair of sinks of one clock, with common-path pessimism removed: the two arrivals share the tree up to the last driver on both their paths, and the difference of that driver's late and early arrival is credited to the pair. Over both clocks nothing is credited, because their trees share no path inside the block. From release 1.7 the figures under Measured figures are derated. Release 1.6 and earlier measured them without the derates, and release 1.7's ``clk_core`` skew, 0.757 ns at the slow corner, misses the 0.7 ns limit (the README, Open items). Plan your own budget for the block's clocks with that figure.
 
 The port budgets count from the mean clock arrival at the block's registers (see Port budgets). Balance every register of yours that drives or receives a port of the block to that figure, so that its clock edge comes at the arrival at the block's clock port plus the mean insertion given under Measured figures, at each corner. Do not retime the paths through the ports, and do not skew those registers to borrow time across the boundary, because the budgets assume no offset.
 

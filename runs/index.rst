@@ -1194,6 +1194,54 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - n/a
      - 87%
      - :doc:`make_signoff`
+   * - t1 (top)
+     - the top synthesized from the patched copy with the raw visibility patches alone, on ``views/rfi_partition_1.6``, 6 threads, to try the build from the patched RTL
+     - 9d97694 with ``eco/raw_dumps_*.patch``
+     - global route (stopped for t2): setup +0.253 ns after the tree at the repair's 0.4 ns margin, every trunk drawn
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - :doc:`make_signoff`
+   * - t2 (top)
+     - the same with the repair's patches (``eco/dump_abort_rtl.patch``), 8 threads
+     - 571aa41's patches
+     - detailed route (stopped): 329 of 330 trunks drawn, ``clk_pad_4_net`` left to the router after nine attempts
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - :doc:`make_signoff`
+   * - t3 (top)
+     - t2's database to the tree, then the trunk stage that gives a pin at either end of a failed connection another entry, global and detailed route, final, three final rounds, on release 1.6's partition rebuilt as t3 (views equal ``views/rfi_partition_1.6``)
+     - 571aa41's patches, 2fd278f's flow
+     - every trunk drawn (attempt 7); partition SIGNOFF PASS (31 passed, record 19 of 19); top ``signoff run --record`` on every check but drc, coverage and mutants: 28 passed, 95.02 mW (the top's own cells 34.66 mW), setup +0.506, hold +0.065, LVS 11 of 11, goals 11 of 11; clock report: clk_core skew 0.757 ns at the slow corner with derates
+     - +0.506
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - not run (drc left out)
+     - 639,894 (top)
+     - n/a
+     - :doc:`make_signoff`
+   * - g1, g2, g3 (partition)
+     - partition grid of Metal5 and TopMetal1, the rails joined to TopMetal1 by via stacks (``RFI_PARTITION_GRID=stacks``): every crossing (g1), without the pin channels' mouths (g2), every second strap with smaller pads (g3, 4 threads)
+     - 9d97694's partition RTL
+     - global route, stopped with overflow 180 (g1, over 360 iterations), 170 (g2, iteration 25), 191 (g3, iteration 45)
+     - n/a
+     - n/a
+     - n/a
+     - 170 to 191
+     - not run
+     - n/a
+     - n/a
+     - :doc:`partition_grid`
    * - s16
      - release 1.6: ``make signoff VARIANT=s16`` from a clean clone of f965b7d, both levels, the ECO, both sign-offs, own checks, then ``make handoff``
      - f965b7d (the ECO'd top: both patches in ``eco/``)
