@@ -10,7 +10,7 @@ You build and check both levels with::
 
    make handoff
 
-Each level needs its routed database and GDS (``6_final.odb`` and ``6_final.gds`` under ``$(BUILD)/<level>/results/ihp-sg13g2/<level>/$(VARIANT)/``) and sign-off's SPEF at the slow, typical and fast corners in ``$(SIGNOFF_OUT)/<level>/parasitics/``. The target stops with a ``FAIL:`` line if any of them is missing, so you run ``make signoff`` (or at least the parasitics of both levels) first. From release 1.4 on, the top's views come from the ECO'd top: its database and GDS are those of the variant ``$(VARIANT)_eco`` and its SPEF that of the ECO's sign-off (``$(SIGNOFF_OUT)/gastropod_rfi_eco/parasitics/``), while the partition's are the partition's of ``$(VARIANT)``, which the ECO leaves alone. ``FUNCTIONAL_ECO=0`` hands off the released top of ``$(VARIANT)`` instead, as release 1.3 did. To hand off another run, you set the variables below on the command line.
+Each level needs its routed database and GDS (``6_final.odb`` and ``6_final.gds`` under ``$(BUILD)/<level>/results/ihp-sg13g2/<level>/$(VARIANT)/``) and sign-off's SPEF at the slow, typical and fast corners in ``$(SIGNOFF_OUT)/<level>/parasitics/``. The target stops with a ``FAIL:`` line if any of them is missing, so you run ``make signoff`` (or at least the parasitics of both levels) first. The top's views come from the top of ``$(VARIANT)``, which release 1.7 builds from the patched RTL (releases 1.4 to 1.6 took them from the ECO'd top, ``$(VARIANT)_eco``). To hand off another run, you set the variables below on the command line.
 
 .. list-table::
    :header-rows: 1

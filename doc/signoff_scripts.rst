@@ -125,9 +125,9 @@ To run one session by hand::
 Clock insertion and skew
 ------------------------
 
-``scripts/clock_report.tcl`` reads both levels as the flat timing does, with the functional SDC, and then removes the on-chip variation derates so that it measures the tree itself. The sinks are the clock pins of every edge-triggered flop and of every SRAM (``A_CLK``). Clock gates belong to the tree and are no sinks. The insertion delay of a sink is the arrival of the rising clock edge at its pin, measured from the clock port, through the top's tree and the partition's.
+``scripts/clock_report.tcl`` reads both levels as the flat timing does, with the functional SDC and its on-chip variation derates (0.95 early, 1.05 late). The sinks are the clock pins of every edge-triggered flop and of every SRAM (``A_CLK``). Clock gates belong to the tree and are no sinks. The insertion delay of a sink is the late arrival of the rising clock edge at its pin, measured from the clock port, through the top's tree and the partition's. The skew of a clock is the worst late arrival at one sink less the early arrival at another, over every pair of its sinks, less the pair's common-path pessimism: the difference of the late and early arrival at the last driver that both their paths pass. The report finds it on the tree, pairing at each driver the latest sink of one branch with the earliest of another. The credit reads rising arrivals, so an inverting tree cell stops the report. Up to release 1.6 it removed the derates and took the skew as the latest less the least arrival.
 
-For each clock it prints the number of sinks, the least, mean and largest insertion delay, the skew (largest less least) and the earliest and latest pins, then the range of each level (``top``, ``u_partition0`` to ``u_partition3``). A last line (``BOTH``) gives the same over the sinks of both clocks. It fails when a clock's largest insertion exceeds 5.1 ns, when the skew of either clock or of both together exceeds 0.7 ns, when a sink has no clock or two, or when a clock reaches no sink. Both clocks are judged together because they leave one source with aligned edges, the ``clk_ctrl`` tree is padded to the insertion of ``clk_core``, and the chip balances its neighbours to one insertion figure for the block. For each partition a ``PARTITION`` line gives its own latency: the least, mean and largest insertion of its sinks less the arrival at the first cells that its clock pin drives, the nearest timed point to the pin, since OpenSTA times no hierarchical pin. With ``RFI_PARTITION_LATENCY`` set, as ``{slow {min mean max} fast {min mean max}}``, each of the three figures must lie within 0.1 ns of the reference, which a ``REFERENCE`` line repeats. ``make clock-report`` passes release 1.6's partition as measured by this report with build p16c's partition in release 1.5's top (``PARTITION_LATENCY``, slow 1.538 / 1.713 / 1.950 ns, fast 0.704 / 0.779 / 0.899 ns), since the top's taps are padded to its slow mean (``RFI_PARTITION_LATENCY_SLOW``), and set empty it leaves the comparison out. Release 1.5 passed release 1.4's figures from run s14 (slow 1.509 / 1.619 / 1.751 ns, fast 0.715 / 0.760 / 0.835 ns). The comparison failed, as it should, on s14's own layout with the slow maximum of the reference shifted by 0.2 ns. ``make clock-report`` fails a log without two ``CLOCK`` lines, four ``PARTITION`` lines, a ``REFERENCE`` line where a reference is given, a ``BOTH`` line and a verdict. The same environment variables as the flat timing select the inputs, without ``RFI_MODE``.
+For each clock it prints the number of sinks, the least, mean and largest insertion delay, the skew with the pessimism credited and without it, the latest and earliest pins and the pair that sets the skew, then the range of each level (``top``, ``u_partition0`` to ``u_partition3``). A last line (``BOTH``) gives the insertion and skew over the sinks of both clocks, whose trees share no path inside the block, so nothing is credited there. It fails when a clock's largest insertion exceeds 5.1 ns, when the skew of either clock or of both together exceeds 0.7 ns, when a sink has no clock or two, or when a clock reaches no sink. Both clocks are judged together because they leave one source with aligned edges, the ``clk_ctrl`` tree is padded to the insertion of ``clk_core``, and the chip balances its neighbours to one insertion figure for the block. For each partition a ``PARTITION`` line gives its own latency: the least, mean and largest insertion of its sinks less the arrival at the first cells that its clock pin drives, the nearest timed point to the pin, since OpenSTA times no hierarchical pin. With ``RFI_PARTITION_LATENCY`` set, as ``{slow {min mean max} fast {min mean max}}``, each of the three figures must lie within 0.1 ns of the reference, which a ``REFERENCE`` line repeats. ``make clock-report`` passes release 1.6's partition as measured by this report with build p16c's partition in release 1.5's top (``PARTITION_LATENCY``, slow 1.538 / 1.713 / 1.950 ns, fast 0.704 / 0.779 / 0.899 ns), since the top's taps are padded to its slow mean (``RFI_PARTITION_LATENCY_SLOW``), and set empty it leaves the comparison out. Release 1.5 passed release 1.4's figures from run s14 (slow 1.509 / 1.619 / 1.751 ns, fast 0.715 / 0.760 / 0.835 ns). The comparison failed, as it should, on s14's own layout with the slow maximum of the reference shifted by 0.2 ns. ``make clock-report`` fails a log without two ``CLOCK`` lines, four ``PARTITION`` lines, a ``REFERENCE`` line where a reference is given, a ``BOTH`` line and a verdict. The same environment variables as the flat timing select the inputs, without ``RFI_MODE``.
 
 Manufacturability rules
 -----------------------
@@ -175,12 +175,12 @@ The kit's models have no delay, and Icarus then loses bits where a clock tree de
 
 A whole die of about 13,400 scan flops takes about 2 minutes on one thread, and the partition alone 11 seconds.
 
-On an ECO'd top
----------------
+On the patched top
+------------------
 
-With the functional ECO (``FUNCTIONAL_ECO=1``, the default) ``make signoff`` runs the own checks on the ECO'd top: ``TOP_FINAL`` is the final stage of ``VARIANT_eco``, ``TOP_SPEF`` the ECO sign-off's extraction (``build/signoff/gastropod_rfi_eco/parasitics``), ``XCHECK_DESIGN`` the patched copy's design file, so that the four-state simulation reads the patched RTL, and ``CLOCK_NAMED`` the ECO's two new registers (``u_registers.raw*/CLK u_vis_corrector.dump_raw*/CLK``). Their results go to ``build/checks/VARIANT_eco``.
+``make signoff`` runs the own checks with ``XCHECK_DESIGN`` set to the patched copy's design file (``build/eco/src/design.json``), so that the four-state simulation reads the RTL that the top is built from. Releases 1.4 to 1.6 ran them on the ECO'd top instead (``VARIANT_eco``, with the ECO's extraction and its two new registers on ``NAMED`` lines).
 
-``make release-check`` holds a release's top to the released floorplan. It compares the partition's new abstract with release 1.4's (``RELEASE_LEF``, ``views/rfi_partition_1.4/rfi_partition.lef``) with ``diff``, and runs ``make floorplan-check`` on the top of the variant before the ECO. ``make signoff`` runs it after the own checks. ``make floorplan-check`` (``scripts/floorplan_compare.py``) writes a canonical text of a floorplan database, with its die, core, rows, tracks, block pins, macro places and orientations, blockages, obstructions, via definitions and supply grid (the obstructions and the grid as counts and SHA-256 digests by group), and compares it with release 1.5's (``runs/s15_top_floorplan.txt``, generated from s15's ``2_floorplan.odb``). It prints the first differing lines of each section and fails on any difference, on a missing or empty database or reference and on an empty section. It passes on s13, s14 and s15, whose floorplans are byte-identical, and fails on the older top floorplans t1 to t4. ``make floorplan-check-selftest`` moves a macro by one site and a pin by 1 um, adds a strap, removes a row, adds a blockage and corrupts the reference in five ways, and fails unless each is caught. Release 1.5's check of the ECO'd top's DEF and netlist against s14's (``runs/s14_top_layout.sha256``) is no longer run, since the top is laid out again.
+``make release-check`` holds a release's top to the released floorplan. It compares the partition's new abstract with release 1.4's (``RELEASE_LEF``, ``views/rfi_partition_1.4/rfi_partition.lef``) with ``diff``, and runs ``make floorplan-check`` on the top of the variant. ``make signoff`` runs it after the own checks. ``make floorplan-check`` (``scripts/floorplan_compare.py``) writes a canonical text of a floorplan database, with its die, core, rows, tracks, block pins, macro places and orientations, blockages, obstructions, via definitions and supply grid (the obstructions and the grid as counts and SHA-256 digests by group), and compares it with release 1.5's (``runs/s15_top_floorplan.txt``, generated from s15's ``2_floorplan.odb``). It prints the first differing lines of each section and fails on any difference, on a missing or empty database or reference and on an empty section. It passes on s13, s14 and s15, whose floorplans are byte-identical, and fails on the older top floorplans t1 to t4. ``make floorplan-check-selftest`` moves a macro by one site and a pin by 1 um, adds a strap, removes a row, adds a blockage and corrupts the reference in five ways, and fails unless each is caught. Release 1.5's check of the ECO'd top's DEF and netlist against s14's (``runs/s14_top_layout.sha256``) is no longer run, since the top is laid out again.
 
 Four scripts serve the power record and judge nothing. ``make power-breakdown`` (``scripts/power_breakdown.py``) splits a sign-off run's power (``POWER_SIGNOFF``, its ``power/instances.tsv``, ``activity/activity.tcl`` and ``report.json``) by cell class, by unit through each cell's output cone in the final netlist (``POWER_NETLIST``), and by register group with its clock activity and the share of edges at which it holds its value. ``POWER_LEVEL=gastropod_rfi_eco`` breaks down the ECO'd top: each partition counts with its own run's figures (``POWER_PARTITION_SIGNOFF``), the script stops unless the top's report lists that report's SHA-256, and the scripted trunk and H are a class of their own. It stops on a missing, empty or unparsed file, on instances that the netlist and the power table do not share, and on classes that miss sign-off's total by more than 0.5%, and ``make power-breakdown-selftest`` shows it stopping on 12 broken inputs of the partition and 17 of the top. ``make power-estimate`` reads a database before routing (``POWER_ODB``, default the clock tree stage), times it on placement parasitics and prints the latency from the clock pin at each corner and the power on a sign-off run's activity, matched by pin name. ``POWER_TRY_LEAF`` and ``POWER_TRY_BRANCH`` size the tree's leaves and branches in the session first (``flow/common/clock_sizes.tcl``), and ``POWER_ESTIMATE_LEVEL=gastropod_rfi`` estimates the top on the partition views that its flow reads, with each tap's padding. ``make load-shares`` (``scripts/load_shares.py``) runs the workload on an RTL folder or revision with ``scripts/load_shares_monitor.sv`` bound into every partition and tables each register group's load condition, how often it is true and how often the value changes. It stops on a missing or empty log, a missing counter or a run that did not reach the workload's end, and ``make load-shares-selftest`` refuses nine broken logs. ``make formal-units`` proves the gated memory port and correlator equal to release 1.5's with SymbiYosys (``tests/formal/README.rst``), and ``make formal-units-selftest`` fails unless each of five enables that miss a load gives a counterexample.
 
