@@ -1254,3 +1254,15 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 324,304 / 647,868
      - 54% / 87%
      - :doc:`make_signoff`
+   * - s17
+     - release 1.7: ``make signoff VARIANT=s17`` from a clean clone of db3d5d7 (fast-forwarded to 9de720a before its sign-off), both levels, both sign-offs, own checks
+     - db3d5d7 (the top from the four patches in ``eco/``)
+     - partition SIGNOFF PASS (30 passed, 15.09 mW); top SIGNOFF OPEN on its mutant row alone (30 passed, 95.02 mW, the top's own cells 34.66 mW, setup +0.506, hold +0.065, DRC 3 of 3 in 5,737 s); flat timing and release-check pass; the clock report fails on skew with derates (0.757 ns); layouts equal t3's
+     - +0.257 (partition), +0.506 (top)
+     - 0.000
+     - +0.094 / +0.065 (fast)
+     - 0
+     - 0 (sign-off routing and the kit's DRC deck)
+     - 324,304 / 639,894
+     - 54% / 87%
+     - :doc:`make_signoff`
