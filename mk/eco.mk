@@ -4,8 +4,9 @@
 
 ECO_SRC ?= $(ROOT)/build/eco/src
 
-# Release 1.4's raw visibility mode, then release 1.7's repair of the dump and abort faults
-ECO_PATCH_ORDER = raw_dumps_rtl raw_dumps_bench dump_abort_rtl dump_abort_bench
+# Release 1.4's raw visibility mode, release 1.7's repair of the dump and abort faults, and
+# release 1.8's output space reservation and drop of a done integration while a dump waits
+ECO_PATCH_ORDER = raw_dumps_rtl raw_dumps_bench dump_abort_rtl dump_abort_bench dump_hold_rtl dump_hold_bench
 ECO_PATCHES ?= $(foreach name,$(ECO_PATCH_ORDER),$(wildcard $(ROOT)/eco/$(name).patch))
 
 # The functional ECO below is no longer part of the build: it runs as released at commit
