@@ -43,6 +43,12 @@ patch = "tests/faults/dump_abort_unmended.patch"
 build = "make eco-source"
 fails = "bench"
 
+# The patched copy without the output space reservation and the drop while a dump waits
+[[fault]]
+patch = "tests/faults/dump_hold_unmended.patch"
+build = "make eco-source"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gastropod_rfi.func.sdc"]
