@@ -271,6 +271,14 @@ Release 1.5 rebuilds the partition with smaller clock tree cells and drops it in
      - Insertion and skew measured without the constraints' derates read 0.501 ns of skew where the derated arrivals spread by about 0.8 ns.
      - Insertion and skew at the slow corner with the derates of 0.95 and 1.05, skew as late less early arrival with the shared path's derate difference credited, and the treatment stated.
      - ``make clock-report`` (``scripts/clock_report.tcl``); on release 1.7 it reads 0.757 ns on ``clk_core``, listed in ``signoff/pending``
+   * - 46
+     - A dump's end needs every queued visibility's channel cached, the cache holds one channel of each parity, and the head of the input queue waits for output credit while ``vin_ready`` admits on the input queue's room alone, so queued visibilities that need two channels of one parity make the end wait for ``vout_ready``.
+     - Bank release, count, ``STATE`` and the sequencer's resumption a few cycles after ``vin_last`` whatever ``vout_ready`` does, for every channel order that the interface allows, with ``vin_ready`` set by the output queue's free space.
+     - ``dump_end_parity`` (after ``resets``): three corrected 12-visibility dumps into a stalled ``vout`` that end 10 x c, c+1, c+2; 11 x c, c+2; and 9 x c, c+1, c+2, c+3; sign-off's ``faults`` row plants the copy without the repair
+   * - 47
+     - A done integration is dropped only in the first cycle of an offer, or for a dump held for its own started integration, so one that becomes done while a passed dump's first visibility waits at the closed boundary is kept, and the partitions hold until the X-engine offers another dump.
+     - The drop whenever a first visibility of another number waits at the boundary, whatever holds it there.
+     - ``dump_held_drop`` (after ``framing``): a dump of a number that has not started waits behind a dump whose queue a low ``vout_ready`` holds, while the next integration becomes done
 
 Found sound
 -----------

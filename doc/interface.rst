@@ -3,7 +3,7 @@ Gastropod-RFI interface
 
 Gastropod-RFI has two levels. The top level ``gastropod_rfi`` is what the chip instantiates. It contains four copies of the hardened partition ``rfi_partition`` (``u_partition0`` to ``u_partition3``). This document gives every port and register of both levels, what a reset of each clock domain does, and the outcome wherever two requests can meet on one address or resource. Widths that depend on ``LANES`` (``rfi_pkg``, 1 in this release) are written with ``L``.
 
-This document describes release 1.4, which adds bit 1 of ``CONTROL``, ``raw``. In release 1.3 that bit reads as zero and ignores writes, and every dump that the pairing table pairs with a done integration is corrected. Everything else in this document holds for both releases.
+This document describes release 1.8.
 
 Conventions
 -----------
@@ -486,6 +486,9 @@ Where requests meet
    * - Visibility input
      - dump of the running integration
      - ``vin_ready`` stays low until that integration has ended in all four partitions and its updates are done.
+   * - Visibility output
+     - ``vout_ready`` low during a dump
+     - The corrector takes up to twelve visibilities that have not yet left ``vout``, then holds ``vin_ready`` low. The dump's end, the release of its bank and the sequencer's resumption follow its ``vin_last`` whatever ``vout_ready`` does.
    * - ``CONTROL.raw``
      - AXI write of ``CONTROL`` and the first visibility of a dump
      - The write takes effect in the core domain after its W handshake and before its B response. A dump whose first visibility is transferred before the W handshake uses the old value, and one whose first visibility is transferred after the B response uses the new value. In between the order is free. A write while a dump streams counts from the next dump.

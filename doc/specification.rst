@@ -7,7 +7,7 @@ The block is built in IHP SG13G2 for a 118 MHz core clock. It has four identical
 
 The RTL is frozen at commit 56bc473, and the outline with it (see Outline). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason.
 
-This document describes release 1.7. Its RTL, testbench, model and cases are the frozen files with the patches under ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``, and the top is synthesized and laid out from that copy. The patches add the raw visibility mode (section Raw dumps, release 1.4) and repair the dump pairing, the dump's end and the abort (release 1.7). The frozen RTL alone has no ``raw`` bit in ``CONTROL`` and is no longer built.
+This document describes release 1.8. Its RTL, testbench, model and cases are the frozen files with the patches under ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``, and the top is synthesized and laid out from that copy. The patches add the raw visibility mode (section Raw dumps, release 1.4), repair the dump pairing, the dump's end and the abort (release 1.7), and give the visibility corrector's output queue a place for every visibility that it has taken, with the drop of a done integration while a dump waits at the boundary (release 1.8). The frozen RTL alone has no ``raw`` bit in ``CONTROL`` and is no longer built.
 
 Stream and integrations
 -----------------------
@@ -267,9 +267,9 @@ Top
 Visibility corrector
 ~~~~~~~~~~~~~~~~~~~~
 
-The corrector keeps an operand cache of two channels: the current one and the next, one in the slot of even and one in the slot of odd channels. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. The next channel is the current one plus one, so a dump streams at one visibility per cycle when its channels come in increasing order, each channel's 36 visibilities together. Any other order stalls at each change of channel until the operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word. The corrector latches ``raw`` into its dump mode (``dump_raw``) at the transfer of a dump's first visibility, and in a raw dump the pipeline subtracts nothing but runs as in a corrected one. The pairing (pass or correct) is taken once, in the cycle before ``vin_ready`` rises at the boundary, and kept for the whole dump.
+The corrector keeps an operand cache of two channels: the current one and the next, one in the slot of even and one in the slot of odd channels. For each it holds the eight normalized antenna cross-powers and the reciprocal. While the 36 visibilities of one channel stream at one per cycle, it fetches the next channel's eight words and reciprocal, so a change of partition costs no cycle. The next channel is the current one plus one, so a dump streams at one visibility per cycle when its channels come in increasing order, each channel's 36 visibilities together. Any other order stalls at each change of channel until the operands arrive. The correction pipeline has a fixed depth, and its output goes through a queue whose free space sets ``vin_ready``, so ``vout_ready`` can stall the output without losing a word. The queue has twelve places, one for each visibility between the port and ``vout``, and a transfer at ``vin`` takes its place at once. A visibility that waits ahead of the pipeline therefore waits only for its channel's operands, never for ``vout_ready``. With ``vout_ready`` low, the corrector takes twelve visibilities and then holds ``vin_ready`` low. The corrector latches ``raw`` into its dump mode (``dump_raw``) at the transfer of a dump's first visibility, and in a raw dump the pipeline subtracts nothing but runs as in a corrected one. The pairing (pass or correct) is taken once, in the cycle before ``vin_ready`` rises at the boundary, and kept for the whole dump.
 
-A dump of a done integration ends a few cycles after its ``vin_last`` is transferred, once every visibility still queued (at most three: the input register, the head and the tail) has its channel cached and no fetch is running. The bank is then released, the count and ``STATE`` change and the sequencer resumes, while ``vout_ready`` may still hold the queued visibilities. The cache keeps their operands until the queue has drained, and the next dump's boundary stays closed until then. Only when the queued visibilities need two channels of one parity does the later one's fetch wait for the earlier one to leave the queue, and so for ``vout_ready``.
+A dump of a done integration ends a few cycles after its ``vin_last`` is transferred, once every visibility still queued ahead of the pipeline (at most three: the input register, the head and the tail) has its channel cached and no fetch is running, which takes one operand fetch of about 40 cycles for each of their channels not yet cached. The bank is then released, the count and ``STATE`` change and the sequencer resumes, whatever ``vout_ready`` does. The cache keeps the queued visibilities' operands until they have entered the pipeline, and the next dump's boundary stays closed until then and while the output queue has no free place.
 
 Fetch router
 ~~~~~~~~~~~~

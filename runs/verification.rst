@@ -92,6 +92,42 @@ Weaknesses
 
 The queue stalls rest on measured latencies (a table read reaches the memory port about 6 cycles after it starts), and the abort offsets on the measured lengths of the sequencer's states (read 7, reciprocal 21, gain 6 and write 1 cycle). The testbench cannot see inside the design, so if these latencies change, mutants 98, 101 and partition 19 can survive again with no run failing, and only a mutant run shows it. Some top branches stay uncovered: a gain write that is not taken at once (sequencer), normalization and gain-clamp arms, the corrector's saturation arms, and two bridge and one register branch.
 
+Release 1.8
+-----------
+
+Release 1.8 mends two faults of the visibility corrector's dump logic that release 1.7 left (the Gastropod-RFI specification, sections Dump pairing and Visibility corrector). The top's RTL and testbench stay frozen, and the mend is two more patches under ``eco/``, applied after release 1.7's: ``dump_hold_rtl.patch`` for ``rfi_vis_corrector`` and ``dump_hold_bench.patch`` for two tests, each after an existing test of its run, since the bench may hold at most twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test
+     - What it drives and checks
+   * - ``+test=resets +then=dump_end_parity``
+     - dump end with queued visibilities of two channels of one parity
+     - With ``FRAMES`` = 2, ``run`` set and ``vout_ready`` low from before each dump, three corrected 12-visibility dumps of done integrations while the links wait for the dumped bank, each ending with three queued visibilities that the two-slot operand cache cannot hold at once: 10 x 40, 41, 42; 11 x 101, 103; 9 x 190, 191, 192, 193. ``STATE`` and ``DUMPS_CORRECTED`` within 64 cycles of ``vin_last`` for each operand fetch that the ending still needs (2, 2 and 3), all four ``smp<p>_ready`` within 400 cycles and the next integration counted within 16,000, while ``vout_ready`` stays low; then exactly the 12 expected visibilities once it rises.
+   * - ``+test=framing +then=dump_held_drop``
+     - drop while a passed dump waits at the boundary
+     - Integration 2 is done and awaits its dump, 3 has ended in all four partitions, and ``vout_ready`` is low. A 12-visibility dump of 2 is taken, and a dump of 1, a number that has not started, is offered right behind it. Once ``INTEGRATIONS`` reads 2 (3 is done), 64 cycles later the dump of 1 must still wait at the boundary with no visibility out of ``vout``, ``STATE`` bit 11 must be clear and ``STATUS.dump_skipped`` set. Once ``vout_ready`` rises, 24 visibilities leave ``vout`` (the 12 of 2, then the 12 of 1 unchanged), the counters read 2 integrations, 1 corrected and 1 passed dump, and the links go on into integration 1 in the released bank.
+
+Both tests fail on the copy without ``dump_hold_rtl.patch`` and pass with it. On the copy without it (``tests/faults/dump_hold_unmended.patch`` applied to a scratch checkout of f72e863, then ``make eco-source`` and ``signoff run signoff/gastropod_rfi.toml --only design,bench -j 2``) 14 of 16 bench items pass, only these two runs failing:
+
+.. code-block:: text
+
+   BENCH FAIL: [cycle 139888] corrected dump of 2 ending 10 x 40, 41, 42 with vout_ready low: STATE reads 0000044f 154 cycles after vin_last, still showing 2 awaiting its dump
+   BENCH FAIL: [cycle 179274] dump of 1 held at the boundary behind the dump of 2: STATE reads 0000084f 90 cycles after 3 was done, so 3 still awaits its dump and was not dropped
+
+With the mend (dev run verif18, ``signoff run signoff/gastropod_rfi.toml --only lock,design,bench,coverage,mutants -j 3`` on f72e863) all 16 bench items pass. In ``dump_end_parity`` the links resumed 63 to 177 cycles after ``vin_last`` for the first two endings and 79 to 193 cycles for the third, and the next integration was counted within 9,814 to 9,878 cycles. In ``dump_held_drop`` the bench saw 3 done at cycle 179184, then ``STATE`` bit 11 clear and ``STATUS.dump_skipped`` set by cycle 179326 with the dump of 1 still waiting, and the dump of 1 passed once ``vout_ready`` rose. Release 1.7's limit on an end that waits for ``vout_ready`` when the queued visibilities need two channels of one parity (below) is the fault that ``dump_end_parity`` now drives, and it is mended. The top's sign-off plants the fault as its second ``[[fault]]`` (``tests/faults/dump_hold_unmended.patch``, the patch order without the mend), whose bench must fail, and the first fault's patch (``tests/faults/dump_abort_unmended.patch``) now applies every patch but ``dump_abort_rtl``.
+
+The patched top's coverage is 99.3% of lines and 97.5% of branches (1,503 of 1,513 and 550 of 564, verif18), against release 1.7's 1,503 of 1,513 and 548 of 562. Fourteen branches stay uncovered, as in release 1.7. The corrector's six among them are in lines that no patch changes: the tail's load from the input register while the head advances, which cannot occur because ``in_move`` needs the head or the tail free and a tail is valid only behind a valid head (read from the RTL, not proved), one arm of the operand spread, and four saturation arms. Its mutant draw is release 1.7's: 23 of 30 caught (76.7%, bar 85%), survivors 9 to 15 of the table below with the same sites, none of them in the corrector (verif18, 1,114 s).
+
+The tests' known limits:
+
+* The end check of ``dump_end_parity`` reads ``STATE`` through the control bridge, so the read returns about 26 cycles after the bound that it checks.
+* ``dump_held_drop`` takes the cycle at which 3 is done from a poll of ``INTEGRATIONS`` every 20 cycles, so its 64-cycle bound counts from up to about 46 cycles after the integration's end.
+* The corrector offers the drop in every cycle in which a first visibility of another number waits at the port, not once. A repeat has no effect because the sequencer takes a drop only while an integration is done (``skip_hit`` needs ``done_valid``); no test can see a repeat at the ports, and the bench does not check it.
+* The whole bench's twelve runs took 56 to 64 s of simulation in ``signoff`` on a loaded machine (release 1.7's bench: 59 to 61 s), over the command's 40 s note, which slows gatesim and mutants.
+
 Release 1.7
 -----------
 
