@@ -1,6 +1,6 @@
 # Whole sign-off: every level rebuilt to GDS, the sign-off of each, then the own checks
 
-.PHONY: signoff signoff-partition signoff-top signoff-build-partition signoff-build-top-layout signoff-build-top signoff-own \
+.PHONY: top-route-gaps signoff signoff-partition signoff-top signoff-build-partition signoff-build-top-layout signoff-build-top signoff-own \
   release-check floorplan-check floorplan-check-selftest
 
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
@@ -57,6 +57,32 @@ signoff-build-top: signoff-build-partition signoff-build-top-layout
 	  $(MAKE) --no-print-directory -j 1 top-final top-eco-final VARIANT=$(VARIANT) || { rm -f $(TOP_LAYOUT_STAMP); exit 1; }; \
 	  echo "$$layout" > $(TOP_FINAL_STAMP); \
 	  echo "$$digest" > $(call LEVEL_STAMP,gastropod_rfi); \
+	fi
+	@$(MAKE) --no-print-directory top-route-gaps VARIANT=$(VARIANT)
+
+# The top's last stage: gaps narrower than the layer's spacing between two wires of one net,
+# which the router can leave beside a jog on the layer above, are filled on the final
+# database (scripts/route_gaps.py), and the GDS is merged again from its DEF. The stage
+# reads the final stages' database, kept as 6_final_routed.odb, so it runs from the same
+# start whenever the top's build or the script has changed.
+TOP_GAPS_STAMP = $(BUILD)/gastropod_rfi/$(VARIANT).gaps.inputs
+top-route-gaps:
+	@results=$(call RESULTS,gastropod_rfi); \
+	digest="$$(cat $(call LEVEL_STAMP,gastropod_rfi)) $$(sha256sum $(ROOT)/scripts/route_gaps.py | cut -c1-64)"; \
+	if [ "$$(cat $(TOP_GAPS_STAMP) 2>/dev/null)" = "$$digest" ]; then \
+	  echo "gastropod_rfi: gaps of $(VARIANT) already filled"; \
+	else \
+	  if [ ! -s $$results/6_final_routed.odb ] || [ ! -e $(TOP_GAPS_STAMP) ] || \
+	     [ $$results/6_final.odb -nt $(TOP_GAPS_STAMP) ]; then \
+	    cp $$results/6_final.odb $$results/6_final_routed.odb || exit 1; \
+	  fi; \
+	  rm -f $(TOP_GAPS_STAMP); \
+	  openroad -python -exit $(ROOT)/scripts/route_gaps.py $$results/6_final_routed.odb \
+	    $$results/6_final.odb --def $$results/6_final.def \
+	    > $(call LOGS,gastropod_rfi)/6_gaps.log 2>&1 || { tail -5 $(call LOGS,gastropod_rfi)/6_gaps.log; exit 1; }; \
+	  grep -E "^(FILL|route_gaps)" $(call LOGS,gastropod_rfi)/6_gaps.log; \
+	  $(call ORFS,gastropod_rfi) do-gds || exit 1; \
+	  echo "$$digest" > $(TOP_GAPS_STAMP); \
 	fi
 
 # Sign-off of the partition first: the top's levels check reads its report

@@ -4,21 +4,21 @@ gastropod_rfi,bench_band_mhz,472
 gastropod_rfi,bench_beam_latency_max,5
 gastropod_rfi,bench_beam_latency_min,5
 gastropod_rfi,bench_vis_mhz,118
-gastropod_rfi,cell_area_um2,639894
+gastropod_rfi,cell_area_um2,674764
 gastropod_rfi,core_area_um2,8.7953e+06
 gastropod_rfi,die_area_um2,8.92109e+06
 gastropod_rfi,die_aspect,2
-gastropod_rfi,excepted_endpoints,64
+gastropod_rfi,excepted_endpoints,68
 gastropod_rfi,exceptions,6
-gastropod_rfi,hold_slack_ns,0.064697
+gastropod_rfi,hold_slack_ns,0.060326
 gastropod_rfi,max_delays_ns,8.474
 gastropod_rfi,period_ns,8.474
-gastropod_rfi,power_mw,95.0162
-gastropod_rfi,setup_slack_ns,0.506299
-gastropod_rfi,synth_cells,40856
-gastropod_rfi,timed_endpoints,20537
-gastropod_rfi,top_power_mw,34.6637
-gastropod_rfi,wire_length_um,2.9398e+06
+gastropod_rfi,power_mw,97.3554
+gastropod_rfi,setup_slack_ns,0.402713
+gastropod_rfi,synth_cells,42251
+gastropod_rfi,timed_endpoints,21521
+gastropod_rfi,top_power_mw,37.003
+gastropod_rfi,wire_length_um,3.18881e+06
 gastropod_rfi_eco,beam_latency_spread,0
 gastropod_rfi_eco,bench_band_mhz,472
 gastropod_rfi_eco,bench_beam_latency_max,5
