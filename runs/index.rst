@@ -1266,3 +1266,27 @@ One row per run of the flow. Slack figures are for the ``func`` mode at the slow
      - 324,304 / 639,894
      - 54% / 87%
      - :doc:`make_signoff`
+   * - verif18
+     - top, ``signoff run --only lock,design,bench,coverage,mutants`` on the patched copy with ``dump_hold_rtl`` and ``dump_hold_bench``
+     - f72e863's patches
+     - bench 16 of 16, coverage 99.3% and 97.5%, mutants 23 of 30 (release 1.7's draw and survivors); the copy without the mend failed the two new runs (14 of 16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`verification`
+   * - s18
+     - release 1.8: both levels built from a clean clone of f72e863 (``make -j 2 signoff-build-top``), the partition signed off, the top's record row renewed by ``signoff run --record`` on that build, then the clone at ba7a059 (``top-route-gaps``) and the rest of ``make signoff`` as its steps
+     - f72e863 (the top from the six patches in ``eco/``)
+     - partition SIGNOFF PASS (30 passed, 15.09 mW); top SIGNOFF OPEN on its mutant row alone (30 passed, DRC 3 of 3 in 7,125 s, record 22 of 22, faults 2 of 2, 97.36 mW, the top's own cells 37.00 mW, setup +0.403, hold +0.060); the record run before the gap fill failed routing on one Metal4 gap of ``clk_pad_16_net``, which ``top-route-gaps`` fills; flat timing and release-check pass; the clock report fails on skew with derates (0.764 ns)
+     - +0.257 (partition), +0.403 (top)
+     - 0.000
+     - +0.094 / +0.060 (fast)
+     - 0
+     - 0 (sign-off routing after the gap fill, and the kit's DRC deck)
+     - 324,304 / 674,764
+     - 54% / 87%
+     - :doc:`make_signoff`
